@@ -30,6 +30,12 @@ Parameters
    * - ``SUM_WIDTH``
      - 13
      - 10 + clog2(``SHAPER_WINDOW``), width of a shaped sample and of a threshold
+   * - ``FIELD_WIDTH``
+     - 25
+     - ``SUM_WIDTH`` + 12, ring bits per strip
+   * - ``RING_LENGTH``
+     - 1,611
+     - 11 + 64 ``FIELD_WIDTH``, bits in the whole ring
    * - ``HIT_WINDOW``
      - 8
      - cycles over which a hit is measured, and the dead time of a strip
@@ -68,7 +74,12 @@ The top and all four partitions hold their own copies of the phase and the two c
 ``sample_bcr`` in the same cycle and leave reset in the same cycle, so the copies are always equal.
 
 After a core reset both counters and the phase are 0. The sample captured at the first clock edge after the core leaves
-reset (edge E3 in the reset section) is phase 0 of crossing number 0 with crossing count 0.
+reset (edge E3 in the reset section) is phase 0 of crossing number 0 with crossing count 0. A ``sample_bcr`` captured
+before E3 is ignored. Samples captured before E3 still pass through the data pipeline, but a valid flag that reset clears
+forces their ``above`` flags low, so the first sample that can start a hit is the one captured at E3.
+
+A crossing shortened to one sample by ``sample_bcr`` keeps the timing of its phase-0 sample. Its ``cand_*`` are held for
+one cycle only, its ``tp_word`` is shown for one cycle, and ``tp_valid`` can then be high in two consecutive cycles.
 
 Partition pipeline
 ------------------
@@ -96,7 +107,7 @@ was at the port in cycle ``c``.
      - ``sum = p(c) + p(c-1) + ... + p(c-SHAPER_WINDOW+1)``, ``SUM_WIDTH`` bits
    * - threshold
      - c+5
-     - ``above = (sum > threshold) and not mask``
+     - ``above = (sum > threshold) and not mask``, forced low for a sample captured before E3
    * - neighbor OR
      - c+6
      - ``armed(i) = above(i) or (nbr_en(i) and (above(i-1) or above(i+1)))``
@@ -154,7 +165,7 @@ Address selection
 
 For each crossing the partition registers the four lowest-numbered strips that started a hit at either of the crossing's
 two samples. ``cand_strip[4j+3:4j]`` holds the j-th lowest local strip number and ``cand_valid[j]`` tells that it is
-present. Valid entries are packed from ``j = 0``. The registers load once per crossing, in cycle ``c+8`` for the crossing
+present. Valid entries are packed from ``j = 0``, and the strip field of an entry that is not valid is 0. The registers load once per crossing, in cycle ``c+8`` for the crossing
 whose phase-0 sample was at the port in cycle ``c``, and hold for two cycles. A fifth and later strip in a crossing is not
 sent as a trigger primitive, but its hit is still measured and read out.
 
@@ -281,6 +292,8 @@ first and fills the rest from the upper one.
 
 ``tp_word`` therefore shows the crossing whose phase-0 sample was at the port in cycle ``c`` during cycles ``c+11`` and
 ``c+12``. ``tp_valid`` is high in cycle ``c+11`` only, when at least one strip address is valid and ``tp_enable`` is set.
+The strip field of an entry that is not valid is 0. With ``tp_enable`` clear, ``tp_word`` still follows the crossings and
+``tp_valid`` stays low. ``tp_word`` has no reset value and is read only with ``tp_valid``.
 The latency from the first sample of a crossing at the west edge to its strip address at the east edge is 11 cycles,
 against the limit of 12.
 
@@ -328,7 +341,9 @@ The write control checks each group at its marker. With ``n`` hit words and ``ro
 * in a loss range, a group is written if ``room >= n + 2``, which ends the range. Otherwise it is dropped and nothing is
   written.
 
-Keeping one word free after every written group guarantees room for the loss marker. The loss marker holds the first
+``room`` is 1,024 minus the words between the scanner's read pointer and the write pointer. The read pointer is the
+address of the oldest word that has been neither read nor skipped, so prefetched words are already free. Keeping one word
+free after every written group guarantees room for the loss marker. The loss marker holds the first
 lost crossing, and the next written marker ends the range, so the range of lost crossings is exactly known.
 
 L0 matcher
@@ -337,13 +352,16 @@ L0 matcher
 Requests
 ~~~~~~~~
 
-A request is accepted when ``l0_valid`` and ``l0_ready`` are high at a clock edge. ``l0_ready`` is high whenever the
-request queue has room and the core is out of reset. Requests are answered in the order they are accepted, each with one
-response.
+A request is accepted when ``l0_valid`` and ``l0_ready`` are high at a clock edge. ``l0_bcid`` is sampled only at that
+edge, so you may change or withdraw a request that has not been accepted. The request queue holds up to eight accepted
+requests that are not yet fully answered, the one being answered included. ``l0_ready`` is a register output, high when
+the queue held fewer than eight requests after the previous edge and the core is out of reset. Requests are answered in
+the order they are accepted, each with one response.
 
-At acceptance the matcher computes the request's age in crossings from the crossing number ``n`` of the sample being
-captured at the west edge in that cycle, and ``L``, the length of the previous orbit (the crossing number reached when
-the last ``sample_bcr`` came, plus one; 4096 after reset):
+At acceptance the matcher computes the request's age in crossings from the crossing number ``n`` of the sample captured
+at the west edge at the same edge, and ``L``, the length of the last orbit that ended at or before that edge (the crossing
+number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``; 0 after reset, since
+crossing numbers from before a reset name nothing):
 
 * if ``l0_bcid <= n``, the age is ``n - l0_bcid``;
 * if ``l0_bcid > n`` and ``l0_bcid < L``, the age is ``n + L - l0_bcid``;
@@ -356,16 +374,24 @@ The request's crossing count is the current count minus the age. The request is 
 
    * - Case
      - Response
-   * - age greater than ``max_latency``
+   * - age greater than the maximum latency
      - header with retired set, hit count 0
-   * - crossing count equal to or older than that of the last accepted request of the third kind
+   * - age equal to or greater than the present age of the last accepted request of the third kind
      - header with order set, hit count 0
    * - otherwise
      - the hits of the crossing, served once its age is at least D
 
+The first matching row applies, and a retired or order header has its lost and dropped bits clear. The age of the last
+request of the third kind is counted in crossings and saturates at 2,047, so that a long pause never makes a new request
+look older. The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D.
+
 A request younger than D waits in the queue and is served when its crossing is D crossings old, so the minimum L0
 latency is D = 32 crossings and the maximum is ``max_latency``. Retired and order responses are sent in turn, without
-waiting.
+waiting. The time from acceptance to the header is not fixed.
+
+A request is judged by the ``max_latency`` in force when it is accepted, and retirement uses the value in force. After a
+change, wait for the larger of the old and new values, in crossings, before relying on the retired flag, because crossings
+retired under a lower value read as clean empty crossings.
 
 Serving a request
 ~~~~~~~~~~~~~~~~~
@@ -391,9 +417,11 @@ A scanner is inside a loss range from the moment it passes a loss marker, or fro
 marker. Because every crossing that is D old is complete, an empty FIFO or a newer marker means that the crossing had no
 hits in that partition.
 
-The response is a header and then the hit words of FIFO 0, 1, 2 and 3 in that order, one word per cycle while
-``rd_ready`` is high. The hit words of a response follow each other without a gap across FIFO boundaries, because every
-FIFO's scanner prefetches its first words before the header is sent.
+The response is a header and then the hit words of FIFO 0, 1, 2 and 3 in that order. A word is transferred at a clock
+edge with ``rd_valid`` and ``rd_ready`` high, and ``rd_data`` holds while ``rd_valid`` is high and ``rd_ready`` low.
+The hit words of one response follow each other with no gap while ``rd_ready`` is high, across FIFO boundaries too,
+because every FIFO's scanner prefetches its first words before the header is sent. Gaps can come before a header, and
+between a header and its first hit word. ``rd_data`` has no reset value and is read only with ``rd_valid``.
 
 Retirement
 ~~~~~~~~~~
@@ -405,12 +433,14 @@ been served.
 Flush
 ~~~~~
 
-If a response holds ``rd_valid`` high with ``rd_ready`` low for more than ``2 * max_latency`` cycles in a row, the
-matcher flushes all four FIFOs: every read pointer moves to its write pointer, a group being written is cut off and the
-rest of its words are dropped, and every scanner enters a loss range. The response in progress still delivers the number
-of words that its header announced, and the hit words that were lost are replaced by void words (``32'h0000_0001``). The
-next header has the flushed bit set. Requests already accepted are answered from the emptied FIFOs and so are flagged as
-lost.
+If ``rd_valid`` is high and ``rd_ready`` low at ``2 * max_latency + 1`` consecutive clock edges, the matcher flushes all
+four FIFOs at the last of those edges, and the count starts again. Every read pointer moves to its write pointer, a group
+being written is cut off and the rest of its words are dropped, and every scanner enters a loss range. The word held on
+``rd_data`` at the flush is still delivered, and every later hit word of the response in progress is a void word
+(``32'h0000_0001``), so that the response still has the length its header announced. The next header has the flushed bit
+set. Requests already accepted are answered from the emptied FIFOs: a crossing up to the next marker written after the
+flush is flagged as lost, even one that had no hits, because the FIFO cannot tell, and a group written after the flush
+is served normally.
 
 Register ring
 -------------
@@ -424,8 +454,8 @@ Shifting
 
 At each rising edge of ``clk_ring`` with ``ring_shift`` high and ``ring_busy`` low, every node shifts by one bit: bit 0
 takes the bit from the node before it, bit ``i`` takes bit ``i-1``, and the node's last bit goes to the next node.
-``ring_out`` is the last bit of ``u_part3``. The chain is 1,611 bits long, so the first bit shifted in ends in the last
-bit of ``u_part3``. To write the ring, shift in the 1,611 bits starting with that last bit. The bits that come out on
+``ring_out`` is the last bit of ``u_part3``. The chain is ``RING_LENGTH`` bits long, so the first bit shifted in ends
+in the last bit of ``u_part3``. To write the ring, shift in the ``RING_LENGTH`` bits starting with that last bit. The bits that come out on
 ``ring_out`` meanwhile are the previous contents, which is the readback. The shift registers are not reset.
 
 Fields
@@ -444,7 +474,7 @@ Fields
      - ``tp_enable``
      - 1
 
-.. list-table:: Partition node, 400 bits: strip ``s`` in bits ``25s+24`` to ``25s``
+.. list-table:: Partition node, 16 ``FIELD_WIDTH`` bits: strip ``s`` in bits ``FIELD_WIDTH * s + FIELD_WIDTH - 1`` to ``FIELD_WIDTH * s``
    :header-rows: 1
 
    * - Bits of the field
@@ -453,13 +483,13 @@ Fields
    * - 9:0
      - pedestal
      - 0
-   * - 22:10
-     - threshold (``SUM_WIDTH`` bits)
-     - 8191
-   * - 23
+   * - ``SUM_WIDTH + 9`` to 10
+     - threshold
+     - all ones
+   * - ``SUM_WIDTH + 10``
      - mask
      - 1
-   * - 24
+   * - ``SUM_WIDTH + 11``
      - neighbor enable
      - 0
 
@@ -474,13 +504,16 @@ side then drops the request, the core drops the acknowledge, and the node is idl
 back. A node is busy while its request or its synchronized acknowledge is high.
 
 ``ring_busy`` is high while any node is busy, while the ring is in reset, and while the core is in reset (``rst_core_n``
-is synchronized into ``clk_ring`` at the top for this). ``ring_shift`` and ``ring_update`` are ignored while
-``ring_busy`` is high, so an update cannot start, and the chain cannot move, while a shadow copy may still load.
+is brought into ``clk_ring`` at the top by a two-flop synchronizer for this). The top gates ``ring_shift`` and
+``ring_update`` with ``ring_busy`` before they reach any node, so both are ignored while ``ring_busy`` is high, an update
+cannot start, and the chain cannot move, while a shadow copy may still load. When ``ring_shift`` and ``ring_update`` are
+high at the same edge, both are taken, and the shadow copies load the shifted contents. The partition's own
+``ring_busy`` shows its node's handshake only. A change of settings takes effect from the cycle after its node loads.
 
-Each node has its own synchronizers, so nodes can load up to two ``clk_core`` cycles apart. In those cycles a strip uses
+Each node has its own synchronizers, so nodes can load one ``clk_core`` cycle apart. In those cycles a strip uses
 its own node's settings, and the neighbor flag that it receives from another partition was computed with that partition's
-settings, old or new. A hit that starts in those cycles is measured with whichever settings its strip had; the bench does
-not judge hits that start within two cycles of a load.
+settings, old or new. A hit that starts in those cycles is measured with whichever settings its strip had. The bench
+does not judge hits whose window overlaps the cycles from the first node's load to two cycles after the last.
 
 Resets
 ------
@@ -510,27 +543,49 @@ Eight core cycles cover the synchronizer, and four ring cycles let a pending ack
 its synchronizer. Data pipelines (sample registers, shaper history, hit fields, SRAM contents, ring shift registers) are
 not reset, and every output derived from them is qualified by a valid or a count that reset clears.
 
-Take E0 as the first rising edge of ``clk_core`` after ``rst_core_n`` falls, and E1 as the first rising edge at which
-``rst_core_n`` is high again. The core is in reset from E0 up to E3, the second edge after E1, and runs normally from E3.
+Take E0 as the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 as the first rising
+edge at least 6 ns after it rises. The core is in reset from E0 up to E3, the second edge after E1, and runs normally
+from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and
+R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-All ``clk_core`` outputs take their reset values after E0: ``tp_valid``, ``rd_valid`` and ``l0_ready`` are low. A
-request accepted at or before E0 is discarded and never answered, and a response in progress is cut off. ``l0_ready``
-rises after E3 (in the cycle after E3). The ring shift registers are untouched. ``ring_busy`` is high from the moment
-``rst_core_n`` falls until two or three ``clk_ring`` edges after it rises. A handshake that was in progress completes
-after E3: the core then loads the shift register into the shadow copy. An update requested during the reset is ignored,
-because ``ring_busy`` is high, so after a core reset the strips stay masked until the controller updates the ring again.
+All ``clk_core`` control outputs take their reset values after E0: ``tp_valid``, ``rd_valid`` and ``l0_ready`` are low.
+A request accepted at or before E0 is discarded and never answered, and a response in progress is cut off. ``l0_ready``
+is high again in the cycle after E3, so the first request can be accepted at the edge after E3. The reset also clears
+the pipeline flags (``above``, ``nbr_*_out``, ``armed``, starts, windows, ``cand_valid``, ``hit_valid``).
+
+The ring shift registers are untouched. ``ring_busy`` rises after the second ``clk_ring`` edge at which ``rst_core_n``
+is low, and falls after the second ``clk_ring`` edge at which it is high again, so a shift or update at the two
+``clk_ring`` edges before ``ring_busy`` rises is still taken. The outcome of a handshake depends on its phase when the core
+reset comes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase at the core reset
+     - Outcome
+   * - idle, or the ring side has already dropped its request
+     - the shadow copies keep their reset values until the next update
+   * - request high, whether or not the core has acknowledged
+     - the core loads the shift register once more after E3 and completes the handshake
+
+An update requested while ``ring_busy`` is high is ignored, so after a core reset the strips stay masked until you update
+the ring again.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-The core keeps running and its shadow copies keep their values. ``ring_busy`` is high during the reset. A handshake that
-was in progress is cut short on the ring side. If the core had not yet seen the request, the request was high for at
-least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core loads the
-unchanged shift register once. A core acknowledge still high after the reset keeps ``ring_busy`` high until it has
-dropped.
+The core keeps running and its shadow copies keep their values. ``ring_busy`` is high from R0 until the cycle after R2
+at the earliest, and the first edge that takes ``ring_shift`` or ``ring_update`` is R3 when no acknowledge is pending. A
+handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
+high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core
+loads the unchanged shift register once. A core acknowledge still high after the reset keeps ``ring_busy`` high until it
+has dropped.
+
+When both resets overlap a handshake, the shadow copies end with either their reset values or the shift register
+contents, and the order is free. Update the ring after such a reset.
 
 Test
 ----

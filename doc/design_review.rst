@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases through it.
+A second set of cases came from reading the plan and the requirements later. The table keeps every finding with its
+failing case, the fix that is now in the specification, and the bench run (``+test=NAME``) or flow run that covers it.
+The runs are described in the verification chapter.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A request for a crossing with no hits in one partition (all strips masked) either waits for ever or answers before
+       a late group arrives, because the merger backlog had no bound.
+     - serious
+     - One hit buffer per strip, a dropped hit is counted against its crossing, the group queue is bounded, and every
+       crossing is complete in every FIFO after D = 32 crossings. A request is served only once its crossing is D old.
+     - ``l0_edges``: hits in one partition with the others masked, and sixteen simultaneous hits in one partition
+   * - DR-2
+     - A dropped group at a full FIFO was flagged on the next marker, so the dropped crossing read as a clean empty
+       answer and the next one as lossy.
+     - serious
+     - A loss marker holds the first lost crossing and the next written marker ends the range. Requests inside the range
+       are flagged lost, complete crossings are not, and retired, repeated and out-of-order requests get a flagged empty
+       response.
+     - ``backpressure``: the dropped crossing, the next complete one and a repeated one
+   * - DR-3
+     - A strip armed through its neighbor counted two starts in the selection and one in the peak finder, so the marker
+       count disagreed with the hit words and the scanner lost the group boundaries.
+     - serious
+     - One start signal, a rising edge of ``armed`` while the strip's window is closed, drives selection, peak finder and
+       merger. The dead time is ``HIT_WINDOW`` cycles.
+     - ``hits``: the neighbor pulse pattern and a pulse hovering at threshold
+   * - DR-4
+     - The ring controller shifted and updated while the core was still in reset, so the core loaded a moving register
+       when it left reset.
+     - serious
+     - ``ring_busy`` covers every node's handshake and a core or ring reset. ``ring_shift`` and ``ring_update`` are
+       ignored while it is high.
+     - ``ring`` and ``resets``: each reset alone in each phase of the handshake, and a shift while busy
+   * - DR-5
+     - The shadow copy's clock gate was enabled by the load alone, so the masked reset value never loaded and random
+       settings fired hits before configuration.
+     - serious
+     - The enable of a gate in front of reset registers includes the reset.
+     - ``resets``: no configuration written after reset gives no ``tp_valid`` and no readout words; gate-level runs of
+       sign-off start from random and all-ones states
+   * - DR-6
+     - After a long stall, a 12-bit crossing age aliased and old hits were returned for a new request; the same happened
+       when ``sample_bcr`` restarted the number every 3,564 crossings.
+     - serious
+     - Ages and order use the free-running crossing count, requests are converted with the previous orbit length, and a
+       response stalled longer than the maximum latency flushes the FIFOs and flags the loss.
+     - ``backpressure``: a long stall, and ``sample_bcr`` every 3,564 crossings
+   * - DR-7
+     - Two abutting SRAM columns left the port-0 pins of one and the port-1 pins of the other with no routing space.
+     - serious
+     - A 60 um channel between the columns, outer channels for the write pins of rows 0 and 3, and each pin group assigned
+       to a channel.
+     - top floorplan and its global route (no overflow at the macro pins)
+   * - DR-8
+     - With the clock root on the west edge, padding the SRAM and top branches by the partition latency put the east strip
+       near 5.5 ns against 6.0 ns insertion and 0.7 ns skew.
+     - serious
+     - A trunk to a spine in the logic channel, partition clock pins in the middle of their east edge, one target arrival
+       per corner from the latest sink group, every other group padded to it.
+     - clock report by sink group at both corners, and flat timing of the neighbor hop and the SRAM read
+   * - DR-9
+     - The stage table gave ``tp_word`` at c+12 and the arbiter three registers, so one more register broke the limit.
+     - serious
+     - Level-1 registers at mid-height, level 2 straight into the ``tp_word`` register, 11 cycles in all.
+     - ``workload``: ``FIGURE tp_latency_cycles``, and placed timing of the level-2 path
+   * - DR-10
+     - ``sample_bcr`` once per 3,564-crossing orbit made modular ages wrong across the restart.
+     - minor
+     - Folded into DR-6.
+     - as DR-6
+   * - DR-11
+     - Each node's synchronizer can resolve one core cycle apart, so for one cycle the neighbor hop mixes old and new
+       settings.
+     - minor
+     - Kept, because a synchronizer in each node keeps every crossing inside one level. The specification states what a
+       hit that starts in those cycles sees.
+     - ``ring``: an update during traffic
+   * - DR-12
+     - A request accepted while ``rst_core_n`` fell was never answered.
+     - minor
+     - The interface chapter states for each port the first and last cycle in which it accepts a transfer around each
+       reset. A request accepted at or before the first edge of the reset is discarded.
+     - ``resets``: an access in the first cycle after each reset, and a request at reset entry
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R2-1
+     - Hold padding on the 640 sample inputs, taken from a clock arriving 5 ns after the port, would use most of the
+       hold-buffer limit.
+     - none
+     - Does not hold for this plan. Port budgets count from the mean clock arrival at the capturing registers, so the
+       0 ns minimum input delay is measured from that arrival and not from the clock port. The stage-1 registers need
+       only their hold time, the hold uncertainty and their spread about the mean.
+     - hold slack of the ``sample_*`` inputs at the fast corner, and the hold-buffer share, once the tree is built
+   * - R2-2
+     - A flush during a stalled response cut the response short after its header, so the controller misread every later
+       response.
+     - serious
+     - Every started response delivers the number of words its header announced. Lost hits are replaced by void words,
+       and the next header flags the flush.
+     - ``backpressure``: a stall past twice the maximum latency during a response
+   * - R2-3
+     - The marker counted dropped hits, so the scanner skipped past the next marker.
+     - serious
+     - The marker's count is the number of hit words that follow it. Dropped hits only set the dropped flag.
+     - ``hits``: a quick second hit while the strip buffer is still full
+   * - R2-4
+     - Hits requested in time were retired while an earlier long response was read.
+     - serious
+     - Requests are queued apart from the response in progress and judged at acceptance. The group of an accepted request,
+       and every newer group, is kept until that request has been served.
+     - ``l0_edges``: requests waiting behind a long response
