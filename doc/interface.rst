@@ -16,7 +16,8 @@ and launched at the rising edge of its clock.
 
 Cycles and edges are numbered alike, as in the specification. A value at an input in cycle ``c`` is captured at edge
 ``c``, the rising edge that ends cycle ``c``. An output that is high in cycle ``c`` is seen by the receiver at edge ``c``.
-On a valid and ready pair, a transfer happens at every edge at which both are high.
+The cycle after edge ``c`` is cycle ``c+1``. On a valid and ready pair, a transfer happens at every edge at which both are
+high.
 
 Top ports
 ---------
@@ -51,14 +52,14 @@ Top ports
      - in
      - west
      - asynchronous
-     - input 5.0 ns
+     - none
      - Core reset, active low
    * - ``rst_ring_n``
      - 1
      - in
      - west
      - asynchronous
-     - input 5.0 ns
+     - none
      - Ring reset, active low
    * - ``sample_data``
      - 640
@@ -87,7 +88,7 @@ Top ports
      - east
      - ``clk_core``
      - output 5.6 ns
-     - High for one cycle when ``tp_word`` holds at least one strip address
+     - High for one cycle when ``tp_word`` holds at least one strip address and ``tp_enable`` is set
    * - ``rd_data``
      - 32
      - out
@@ -164,7 +165,7 @@ Top ports
      - east
      - ``clk_ring``
      - output 25 ns
-     - An update is in progress or either domain is in reset
+     - An update is in progress, or either domain is in reset
    * - ``scan_en``
      - 1
      - in
@@ -188,19 +189,29 @@ Top ports
      - Scan chain outputs
 
 The budget is the maximum external delay in functional mode, taken from the locked limits of the top level and measured
-from the rising edge of the port's clock. The ring ports get half the ring period. Minimum delays are 0 ns, every input is
-driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF. The limits apply the default budget of 5.0 ns and
-5.6 ns to every port that they do not name, which includes the resets, ``scan_en`` and the scan chains. They give no port
-budgets for shift mode.
+from the rising edge of the port's clock. The readout and L0 ports get 6.2 ns because the readout controller sits across
+the die, and the ring ports get half the ring period. Minimum delays are 0 ns, every input is driven by
+``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
+
+The two resets are asynchronous and have no input budget. The constraints only bound their delay to the reset
+synchronizers. In functional mode the scan ports are timed against ``clk_core`` with 5.0 ns at the inputs and 5.6 ns at
+``scan_out``, and ``scan_en`` must be held low. Their budgets in shift mode are given in the floorplan chapter.
 
 Strip samples
 -------------
 
 Strip ``s`` delivers its sample on ``sample_data[10s+9:10s]`` in every cycle, and there is no valid signal. The two samples
 of a crossing arrive in consecutive cycles, phase 0 first. Raise ``sample_bcr`` with the phase-0 sample of the crossing that
-is to be number 0. If ``sample_bcr`` comes with what would have been a phase-1 sample, that sample starts crossing 0 anyway
-and the crossing before it has one sample only. Without ``sample_bcr`` the crossing number wraps at 4096, and the orbit
-can be shorter than that. The length of the last complete orbit sets how the matcher reads ``l0_bcid``.
+is to be number 0. Without ``sample_bcr`` the crossing number wraps at 4096, and an orbit can be shorter than that. The
+length of the last orbit sets how the matcher reads ``l0_bcid`` (see Requests).
+
+If ``sample_bcr`` comes with what would have been a phase-1 sample, that sample starts crossing 0 anyway, and the crossing
+before it has one sample only. The short crossing keeps the timing of its phase-0 sample, so its candidates and its trigger
+primitive are shown for one cycle instead of two.
+
+After a core reset the sample captured at E3 is phase 0 of crossing number 0, with crossing count 0 (see Resets). A
+``sample_bcr`` captured before E3 is ignored. Samples captured before E3 still pass through the data pipeline, but their
+``above`` flags are forced low, so the sample captured at E3 is the first that can start a hit.
 
 The specification gives the pipeline under Partition pipeline. For the interface, note that a strip starts a hit at most
 once in ``HIT_WINDOW`` (8) cycles, so it starts at most once per crossing, and that a hit belongs to the crossing of the
@@ -212,12 +223,19 @@ Trigger primitives
 Take the crossing whose phase-0 sample is captured at edge ``c``. Its trigger primitive is on ``tp_word`` in cycles
 ``c+11`` and ``c+12``, and ``tp_valid`` is high in cycle ``c+11`` only. ``tp_valid`` is raised when at least one strip
 address is valid and ``tp_enable`` is set. There is no ready signal, and the serializer must take the word at the edge at
-which ``tp_valid`` is high.
+which ``tp_valid`` is high. The latency from the phase-0 sample to ``tp_valid`` is 11 cycles, against the limit of 12.
 
 The word holds the crossing number and the four lowest global strip addresses that started a hit in either sample of the
-crossing, packed from ``strip0`` with one valid bit each. Its layout is given under Word formats in the specification. A
-fifth and later strip of a crossing is left out of ``tp_word`` but is still measured and read out. The latency from the
-phase-0 sample to ``tp_valid`` is 11 cycles, against the limit of 12.
+crossing, packed from ``strip0`` with one valid bit each. The strip field of an entry that is not valid is 0. The layout is
+given under Word formats in the specification. A fifth and later strip of a crossing is left out of ``tp_word`` but is
+still measured and read out.
+
+A crossing shortened to one sample by ``sample_bcr`` is on ``tp_word`` in cycle ``c+11`` only, and crossing 0, which
+starts with the next sample, follows in cycles ``c+12`` and ``c+13``. ``tp_valid`` can then be high in two consecutive
+cycles.
+
+With ``tp_enable`` clear, ``tp_word`` still follows the crossings and ``tp_valid`` stays low. ``tp_word`` has no reset
+value, so read it only with ``tp_valid``.
 
 L0 requests and readout
 -----------------------
@@ -225,14 +243,17 @@ L0 requests and readout
 Requests
 ~~~~~~~~
 
-A request is accepted at an edge at which ``l0_valid`` and ``l0_ready`` are both high, and ``l0_bcid`` is taken at that
-edge. ``l0_ready`` is high while the request queue (``REQUEST_QUEUE_DEPTH``, 8 entries) has room and the core is out of
-reset, and it does not depend on ``l0_valid``. Every accepted request gets one response unless a core reset discards it,
-and the responses come in the order of acceptance.
+A request is accepted at an edge at which ``l0_valid`` and ``l0_ready`` are both high. ``l0_bcid`` is sampled only at
+that edge, so you may change or withdraw a request that has not been accepted. The request queue holds up to
+``REQUEST_QUEUE_DEPTH`` (8) accepted requests that are not yet fully answered, the one being answered included.
+``l0_ready`` is a register output. It is high in a cycle when the queue held fewer than eight requests after the previous
+edge and the core is out of reset, and it never depends on ``l0_valid`` in the same cycle. Every accepted request gets one
+response unless a core reset discards it, and the responses come in the order of acceptance.
 
-At acceptance the matcher turns ``l0_bcid`` into an age in crossings. It compares ``l0_bcid`` with the crossing number
-``n`` of the sample captured at the same edge and with ``L``, the length of the last complete orbit. ``L`` is the crossing
-number reached when the last ``sample_bcr`` came, plus one, and it is 4096 after a core reset.
+At acceptance the matcher turns ``l0_bcid`` into an age in crossings. It uses the crossing number ``n`` of the sample
+captured at the accepting edge, and ``L``, the length of the last orbit that ended at or before that edge. ``L`` is the
+crossing number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``. After a core
+reset ``L`` is 0, because crossing numbers from before the reset name nothing.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +271,9 @@ number reached when the last ``sample_bcr`` came, plus one, and it is 4096 after
      - none
      - treated as retired
 
-The request's crossing count is the current count minus its age. The request then falls into one of three kinds.
+Until the first orbit after a reset has ended, every request with ``l0_bcid`` above ``n`` is therefore retired. The
+request's crossing count is the current crossing count minus its age. The request then falls into one of three kinds, and
+the first row that matches applies.
 
 .. list-table::
    :header-rows: 1
@@ -259,33 +282,45 @@ The request's crossing count is the current count minus its age. The request the
      - Condition
      - Response
    * - retired
-     - age greater than ``max_latency``
-     - header with the retired bit set and a hit count of 0, sent in turn without waiting
+     - age greater than the maximum latency
+     - header with the retired bit set, a hit count of 0, and the lost and dropped bits clear, sent in turn without waiting
    * - order
-     - crossing count equal to or older than that of the last accepted request of the served kind
-     - header with the order bit set and a hit count of 0, sent in turn without waiting
+     - age equal to or greater than the present age of the last accepted request of the served kind
+     - header with the order bit set, a hit count of 0, and the lost and dropped bits clear, sent in turn without waiting
    * - served
      - any other request
      - header and the hits of the crossing, sent once the crossing is at least D (32 crossings) old
 
-The minimum L0 latency is therefore D, which is 32 crossings or 64 cycles, and the maximum is ``max_latency``.
+The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D. The present age of the last served
+request is counted in crossings and saturates at 2,047, so that a long pause between requests never makes a new request
+look older than it. The minimum L0 latency is D, which is 32 crossings or 64 cycles, and the maximum is the maximum
+latency. The time from acceptance to the header is not fixed, so wait for the header rather than count cycles.
+
+A request is classified with the ``max_latency`` in force at its acceptance, while retirement (see below) uses the value in
+force at the time. After you change ``max_latency``, wait for the larger of the old and new values, in crossings, before
+you rely on the retired bit, because crossings retired under a lower value read as clean empty crossings.
 
 Responses
 ~~~~~~~~~
 
-A response is a header followed by the hit words that the header counts (0 to 64). ``rd_data`` carries one word at every
-edge at which ``rd_valid`` and ``rd_ready`` are high. The hit words come from FIFO 0, 1, 2 and 3 in that order, and within
-a FIFO in ascending strip order, so a response lists its strips in ascending global address with each strip at most once.
-The hit words of a response follow each other without a gap across FIFO boundaries while ``rd_ready`` is high. A hit word
-carries the global strip address ``16k + local`` in bits 30:25. Markers are internal to the FIFOs and never appear on
-``rd_data``. The header and hit word layouts are given under Word formats in the specification.
+A response is a header followed by the hit words that the header counts (0 to 64). A word is transferred at every edge at
+which ``rd_valid`` and ``rd_ready`` are high, and ``rd_data`` holds its word while ``rd_valid`` is high and ``rd_ready``
+low. The hit words come from FIFO 0, 1, 2 and 3 in that order, and within a FIFO in ascending strip order, so a response
+lists its strips in ascending global address with each strip at most once. A hit word carries the global strip address
+``16k + local`` in bits 30:25. Markers are internal to the FIFOs and never appear on ``rd_data``. The header and hit word
+layouts are given under Word formats in the specification.
 
-For a served request, each FIFO contributes as follows.
+While ``rd_ready`` is high, the hit words of one response follow each other with no gap, across FIFO boundaries too.
+Gaps with ``rd_valid`` low can come before a header and between a header and its first hit word. ``rd_data`` has no reset
+value, so read it only with ``rd_valid``.
+
+For a served request, each FIFO's scanner skips the groups older than the crossing, and the next marker in FIFO ``k``
+decides its part of the response.
 
 .. list-table::
    :header-rows: 1
 
-   * - FIFO ``k`` holds
+   * - Next marker in FIFO ``k``
      - Hit words from FIFO ``k``
      - Header bits
    * - the group of the crossing
@@ -294,29 +329,49 @@ For a served request, each FIFO contributes as follows.
    * - a loss marker of the crossing
      - none
      - lost bit ``8+k`` set
-   * - a later crossing, or nothing
+   * - a later crossing, or the FIFO is empty
      - none
-     - lost bit ``8+k`` set only if the crossing lies inside a loss range of that FIFO
+     - lost bit ``8+k`` set if the scanner is inside a loss range
 
-Because every crossing that is D old is complete in every FIFO, an empty FIFO or a later group means that the partition had
-no hits in that crossing.
+A scanner is inside a loss range from the time it passes a loss marker, or from a flush, until it passes an ordinary
+marker. Because every crossing that is D old is complete in every FIFO, an empty FIFO or a later group outside a loss
+range means that the partition had no hits in that crossing. The flushed bit of a header is set when a flush happened
+since the previous header.
 
 Retirement
 ~~~~~~~~~~
 
-Groups older than ``max_latency`` that are also older than every accepted and unanswered request are discarded without a
+Groups older than ``max_latency`` that are also older than every accepted and unanswered request are skipped without a
 request. The group of an accepted request, and every newer group, stays in its FIFO until that request has been served.
+
+Flush
+~~~~~
+
+If ``rd_valid`` is high and ``rd_ready`` low at ``2 * max_latency + 1`` consecutive edges, the matcher flushes all four
+FIFOs at the last of those edges. The count then starts again, so a stall that goes on flushes again after another
+``2 * max_latency + 1`` edges. At a flush every read pointer moves to its write pointer, a group that is being written is
+cut off and the rest of its words are dropped, and every scanner enters a loss range.
+
+The response in progress keeps the length that its header announced. The word held on ``rd_data`` at the flush is still
+delivered, and every later hit word of that response is a void word (``32'h0000_0001``). The next header has the flushed
+bit set.
+
+Requests already accepted are answered from the emptied FIFOs. In each FIFO, a crossing up to the next marker written
+after the flush is flagged as lost, even one that had no hits, because the FIFO cannot tell. A group written after the
+flush is served normally.
 
 Register ring
 -------------
 
-The ring is one serial chain on ``clk_ring``, 1,611 bits long. It runs from ``ring_in`` through the top node, ``u_part0``,
-``u_part1``, ``u_part2`` and ``u_part3`` to ``ring_out``. Every node holds a shift register on ``clk_ring`` and a shadow
-copy on ``clk_core``, and the logic uses only the shadow copies. You write the ring by shifting in all 1,611 bits and then
-load every shadow copy with ``ring_update``.
+The ring is one serial chain on ``clk_ring`` of ``RING_LENGTH`` bits, which is 11 + 64 ``FIELD_WIDTH``. Each strip has
+``FIELD_WIDTH`` = ``SUM_WIDTH`` + 12 bits. At the planned ``SHAPER_WINDOW`` of 8, ``SUM_WIDTH`` is 13, ``FIELD_WIDTH`` is
+25 and ``RING_LENGTH`` is 1,611. The chain runs from ``ring_in`` through the top node, ``u_part0``, ``u_part1``,
+``u_part2`` and ``u_part3`` to ``ring_out``. Every node holds a shift register on ``clk_ring`` and a shadow copy on
+``clk_core``, and the logic uses only the shadow copies. You write the ring by shifting in all ``RING_LENGTH`` bits and
+then load every shadow copy with ``ring_update``.
 
 Chain positions count from ``ring_in``. Bit ``b`` of a node sits at the node's first position plus ``b``, so bit 0 of
-every field lies nearest ``ring_in``.
+every field lies nearest ``ring_in``. In the tables ``F`` stands for ``FIELD_WIDTH`` and ``S`` for ``SUM_WIDTH``.
 
 .. list-table::
    :header-rows: 1
@@ -324,24 +379,31 @@ every field lies nearest ``ring_in``.
    * - Node
      - Width
      - Chain positions
+     - At ``SHAPER_WINDOW`` 8
    * - top node
      - 11
      - 0 to 10
+     - 0 to 10
    * - ``u_part0``
-     - 400
+     - 16 ``F``
+     - 11 to 10 + 16 ``F``
      - 11 to 410
    * - ``u_part1``
-     - 400
+     - 16 ``F``
+     - 11 + 16 ``F`` to 10 + 32 ``F``
      - 411 to 810
    * - ``u_part2``
-     - 400
+     - 16 ``F``
+     - 11 + 32 ``F`` to 10 + 48 ``F``
      - 811 to 1210
    * - ``u_part3``
-     - 400
+     - 16 ``F``
+     - 11 + 48 ``F`` to 10 + 64 ``F``
      - 1211 to 1610
 
-Within a partition node, local strip ``s`` holds node bits ``25s`` to ``25s+24``. For global strip ``g = 16k + s`` of
-partition ``k`` the strip's 25 bits are therefore at chain positions ``11 + 25g`` to ``35 + 25g``.
+Within a partition node, local strip ``s`` holds node bits ``F s`` to ``F s + F - 1``. For global strip ``g = 16k + s`` of
+partition ``k`` the strip's field therefore starts at chain position ``p = 11 + F g`` (``11 + 25g`` at ``SHAPER_WINDOW``
+8).
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +420,8 @@ partition ``k`` the strip's 25 bits are therefore at chain positions ``11 + 25g`
      - 0 to 9
      - 10
      - 400
-     - Maximum L0 latency in crossings. Older requests and groups are retired, and a response stalled for more than
-       ``2 * max_latency`` cycles flushes the FIFOs.
+     - Maximum L0 latency in crossings. It sets the retired bit (a value below D acts as D there), the retirement of
+       unrequested groups and the flush count.
    * - top
      - ``tp_enable``
      - 10
@@ -368,55 +430,59 @@ partition ``k`` the strip's 25 bits are therefore at chain positions ``11 + 25g`
      - Enables ``tp_valid``
    * - partition
      - pedestal
-     - ``11 + 25g`` to ``20 + 25g``
+     - ``p`` to ``p + 9``
      - 10
      - 0
      - Subtracted from every sample of strip ``g``, with the result clamped at 0
    * - partition
      - threshold
-     - ``21 + 25g`` to ``33 + 25g``
-     - 13
-     - 8191
+     - ``p + 10`` to ``p + S + 9``
+     - ``S``
+     - all ones
      - Strip ``g`` is above threshold when its shaped sum is greater than this value
    * - partition
      - mask
-     - ``34 + 25g``
+     - ``p + S + 10``
      - 1
      - 1
      - When set, the strip is never above threshold
    * - partition
      - neighbor enable
-     - ``35 + 25g``
+     - ``p + S + 11``
      - 1
      - 0
      - When set, strip ``g`` is also armed while strip ``g - 1`` or ``g + 1`` is above threshold
 
-The reset value is that of the shadow copy after a core reset. The shift registers are not reset. The widths assume
-``SHAPER_WINDOW`` of 8, which gives a 13-bit threshold.
+At ``SHAPER_WINDOW`` 8 the threshold of strip ``g`` takes positions ``21 + 25g`` to ``33 + 25g`` with a reset value of
+8191, the mask is at ``34 + 25g`` and the neighbor enable at ``35 + 25g``. The reset value is that of the shadow copy after
+a core reset. The shift registers are not reset.
 
 Shifting
 ~~~~~~~~
 
 At a rising edge of ``clk_ring`` at which ``ring_shift`` is high and ``ring_busy`` is low, the whole chain moves by one
-position toward ``ring_out``. Position 0 takes ``ring_in``, and ``ring_out`` shows position 1610. To write the ring, shift
-1,611 times and present the bit for position 1610 first. The bit that you present at shift ``j``, counting from 0, ends at
-position ``1610 - j``.
+position toward ``ring_out``. Position 0 takes ``ring_in``, and ``ring_out`` shows the last position, ``RING_LENGTH - 1``.
+To write the ring, shift ``RING_LENGTH`` times and present the bit for the last position first. The bit that you present
+at shift ``j``, counting from 0, ends at position ``RING_LENGTH - 1 - j``.
 
-Before shift ``j``, ``ring_out`` shows the previous content of position ``1610 - j``, so the bits that come out during a
-write are the previous contents in the same order. This is the readback. Note that it shows the shift registers and not the
-shadow copies. After a core reset, for example, the shadow copies hold their reset values while the shift registers still
-hold the settings that you last wrote.
+Before shift ``j``, ``ring_out`` shows the previous content of position ``RING_LENGTH - 1 - j``, so the bits that come out
+during a write are the previous contents in the same order. This is the readback. Note that it shows the shift registers
+and not the shadow copies. After a core reset, for example, the shadow copies hold their reset values while the shift
+registers still hold the settings that you last wrote.
 
 Update
 ~~~~~~
 
 At a rising edge of ``clk_ring`` at which ``ring_update`` is high and ``ring_busy`` is low, every node starts its update
 handshake, and ``ring_busy`` goes high right after that edge. Each node loads its whole shift register into its shadow copy
-in one ``clk_core`` cycle, once its own synchronizer has seen the request. ``ring_busy`` falls when every node has
-finished its handshake. ``ring_busy`` is also high while the ring is in reset and while the core is in reset.
+in one ``clk_core`` cycle, once its own synchronizer has seen the request, and the new settings take effect from the cycle
+after that load. ``ring_busy`` falls when every node has finished its handshake. ``ring_busy`` is also high while the ring
+is in reset and while the core is in reset.
 
-While ``ring_busy`` is high, ``ring_shift`` and ``ring_update`` are ignored, so the chain cannot move while a shadow copy
-may still load. Wait for ``ring_busy`` to fall before the next shift or update.
+The top gates ``ring_shift`` and ``ring_update`` with ``ring_busy`` before they reach any node, so both are ignored while
+``ring_busy`` is high, and the chain cannot move while a shadow copy may still load. Wait for ``ring_busy`` to fall before
+the next shift or update. When ``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the
+shadow copies load the shifted contents.
 
 Scan
 ----
@@ -445,6 +511,107 @@ Every flop is on a scan chain, and every chain stays within one clock domain and
 Hold ``scan_en`` low in functional mode. In the RTL the scan outputs are tied low, and the flow replaces the flops and
 stitches the chains.
 
+Resets
+------
+
+Both resets are asynchronous and active low. Each has a two-flop reset synchronizer at the top in its own domain, which
+asserts at once and releases on the second clock edge. ``rst_core_n`` is also brought into ``clk_ring`` through a plain
+two-flop synchronizer that feeds ``ring_busy``, so ``ring_busy`` follows the core reset two ``clk_ring`` edges late in
+both directions. Both clocks must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_core_n``
+     - 8 cycles of ``clk_core``
+     - Clears every control register on ``clk_core``, the pipeline flags included, and returns the shadow copies to their
+       reset values, with every strip masked. Hits and requests in flight, the FIFO contents and the response in progress
+       are lost.
+   * - ``rst_ring_n``
+     - 4 cycles of ``clk_ring``
+     - Clears the ring side of each handshake and the top's ring flags. The shift registers and shadow copies keep their
+       contents.
+
+E0 is the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 the first rising edge at
+least 6 ns after it rises. E3 is the second edge after E1. The core is in reset from E0 up to E3 and runs normally from
+E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and R3 of
+``clk_ring`` are defined the same way for ``rst_ring_n``, and the ring-side flops leave reset at R3.
+
+Core reset
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - Last transfer before the reset
+     - First transfer after the reset
+   * - ``sample_data``, ``sample_bcr``
+     - Hits, candidates and groups still in the pipeline at E0 are cleared, and hits not yet read out are lost.
+     - The sample captured at E3 is phase 0 of crossing number 0, with crossing count 0, and is the first sample that can
+       start a hit. A ``sample_bcr`` captured before E3 is ignored.
+   * - ``tp_word``, ``tp_valid``
+     - Cycle E0 at the latest, for the crossing whose phase-0 sample is captured at edge E0 - 11. ``tp_valid`` is low from
+       the cycle after E0.
+     - Cycle E3 + 11 at the earliest, for crossing 0. Every strip is masked after the reset, so no trigger primitive comes
+       until the shadow copies have been loaded again.
+   * - ``l0_bcid``, ``l0_valid``, ``l0_ready``
+     - Every request accepted at or before E0 and not yet answered is discarded. ``l0_ready`` is low from the cycle
+       after E0.
+     - Edge E3 + 1. ``l0_ready`` is high again in the cycle after E3. ``L`` is 0, so a request with ``l0_bcid`` above
+       ``n`` is retired.
+   * - ``rd_data``, ``rd_valid``, ``rd_ready``
+     - Edge E0 at the latest. The response in progress is cut off there, and ``rd_valid`` is low from the cycle after E0.
+     - The header of the first request accepted after the reset.
+   * - ``ring_shift``, ``ring_update``
+     - Still taken, while ``ring_busy`` is low, at the first two ``clk_ring`` edges at which ``rst_core_n`` is low.
+       ``ring_busy`` rises after the second of them, and both inputs are ignored from then on.
+     - The first rising edge of ``clk_ring`` at which ``ring_busy`` is low. ``ring_busy`` falls after the second
+       ``clk_ring`` edge at which ``rst_core_n`` is high again, or later while a handshake is still in progress.
+   * - ``ring_in``, ``ring_out``
+     - The shift registers keep their contents.
+     - Readback shows the settings that were last shifted in.
+
+The outcome of an update handshake depends on its phase when the core reset comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase at the core reset
+     - Outcome
+   * - idle, or the ring side has already dropped its request
+     - The shadow copies keep their reset values until the next update.
+   * - request high, whether or not the core has acknowledged
+     - The core loads the shift register once more after E3 and completes the handshake.
+
+This includes an update taken at one of the two ``clk_ring`` edges before ``ring_busy`` rises. An update requested while
+``ring_busy`` is high is ignored, so in every other case the strips stay masked after a core reset until you update the
+ring again.
+
+Ring reset
+~~~~~~~~~~
+
+The core keeps running, and no ``clk_core`` port sees the ring reset. The shift registers and shadow copies keep their
+contents, so ``ring_out`` still shows the previous contents.
+
+``ring_busy`` is high from R0 until the cycle after R2 at the earliest, and the first edge that takes ``ring_shift`` or
+``ring_update`` is R3 when no acknowledge is pending. A handshake that was in progress is cut short on the ring side. If
+the core had not yet seen the request, it still loads the unchanged shift register once, because the request was high for
+at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches. A core acknowledge that
+is still high after the reset keeps ``ring_busy`` high until it has dropped, and the first shift or update is then taken at
+the first edge at which ``ring_busy`` is low.
+
+Both resets
+~~~~~~~~~~~
+
+When both resets overlap an update handshake, the shadow copies end with either their reset values or the contents of the
+shift registers, and which one is free. Update the ring after such a reset.
+
 Where requests meet
 -------------------
 
@@ -463,11 +630,13 @@ Hit FIFOs and hit merger
      - The order is fixed. A word is read at the earliest in the cycle after it was written, and never in the cycle in
        which it is written.
    * - A group of ``n`` hit words reaches a FIFO without room
-     - The write control writes the group only if at least ``n + 2`` words are free. Otherwise the group is dropped. The
-       first dropped group leaves a loss marker with its crossing in its place and opens a loss range. Later groups are
-       dropped with nothing written until one fits, which closes the range. A request for any crossing in the range gets
-       lost bit ``8+k``, also when it is answered before the range has closed. A crossing that was written whole is not
-       flagged.
+     - The write control writes the group only if ``room`` is at least ``n + 2``, where ``room`` is 1,024 minus the
+       words from the scanner's read pointer to the write pointer. The read pointer is the oldest word that has been
+       neither read nor skipped, so prefetched words count as read and are already free. Otherwise the group is dropped.
+       The first dropped group leaves a loss marker with its crossing in its place and opens a loss range. Later groups
+       are dropped with nothing written until one fits, which closes the range. A request for any crossing in the range
+       gets lost bit ``8+k``, also when it is answered before the range has closed. A crossing that was written whole is
+       not flagged.
    * - A hit closes while its strip's buffer still holds the previous hit
      - The new hit is dropped. A buffer is free from the cycle after its word is written on ``hit_data``, so a hit that
        closes in that same cycle is dropped and one that closes in the next cycle is stored. The crossing's marker has its
@@ -484,13 +653,18 @@ L0 requests
 
    * - Case
      - Outcome
-   * - Request for a crossing older than ``max_latency``
+   * - Request for a crossing older than the maximum latency
      - Retired. Header with the retired bit set and a hit count of 0, in turn, without waiting for D.
+   * - Request that is both retired and out of order
+     - Retired. The order bit stays clear.
    * - Request for the same crossing as the last accepted served request
-     - Repeated. Header with the order bit set and a hit count of 0, in turn, without waiting. The crossing is not read
-       again.
+     - Repeated. Its age equals that request's present age. Header with the order bit set and a hit count of 0, in turn,
+       without waiting. The crossing is not read again.
    * - Request for a crossing older than the last accepted served request
      - Out of order. Same response as a repeated request.
+   * - Request long after the last served request
+     - The present age of the last served request stops at 2,047 crossings, so a later request that is not retired is
+       served and never classified as order.
    * - Request for a crossing younger than D
      - Too early. The request waits in the queue until its crossing is D old and is then served. Requests accepted after
        it wait behind it, because responses keep the order of acceptance.
@@ -498,20 +672,26 @@ L0 requests
      - The request names the crossing of that number in the previous orbit and is classified by that age. A crossing
        that has not yet arrived cannot be requested.
    * - ``l0_bcid`` above ``n`` and not below ``L``
-     - Bogus. Treated as retired.
+     - Bogus. Treated as retired. After a core reset ``L`` is 0, so this covers every ``l0_bcid`` above ``n`` until the
+       first orbit has ended.
    * - Request for a crossing with lost or dropped hits
      - Lossy. Lost bit ``8+k`` is set when FIFO ``k`` dropped the crossing's group, because it was full or flushed, and
        FIFO ``k`` then adds no hit words. Dropped bit ``4+k`` is set when partition ``k`` dropped hits of the crossing, and
-       its stored hits still follow.
+       its stored hits still follow. Retired and order headers have both sets of bits clear.
+   * - ``l0_bcid`` changes while ``l0_valid`` is high and ``l0_ready`` low
+     - Only the value at the accepting edge counts. A request can also be withdrawn before it is accepted.
    * - Request while the request queue is full
-     - ``l0_ready`` is low, and no request is accepted until an entry leaves the queue.
+     - ``l0_ready`` is low in every cycle that follows an edge after which the queue holds eight requests, and no request
+       is accepted at those edges. A request leaves the queue when its response has been fully transferred.
    * - Retirement of a group that an accepted request names
      - The group of an accepted request, and every newer group, stays in the FIFO until that request has been served.
-   * - ``rd_valid`` high with ``rd_ready`` low for more than ``2 * max_latency`` cycles in a row
-     - Flush. The matcher empties all four FIFOs. A group that was being written is cut off and the rest of its words are
-       dropped. The response in progress still delivers the number of words that its header announced, and every hit word
-       lost by the flush is replaced by a void word (``32'h0000_0001``). The next header has the flushed bit set.
-       Requests already accepted are answered from the emptied FIFOs with their lost bits set.
+   * - ``max_latency`` is changed with requests and groups in flight
+     - A request keeps the classification from its acceptance. Retirement of groups follows the new value at once. Wait
+       for the larger of the old and new values before you rely on the retired bit.
+   * - ``rd_valid`` high with ``rd_ready`` low at ``2 * max_latency + 1`` consecutive edges
+     - Flush at the last of those edges, as described under Flush. The response in progress keeps its announced length,
+       with void words in place of the hit words after the one held at the flush, and the next header has the flushed
+       bit set.
 
 Ring
 ~~~~
@@ -523,237 +703,156 @@ Ring
    * - Case
      - Outcome
    * - ``ring_update`` while ``ring_busy`` is high
-     - Ignored. This covers an update in progress, a ring reset and a core reset, so after a core reset the strips stay
-       masked until you update the ring again.
+     - Ignored. This covers an update in progress, a ring reset and a core reset.
+   * - ``ring_update`` while the core is in reset
+     - Ignored once ``ring_busy`` is high. An update taken at the two ``clk_ring`` edges before ``ring_busy`` rises leaves
+       its request high, and the core loads the shift register after E3.
    * - ``ring_shift`` while ``ring_busy`` is high
      - Ignored. The chain does not move.
+   * - ``ring_shift`` and ``ring_update`` at the same edge
+     - Both are taken. The chain moves by one position, and the shadow copies load the shifted contents.
    * - Two nodes load their settings in different cycles
-     - Each node loads when its own synchronizer sees the request, so the five nodes can load up to two ``clk_core``
-       cycles apart. In those cycles a strip uses its own node's settings, and a neighbor flag from another partition was
-       computed with that partition's settings, old or new. A hit that starts in those cycles is measured with whichever
-       settings its strip had. The testbench does not judge hits that start within two cycles of a load.
-
-Resets
-------
-
-Both resets are asynchronous and active low, and each is synchronized at the top in its own domain. Both clocks must run
-while either reset is low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 68
-
-   * - Reset
-     - Minimum low time
-     - Effect
-   * - ``rst_core_n``
-     - 8 cycles of ``clk_core``
-     - Clears every control register on ``clk_core`` and returns the shadow copies to their reset values, with every
-       strip masked. Hits and requests in flight, the FIFO contents and the response in progress are lost.
-   * - ``rst_ring_n``
-     - 4 cycles of ``clk_ring``
-     - Clears the ring side of each handshake and the top's ring flags. The shift registers and shadow copies keep their
-       contents.
-
-The edges E0, E1 and E3 are those of the specification, under Resets. E0 is the first rising edge of ``clk_core`` after
-``rst_core_n`` falls, E1 is the first rising edge at which ``rst_core_n`` is high again, and E3 is the second edge after
-E1. The core is in reset from E0 up to E3 and runs normally from E3.
-
-Core reset
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 41 41
-
-   * - Port
-     - Last transfer before the reset
-     - First transfer after the reset
-   * - ``sample_data``, ``sample_bcr``
-     - The last crossing sent on ``tp_word`` is the one whose phase-0 sample is captured 11 edges before E0. Hits not yet
-       read out at E0 are lost.
-     - The sample captured at E3 is phase 0 of crossing number 0, with crossing count 0.
-   * - ``tp_word``, ``tp_valid``
-     - Cycle E0. ``tp_valid`` is low from the cycle after E0.
-     - Cycle E3 + 11 at the earliest, for crossing 0. Because every strip is masked after the reset, no trigger primitive
-       comes until the ring has been updated.
-   * - ``l0_bcid``, ``l0_valid``, ``l0_ready``
-     - Edge E0. Every request accepted at or before E0 and not yet answered is discarded, and ``l0_ready`` is low from
-       the cycle after E0.
-     - Edge E3 + 1. ``l0_ready`` rises in the cycle after E3.
-   * - ``rd_data``, ``rd_valid``, ``rd_ready``
-     - Edge E0. The response in progress is cut off there, and ``rd_valid`` is low from the cycle after E0.
-     - The header of the first request accepted after the reset.
-   * - ``ring_shift``, ``ring_update``
-     - Ignored from the moment ``rst_core_n`` falls, because ``ring_busy`` goes high.
-     - The first rising edge of ``clk_ring`` at which ``ring_busy`` is low. ``ring_busy`` stays high until two or three
-       ``clk_ring`` edges after ``rst_core_n`` rises, and longer while a handshake is still in progress.
-   * - ``ring_in``, ``ring_out``
-     - The shift registers keep their contents.
-     - Readback shows the settings that were last shifted in.
-
-A handshake that was in progress at the core reset completes after E3, and the core then loads the shift register into the
-shadow copy.
-
-Ring reset
-~~~~~~~~~~
-
-The core keeps running, and no ``clk_core`` port sees the ring reset. ``ring_busy`` is high during the reset, so
-``ring_shift`` and ``ring_update`` are ignored. The shift registers and shadow copies keep their contents. A handshake that
-was in progress is cut short on the ring side. If the core had not yet seen the request, it still loads the unchanged
-shift register once, because the request was high for at least one ``clk_ring`` cycle. A core acknowledge that is still high
-after the reset keeps ``ring_busy`` high until it has dropped.
+     - Each node loads when its own synchronizer sees the request, so the five nodes load at most one ``clk_core`` cycle
+       apart. In that cycle a strip uses its own node's settings, and a neighbor flag from another partition was computed
+       with that partition's settings, old or new. A hit that starts then is measured with whichever settings its strip
+       had. The testbench does not judge hits whose window overlaps the cycles from the first node's load to two cycles
+       after the last.
+   * - Core reset during an update handshake
+     - Given by the handshake table under Core reset.
+   * - Both resets overlap an update handshake
+     - Free, as given under Both resets.
 
 Partition ports
 ---------------
 
 ``tpg_partition`` is hardened once and placed four times, as ``u_part0`` (south) to ``u_part3`` (north). Partition ``k``
-holds strips ``16k`` to ``16k+15`` and takes ``sample_data[160k+159:160k]`` of the top. Its budgets are derived from the
-top floorplan for the worst of its four placed contexts and are not locked. An empty edge below is not yet fixed by the
-floorplan.
+holds strips ``16k`` to ``16k+15`` and takes ``sample_data[160k+159:160k]`` of the top. The pin edges of the partition and
+its budgets, which are derived from the top floorplan for the worst of its four placed contexts and are not locked, are
+given in the floorplan chapter.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 6 6 10 12 50
+   :widths: 16 6 6 12 60
 
    * - Port
      - Width
      - Dir
-     - Edge
      - Clock
      - Meaning
    * - ``clk_core``
      - 1
      - in
-     - east, middle
      - clock
      - Core clock
    * - ``clk_ring``
      - 1
      - in
-     - 
      - clock
      - Ring clock
    * - ``rst_core_n``
      - 1
      - in
-     - 
      - ``clk_core``
      - Synchronous core reset from the top's synchronizer, low at edges E0 to E2
    * - ``rst_ring_n``
      - 1
      - in
-     - 
      - ``clk_ring``
-     - Synchronous ring reset from the top's synchronizer
+     - Synchronous ring reset from the top's synchronizer, low at edges R0 to R2
    * - ``sample_data``
      - 160
      - in
-     - west
      - ``clk_core``
      - Local strip ``s`` in bits ``10s+9`` to ``10s``
    * - ``sample_bcr``
      - 1
      - in
-     - 
      - ``clk_core``
      - As at the top, in the same cycle for every partition
    * - ``nbr_lo_in``
      - 1
      - in
-     - south
      - ``clk_core``
      - Above flag of the strip below local strip 0, from ``nbr_hi_out`` of partition ``k-1``. Tied low on ``u_part0``.
    * - ``nbr_lo_out``
      - 1
      - out
-     - south
      - ``clk_core``
      - Above flag of local strip 0, from the threshold register
    * - ``nbr_hi_in``
      - 1
      - in
-     - north
      - ``clk_core``
      - Above flag of the strip above local strip 15, from ``nbr_lo_out`` of partition ``k+1``. Tied low on ``u_part3``.
    * - ``nbr_hi_out``
      - 1
      - out
-     - north
      - ``clk_core``
      - Above flag of local strip 15, from the threshold register
    * - ``cand_valid``
      - 4
      - out
-     - east
      - ``clk_core``
      - Bit ``j`` set when candidate ``j`` is present, packed from ``j = 0``
    * - ``cand_strip``
      - 16
      - out
-     - east
      - ``clk_core``
-     - Bits ``4j+3`` to ``4j`` hold the ``j``-th lowest local strip that started a hit in the crossing
+     - Bits ``4j+3`` to ``4j`` hold the ``j``-th lowest local strip that started a hit in the crossing, or 0 when
+       candidate ``j`` is not present
    * - ``hit_valid``
      - 1
      - out
-     - east
      - ``clk_core``
      - ``hit_data`` holds a word
    * - ``hit_data``
      - 32
      - out
-     - east
      - ``clk_core``
      - Marker or hit word, with the local strip address
    * - ``ring_in``
      - 1
      - in
-     - south
      - ``clk_ring``
      - Serial data into bit 0 of the node, from the previous node
    * - ``ring_out``
      - 1
      - out
-     - north
      - ``clk_ring``
-     - Bit 399 of the node, to the next node
+     - Bit 16 ``FIELD_WIDTH`` - 1 of the node (399 at ``SHAPER_WINDOW`` 8), to the next node
    * - ``ring_shift``
      - 1
      - in
-     - 
      - ``clk_ring``
-     - Shift, broadcast from the top
+     - Shift, broadcast from the top after the top has gated it with its ``ring_busy``
    * - ``ring_update``
      - 1
      - in
-     - 
      - ``clk_ring``
-     - Update, broadcast from the top
+     - Update, broadcast from the top after the top has gated it with its ``ring_busy``
    * - ``ring_busy``
      - 1
      - out
-     - 
      - ``clk_ring``
-     - The node is busy, while its request or its synchronized acknowledge is high
+     - This node's handshake only, high while its request or its synchronized acknowledge is high
    * - ``scan_en``
      - 1
      - in
-     - 
      - 
      - Shift mode, and test enable of every clock gate
    * - ``scan_in``
      - 5
      - in
      - 
-     - 
      - Chains 0 to 3 on ``clk_core``, chain 4 on ``clk_ring``
    * - ``scan_out``
      - 5
      - out
      - 
-     - 
      - Chain outputs, in the same order
+
+Because the top gates ``ring_shift`` and ``ring_update``, a partition sees them only while the top's ``ring_busy`` is low.
+The partition's own ``ring_busy`` does not include the resets or the other nodes.
 
 Timing at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,7 +862,8 @@ in cycle ``c+5``, and the neighbor partition captures them at edge ``c+5`` into 
 is therefore one cycle from register to register, and every strip sees its neighbors' flags from the same sample.
 
 For the crossing whose phase-0 sample is captured at edge ``c``, ``cand_valid`` and ``cand_strip`` hold the crossing's
-candidates in cycles ``c+9`` and ``c+10``. They load once per crossing.
+candidates in cycles ``c+9`` and ``c+10``. They load once per crossing. A crossing shortened to one sample by
+``sample_bcr`` holds them in cycle ``c+9`` only.
 
 ``hit_data`` carries one word in every cycle in which ``hit_valid`` is high, and there is no back-pressure. Each crossing
 with at least one hit start gives a marker and then its stored hit words in ascending strip order, and crossings come in
@@ -775,7 +875,8 @@ Partition reset
 ~~~~~~~~~~~~~~~
 
 The partition does not synchronize its resets again. While its ``rst_core_n`` is low it clears its control registers on
-``clk_core``, and ``hit_valid`` is low from the cycle after E0. It leaves reset at E3, in the same cycle as the top and the
-other partitions. The sample captured at E3 is phase 0 of crossing number 0, so its neighbor flags are on ``nbr_*_out`` in
-cycle E3 + 5 and the candidates of crossing 0 in cycles E3 + 9 and E3 + 10. The ring reset acts on the ring side of the
-node only.
+``clk_core``, the pipeline flags included, so ``nbr_lo_out``, ``nbr_hi_out``, ``cand_valid`` and ``hit_valid`` are low
+from the cycle after E0. It leaves reset at E3, in the same cycle as the top and the other partitions. Samples captured
+before E3 cannot raise ``above``, so ``nbr_*_out`` stays low up to cycle E3 + 4. The sample captured at E3 is phase 0 of
+crossing number 0, its neighbor flags are on ``nbr_*_out`` in cycle E3 + 5, and the candidates of crossing 0 are on
+``cand_*`` in cycles E3 + 9 and E3 + 10. The ring reset acts on the ring side of the node only.

@@ -383,7 +383,8 @@ The request's crossing count is the current count minus the age. The request is 
 
 The first matching row applies, and a retired or order header has its lost and dropped bits clear. The age of the last
 request of the third kind is counted in crossings and saturates at 2,047, so that a long pause never makes a new request
-look older. The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D.
+look older. The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D. This value is used wherever the
+maximum latency appears: classification, retirement and the flush.
 
 A request younger than D waits in the queue and is served when its crossing is D crossings old, so the minimum L0
 latency is D = 32 crossings and the maximum is ``max_latency``. Retired and order responses are sent in turn, without
@@ -418,7 +419,8 @@ marker. Because every crossing that is D old is complete, an empty FIFO or a new
 hits in that partition.
 
 The response is a header and then the hit words of FIFO 0, 1, 2 and 3 in that order. A word is transferred at a clock
-edge with ``rd_valid`` and ``rd_ready`` high, and ``rd_data`` holds while ``rd_valid`` is high and ``rd_ready`` low.
+edge with ``rd_valid`` and ``rd_ready`` high. Once ``rd_valid`` is high, it stays high and ``rd_data`` holds until the
+word is transferred.
 The hit words of one response follow each other with no gap while ``rd_ready`` is high, across FIFO boundaries too,
 because every FIFO's scanner prefetches its first words before the header is sent. Gaps can come before a header, and
 between a header and its first hit word. ``rd_data`` has no reset value and is read only with ``rd_valid``.
@@ -433,7 +435,7 @@ been served.
 Flush
 ~~~~~
 
-If ``rd_valid`` is high and ``rd_ready`` low at ``2 * max_latency + 1`` consecutive clock edges, the matcher flushes all
+If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus one consecutive clock edges, the matcher flushes all
 four FIFOs at the last of those edges, and the count starts again. Every read pointer moves to its write pointer, a group
 being written is cut off and the rest of its words are dropped, and every scanner enters a loss range. The word held on
 ``rd_data`` at the flush is still delivered, and every later hit word of the response in progress is a void word
@@ -544,8 +546,8 @@ its synchronizer. Data pipelines (sample registers, shaper history, hit fields, 
 not reset, and every output derived from them is qualified by a valid or a count that reset clears.
 
 Take E0 as the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 as the first rising
-edge at least 6 ns after it rises. The core is in reset from E0 up to E3, the second edge after E1, and runs normally
-from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and
+edge at least 6 ns after it rises. E2 is the edge after E1. The core is in reset from E0 up to E3, the edge after E2, and runs
+normally from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and
 R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``.
 
 Core reset alone
@@ -556,8 +558,8 @@ A request accepted at or before E0 is discarded and never answered, and a respon
 is high again in the cycle after E3, so the first request can be accepted at the edge after E3. The reset also clears
 the pipeline flags (``above``, ``nbr_*_out``, ``armed``, starts, windows, ``cand_valid``, ``hit_valid``).
 
-The ring shift registers are untouched. ``ring_busy`` rises after the second ``clk_ring`` edge at which ``rst_core_n``
-is low, and falls after the second ``clk_ring`` edge at which it is high again, so a shift or update at the two
+The ring shift registers are untouched. ``ring_busy`` rises after the second ``clk_ring`` edge at least 6 ns after
+``rst_core_n`` falls, and falls after the second ``clk_ring`` edge at least 6 ns after it rises, so a shift or update at the two
 ``clk_ring`` edges before ``ring_busy`` rises is still taken. The outcome of a handshake depends on its phase when the core
 reset comes:
 
@@ -578,7 +580,8 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The core keeps running and its shadow copies keep their values. ``ring_busy`` is high from R0 until the cycle after R2
-at the earliest, and the first edge that takes ``ring_shift`` or ``ring_update`` is R3 when no acknowledge is pending. A
+at the earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when
+no acknowledge is pending. A
 handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
 high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core
 loads the unchanged shift register once. A core acknowledge still high after the reset keeps ``ring_busy`` high until it
