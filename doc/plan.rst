@@ -141,7 +141,8 @@ Hit start
 
 A hit of strip ``i`` starts in cycle ``t`` (its start register is high in cycle ``t``) when ``armed(i)`` was high in cycle
 ``t-1``, was low in cycle ``t-2``, and no hit of strip ``i`` started in cycles ``t-HIT_WINDOW`` to ``t-1``. A rising edge
-of ``armed`` while the strip's window is open is ignored, and a strip can start at most once per ``HIT_WINDOW`` cycles.
+of ``armed`` while the strip's window is open is ignored, and two starts of one strip are at least ``HIT_WINDOW + 1``
+cycles apart.
 This one start signal drives the address selection, the peak finder and the hit merger.
 
 The *first sample* of a hit is the sample whose ``armed`` rose. The hit belongs to the crossing of its first sample and
@@ -166,7 +167,8 @@ Address selection
 For each crossing the partition registers the four lowest-numbered strips that started a hit at either of the crossing's
 two samples. ``cand_strip[4j+3:4j]`` holds the j-th lowest local strip number and ``cand_valid[j]`` tells that it is
 present. Valid entries are packed from ``j = 0``, and the strip field of an entry that is not valid is 0. The registers load once per crossing, in cycle ``c+8`` for the crossing
-whose phase-0 sample was at the port in cycle ``c``, and hold for two cycles. A fifth and later strip in a crossing is not
+whose phase-0 sample was at the port in cycle ``c``, and hold for two cycles. ``cand_strip`` has no reset value and is
+read only with ``cand_valid``, like ``hit_data`` with ``hit_valid``. A fifth and later strip in a crossing is not
 sent as a trigger primitive, but its hit is still measured and read out.
 
 Hit merger
@@ -180,8 +182,11 @@ the group queue (depth ``GROUP_QUEUE_DEPTH``) with its crossing number, crossing
 stored, and the dropped mark. A crossing without a start writes nothing.
 
 The merger takes groups from the queue in crossing order and writes, one word per cycle with ``hit_valid`` high, a marker
-word and then the stored hit words of the group in ascending strip order. A buffer is free from the cycle after its word
-is written. The marker's hit count is the number of hit words that follow it, so a dropped hit is counted only in the
+word and then the stored hit words of the group in ascending strip order. A crossing enters the queue in the cycle after
+its last hits close. In each cycle the merger writes the next stored hit of the group in progress, or else the marker of
+the oldest group that has entered the queue by that cycle, one entering in that same cycle included. A buffer is free
+from the cycle after its word is on ``hit_data``. Because drops depend on these cycles, the reference model follows the
+same rule. The marker's hit count is the number of hit words that follow it, so a dropped hit is counted only in the
 dropped flag. A crossing whose hits were all dropped writes a marker with a hit count of 0 and the dropped flag set.
 
 The queue cannot overflow. Let group g be the oldest waiting at time T, with E groups waiting. At most one crossing closes
@@ -189,7 +194,7 @@ every two cycles, so g arrived at least 2(E-1) cycles before T, and the merger w
 words were the markers of the E' groups waiting when g arrived, at most 16 stored hit words (there are 16 buffers), and the
 marker of g. Hence 2(E-1) <= E' + 17, or E' >= 2E - 19. If E reached 19, an earlier time would have had at least 19
 groups waiting, and so on back to reset, where the queue is empty. E therefore never exceeds 18. The depth of 20 leaves one
-entry for a crossing shortened by ``sample_bcr`` and one spare. The bench asserts that no crossing is lost this way (a
+entry for a crossing shortened by ``sample_bcr`` and one spare, so ``sample_bcr`` must come at most once in 64 crossings. The bench asserts that no crossing is lost this way (a
 request at the minimum latency must see every hit that was not dropped).
 
 Completion bound D
@@ -584,8 +589,7 @@ at the earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and t
 no acknowledge is pending. A
 handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
 high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core
-loads the unchanged shift register once. A core acknowledge still high after the reset keeps ``ring_busy`` high until it
-has dropped.
+loads the unchanged shift register once.
 
 When both resets overlap a handshake, the shadow copies end with either their reset values or the shift register
 contents, and the order is free. Update the ring after such a reset.
