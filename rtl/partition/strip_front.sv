@@ -10,6 +10,7 @@ module strip_front #(
     input  logic [9:0]           pedestal,
     input  logic [SUM_WIDTH-1:0] threshold,
     input  logic                 mask,
+    input  logic                 live,
     output logic [SUM_WIDTH-1:0] sum,
     output logic                 above
 );
@@ -45,7 +46,7 @@ module strip_front #(
         if (!rst_n) begin
             above <= 1'b0;
         end else begin
-            above <= (sum > threshold) & ~mask;
+            above <= (sum > threshold) & ~mask & live;
         end
     end
 

@@ -56,6 +56,7 @@ module tpg_partition #(
     logic                                    first;
     logic [CLOSE_STAGE-1:2]                  first_flag;
     logic [CLOSE_STAGE-1:2]                  bcr_flag;
+    logic [4:1]                              live;
     logic [15:0][SUM_WIDTH-1:0]              sum;
     logic [15:0]                             above;
     logic [15:0]                             start_next;
@@ -126,6 +127,15 @@ module tpg_partition #(
         end
     end
 
+    // Mark the samples captured since reset, aligned with the shaper's sum
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            live <= '0;
+        end else begin
+            live <= {live[3:1], 1'b1};
+        end
+    end
+
     // Strip lanes: pedestal, shaper and threshold
     for (genvar i = 0; i < 16; i++) begin : g_front
         strip_front #(
@@ -138,6 +148,7 @@ module tpg_partition #(
             .pedestal  (pedestal[i]),
             .threshold (threshold[i]),
             .mask      (mask[i]),
+            .live      (live[4]),
             .sum       (sum[i]),
             .above     (above[i])
         );
