@@ -275,7 +275,7 @@ Readout header (first word of each response on ``rd_data``):
    * - 3
      - retired: the crossing was older than ``max_latency`` when the request was accepted
    * - 2
-     - order: the request repeated or preceded the previous accepted request
+     - order: the request repeated or preceded the last accepted request that was neither retired nor order
    * - 1
      - flushed: a flush happened since the previous header
    * - 0
@@ -359,8 +359,8 @@ Requests
 
 A request is accepted when ``l0_valid`` and ``l0_ready`` are high at a clock edge. ``l0_bcid`` is sampled only at that
 edge, so you may change or withdraw a request that has not been accepted. The request queue holds up to eight accepted
-requests that are not yet fully answered, the one being answered included. ``l0_ready`` is a register output, high when
-the queue held fewer than eight requests after the previous edge and the core is out of reset. Requests are answered in
+requests whose header has not yet been sent. ``l0_ready`` is a register output, high when the queue held fewer than eight
+requests after the previous edge and the core is out of reset. Requests are answered in
 the order they are accepted, each with one response.
 
 At acceptance the matcher computes the request's age in crossings from the crossing number ``n`` of the sample captured
@@ -386,7 +386,8 @@ The request's crossing count is the current count minus the age. The request is 
    * - otherwise
      - the hits of the crossing, served once its age is at least D
 
-The first matching row applies, and a retired or order header has its lost and dropped bits clear. The age of the last
+The first matching row applies, and a retired or order header has its lost and dropped bits clear. A retired request
+whose ``l0_bcid`` names no crossing counts as retired, not as order. The age of the last
 request of the third kind is counted in crossings and saturates at 2,047, so that a long pause never makes a new request
 look older. The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D. This value is used wherever the
 maximum latency appears: classification, retirement and the flush.
@@ -433,8 +434,9 @@ between a header and its first hit word. ``rd_data`` has no reset value and is r
 Retirement
 ~~~~~~~~~~
 
-A scanner also skips, without a request, every group older than ``max_latency`` that is older than every accepted and
-unanswered request. The group of an accepted request, and every newer group, stays in the FIFO until that request has
+A scanner also skips, without a request, every group older than the maximum latency that is older than every accepted and
+unanswered request. It does so at the earliest when the group's age exceeds the maximum latency by one crossing, which
+covers a request that is still being classified, and at one group every two cycles. The group of an accepted request, and every newer group, stays in the FIFO until that request has
 been served.
 
 Flush
@@ -444,10 +446,10 @@ If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus o
 four FIFOs at the last of those edges, and the count starts again. Every read pointer moves to its write pointer, a group
 being written is cut off and the rest of its words are dropped, and every scanner enters a loss range. The word held on
 ``rd_data`` at the flush is still delivered, and every later hit word of the response in progress is a void word
-(``32'h0000_0001``), so that the response still has the length its header announced. The next header has the flushed bit
-set. Requests already accepted are answered from the emptied FIFOs: a crossing up to the next marker written after the
-flush is flagged as lost, even one that had no hits, because the FIFO cannot tell, and a group written after the flush
-is served normally.
+(``32'h0000_0001``), so that the response still has the length its header announced. The next header sent has the flushed bit
+set. Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits
+and all four lost bits set. A request accepted later is served from the FIFOs, and a crossing up to the next marker that
+a FIFO writes after the flush is flagged as lost in that FIFO, even one that had no hits, because the FIFO cannot tell.
 
 Register ring
 -------------
@@ -548,7 +550,7 @@ clocks must run while a reset is low.
 
 Eight core cycles cover the synchronizer, and four ring cycles let a pending acknowledge from the core come back through
 its synchronizer. Data pipelines (sample registers, shaper history, hit fields, SRAM contents, ring shift registers) are
-not reset, and every output derived from them is qualified by a valid or a count that reset clears.
+not reset, while the ``sample_bcr`` register is a control flag and is, and every output derived from them is qualified by a valid or a count that reset clears.
 
 Take E0 as the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 as the first rising
 edge at least 6 ns after it rises. E2 is the edge after E1. The core is in reset from E0 up to E3, the edge after E2, and runs

@@ -1,0 +1,102 @@
+// Hit FIFO write control
+
+module hit_fifo_write #(
+    parameter logic [1:0] PARTITION = 2'd0
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // hit words from the partition
+    input  logic        hit_valid,
+    input  logic [31:0] hit_data,
+
+    // read side
+    input  logic [10:0] free_pointer,
+    input  logic        flush,
+    output logic [10:0] write_pointer,
+    output logic [10:0] visible_pointer,
+
+    // macro write port
+    output logic [1:0]  write_bank,
+    output logic [8:0]  write_addr,
+    output logic [31:0] write_data
+);
+
+    logic        is_marker;
+    logic [4:0]  hit_count;
+    logic [10:0] room;
+    logic        group_fits;
+    logic        in_loss;
+    logic        accepting;
+    logic        write_word;
+    logic        loss_marker;
+    logic [10:0] room_sum;
+
+    assign is_marker = hit_data[31];
+    assign hit_count = hit_data[6:2];
+
+    // Check the room of a group at its marker
+    // A flush empties the FIFO behind the write pointer, so every group fits in that cycle.
+    assign group_fits = flush | (room >= {6'd0, hit_count} + 11'd2);
+
+    assign loss_marker = hit_valid & is_marker & ~group_fits & ~in_loss;
+    assign write_word = hit_valid & (is_marker ? (group_fits | ~in_loss) : (accepting & ~flush));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accepting <= 1'b0;
+            in_loss <= 1'b0;
+        end else if (hit_valid && is_marker) begin
+            accepting <= group_fits;
+            in_loss <= ~group_fits;
+        end else if (flush) begin
+            accepting <= 1'b0;
+        end
+    end
+
+    // Register the write at the macro pins
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_bank <= 2'b00;
+        end else begin
+            write_bank <= {write_word & write_pointer[9], write_word & ~write_pointer[9]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_addr <= write_pointer[8:0];
+        write_data[31] <= is_marker;
+        write_data[30:29] <= is_marker ? hit_data[30:29] : PARTITION;
+        write_data[28:7] <= hit_data[28:7];
+        write_data[6:2] <= loss_marker ? 5'd0 : hit_count;
+        write_data[1] <= hit_data[1] & ~loss_marker;
+        write_data[0] <= loss_marker;
+    end
+
+    // Advance the write pointer
+    // A word is readable from the cycle after it reaches the macro pins, so the read side sees the pointer one cycle late.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 11'd0;
+            visible_pointer <= 11'd0;
+        end else begin
+            write_pointer <= write_pointer + {10'd0, write_word};
+            visible_pointer <= write_pointer;
+        end
+    end
+
+    // Compute the room after this cycle's write
+    // Fold this cycle's write into the carry-in, so that the room takes one adder.
+    assign room_sum = free_pointer + ~write_pointer + {10'd0, ~write_word};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            room <= 11'd1024;
+        end else if (flush) begin
+            room <= write_word ? 11'd1023 : 11'd1024;
+        end else begin
+            room <= {~room_sum[10], room_sum[9:0]};
+        end
+    end
+
+endmodule
