@@ -1,0 +1,100 @@
+# Cukai-TPG build
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# Partition flow
+PARTITION_WORK = build/partition
+PARTITION_CONFIG = flow/partition/config.mk
+PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_WORK)
+PARTITION_RESULTS = $(PARTITION_WORK)/results/sky130hd/tpg_partition/base
+PARTITION_LOGS = $(PARTITION_WORK)/logs/sky130hd/tpg_partition/base
+PARTITION_REPORTS = $(PARTITION_WORK)/reports/sky130hd/tpg_partition/base
+PARTITION_STAGES = 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
+
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place \
+	partition-views partition-report partition-check-logs partition-check-floorplan partition-clean ci-flow check-floorplan-fails check-logs-fails
+
+partition-synth:
+	$(PARTITION_FLOW) synth
+
+partition-floorplan:
+	$(PARTITION_FLOW) floorplan
+
+partition-global-place:
+	$(PARTITION_FLOW) 3_3_place_gp
+
+partition-place:
+	$(PARTITION_FLOW) place
+
+# Timing views and LEF of the partition for the top, one corner per session
+PARTITION_VIEWS = $(PARTITION_WORK)/views
+PARTITION_ABSTRACT_SOURCE ?= 3_place
+partition-views:
+	for corner in slow fast typ; do \
+		$(PARTITION_FLOW) run CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
+			PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/partition/abstract.tcl \
+			RUN_LOG_NAME_STEM=partition_views_$$corner || exit 1; \
+	done
+
+partition-report:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/partition/report.tcl RUN_LOG_NAME_STEM=partition_report
+
+partition-check-logs:
+	$(PYTHON) flow/common/check_logs.py --logs $(PARTITION_LOGS) --reports $(PARTITION_REPORTS) \
+		--stages $(PARTITION_STAGES) --checks 2_floorplan_checks.rpt 3_3_place_checks.rpt
+
+partition-check-floorplan:
+	FLOORPLAN_DB=$(PARTITION_RESULTS)/3_3_place_gp.odb FLOW_CONFIG=$(PARTITION_CONFIG) \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+partition-clean:
+	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Partition through global placement, held to its logs and its floorplan
+ci-flow:
+	$(MAKE) --no-print-directory partition-global-place
+	$(MAKE) --no-print-directory partition-check-logs
+	$(MAKE) --no-print-directory partition-check-floorplan
+
+# Show the floorplan check failing on a placed partition with moved pins and a cut chain
+FAULTY_WORK = $(PARTITION_WORK)/faulty
+check-floorplan-fails:
+	mkdir -p $(FAULTY_WORK)
+	GOOD_DB=$(PARTITION_RESULTS)/3_3_place_gp.odb FAULTY_DB=$(FAULTY_WORK)/floorplan.odb \
+		$(OPENROAD) -no_init -exit tests/cases/floorplan_faults.tcl
+	FLOORPLAN_DB=$(FAULTY_WORK)/floorplan.odb FLOW_CONFIG=tests/cases/floorplan_faults.mk \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FAULTY_WORK)/floorplan.log 2>&1; \
+		status=$$?; cat $(FAULTY_WORK)/floorplan.log; test $$status -ne 0
+	grep -q '^FAIL  pin sides clk_core on west' $(FAULTY_WORK)/floorplan.log
+	grep -q '^FAIL  clk_core at y' $(FAULTY_WORK)/floorplan.log
+	grep -q '^FAIL  nbr_hi_out at x' $(FAULTY_WORK)/floorplan.log
+	grep -q '^FAIL  MAX_ROUTING_LAYER is met5' $(FAULTY_WORK)/floorplan.log
+	grep -q '^FAIL  chain .* no synchronizer first stage' $(FAULTY_WORK)/floorplan.log
+	@echo "Floorplan check failed on the faulty partition as it must"
+
+# Show the log check failing on a flow run with an unmatched constraint and an unconstrained output
+check-logs-fails:
+	rm -rf $(FAULTY_WORK)/sdc
+	-$(PARTITION_FLOW) WORK_HOME=$(FAULTY_WORK)/sdc SDC_FILE=tests/cases/tpg_partition_faulty.sdc \
+		SYNTH_NETLIST_FILES=$(PARTITION_RESULTS)/1_2_yosys.v floorplan
+	$(PYTHON) flow/common/check_logs.py --logs $(FAULTY_WORK)/sdc/logs/sky130hd/tpg_partition/base \
+		--reports $(FAULTY_WORK)/sdc/reports/sky130hd/tpg_partition/base \
+		--stages 1_synth 2_1_floorplan --checks 2_floorplan_checks.rpt > $(FAULTY_WORK)/sdc.log 2>&1; \
+		status=$$?; cat $(FAULTY_WORK)/sdc.log; test $$status -ne 0
+	grep -q 'constraint matches nothing' $(FAULTY_WORK)/sdc.log
+	grep -q 'unconstrained endpoints' $(FAULTY_WORK)/sdc.log
+	@echo "Log check failed on the faulty constraints as it must"
+
+# Top-level targets
+ifneq ($(wildcard flow/top/top.mk),)
+include flow/top/top.mk
+endif

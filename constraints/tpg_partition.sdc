@@ -1,0 +1,101 @@
+# Strip partition constraints
+
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift}} {
+    error "tpg_partition.sdc: SIGNOFF_MODE is '$mode', expected func or shift"
+}
+
+# Clocks
+if {$mode eq "func"} {
+    set core_period 12.475
+} else {
+    set core_period 50.0
+}
+set ring_period 50.0
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Hold scan_en at 0 in func and at 1 in shift, so that each mode times only its own side of the
+# scan muxes and clock-gate test enables.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets from the mean clock arrival at the partition registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# West edge: samples, scan enable and scan inputs from top ports
+set west_inputs [get_ports {sample_data[*] sample_bcr scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -max 5.5 $west_inputs
+set_input_delay {*}$core -min 0.0 $west_inputs
+set_input_delay {*}$ring -max 5.5 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
+
+# Neighbor flags: register to register across the channel, with 0.7 ns of skew shared out
+# between the two partitions as 0.35 ns of hold margin on each side
+set_input_delay {*}$core -max 3.1 [get_ports {nbr_lo_in nbr_hi_in}]
+set_input_delay {*}$core -min -0.35 [get_ports {nbr_lo_in nbr_hi_in}]
+set_output_delay {*}$core -max 10.0 [get_ports {nbr_lo_out nbr_hi_out}]
+set_output_delay {*}$core -min -0.35 [get_ports {nbr_lo_out nbr_hi_out}]
+
+# Core reset from the top synchronizer
+set_input_delay {*}$core -max 2.5 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+
+# East edge: candidates and hit words to top registers
+set east_outputs [get_ports {cand_valid[*] cand_strip[*] hit_valid hit_data[*]}]
+set_output_delay {*}$core -max 8.0 $east_outputs
+set_output_delay {*}$core -min 0.0 $east_outputs
+
+# Scan outputs across the die to the top's east ports
+set_output_delay {*}$core -max 8.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$ring -max 8.5 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
+
+# Register ring: half the ring period from the node before, more where the top's own ports are half a period away
+set_input_delay {*}$ring -max 25.0 [get_ports {ring_in rst_ring_n}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in rst_ring_n}]
+set_input_delay {*}$ring -max 28.5 [get_ports {ring_shift ring_update}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_shift ring_update}]
+set_output_delay {*}$ring -max 28.0 [get_ports ring_out]
+set_output_delay {*}$ring -max 28.5 [get_ports ring_busy]
+set_output_delay {*}$ring -min 0.0 [get_ports {ring_out ring_busy}]
+
+# Crossings between clk_ring and clk_core in the ring node
+set crossing_bound 12.475
+set ring_node u_ring_node
+
+# The ring request enters a two-flop synchronizer on clk_core, so its first stage may sample it at any phase.
+# Bound the wire to one core period and leave hold to the synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells $ring_node/request*] -to [get_cells $ring_node/u_request_sync/stage1*]
+# The request path has no hold relation between the asynchronous clocks.
+set_false_path -hold -from [get_cells $ring_node/request*] -to [get_cells $ring_node/u_request_sync/stage1*]
+
+# The core acknowledge enters a two-flop synchronizer on clk_ring, so its first stage may sample it at any phase.
+# Bound the wire to one core period and leave hold to the synchronizer.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells $ring_node/acknowledge*] -to [get_cells $ring_node/u_acknowledge_sync/stage1*]
+# The acknowledge path has no hold relation between the asynchronous clocks.
+set_false_path -hold -from [get_cells $ring_node/acknowledge*] -to [get_cells $ring_node/u_acknowledge_sync/stage1*]
+
+# The shadow copy loads the ring shift register two core edges after the synchronized request at the earliest,
+# and the shift register holds still from the request until the acknowledge returns.
+# Bound the data to one core period, so that it has settled before the load.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells $ring_node/shift_register*] -to [get_cells $ring_node/settings*]
+# The shadow copy samples the shift register only while it holds still, so the path has no hold relation.
+set_false_path -hold -from [get_cells $ring_node/shift_register*] -to [get_cells $ring_node/settings*]

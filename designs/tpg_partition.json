@@ -1,0 +1,83 @@
+{
+  "top": "tpg_partition",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/crossing_counter.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/ring_node.sv",
+    "rtl/common/sram_512x32.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/partition/candidate_select.sv",
+    "rtl/partition/group_queue.sv",
+    "rtl/partition/hit_merger.sv",
+    "rtl/partition/hit_start.sv",
+    "rtl/partition/peak_finder.sv",
+    "rtl/partition/shaper.sv",
+    "rtl/partition/strip_front.sv",
+    "rtl/partition/tpg_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 12.475,
+      "target_ns": 12.475
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tpg_tb",
+    "files": [
+      "rtl/top/fifo_scanner.sv",
+      "rtl/top/hit_fifo_write.sv",
+      "rtl/top/l0_matcher.sv",
+      "rtl/top/request_queue.sv",
+      "rtl/top/tpg_top.sv",
+      "rtl/top/tree_arbiter.sv",
+      "rtl/top/tree_merge.sv",
+      "model/tpg_model_pkg.sv",
+      "tb/tpg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tpg_model_pkg.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "constraints/tpg_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,69 @@
+# Strip partition flow settings
+
+export DESIGN_NAME = tpg_partition
+export DESIGN_NICKNAME = tpg_partition
+export PLATFORM = sky130hd
+
+# Run repeatably
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Mode for the flow's own timing
+export SIGNOFF_MODE = func
+
+# Design sources
+export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+export SDC_FILE = constraints/tpg_partition.sdc
+export TPG_PARTITION_SDC = $(SDC_FILE)
+
+# Corners
+SKY130_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SKY130_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(SKY130_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYP_LIB_FILES = $(SKY130_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Synthesis
+# The RTL uses packed structs and functions that return them, which Yosys reads only through slang.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+
+# Keep the adders fast at the slow corner with -noabc, an empty adder map and the ABC area script, which maps for delay
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+
+# Map enables to a mux ahead of a plain flop, because the scan twins of the enable flops are slow
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan: 2347 sites by 180 rows, with 12 sites and 2 rows of margin to the die
+export CORE_AREA = 5.52 5.44 1085.14 495.04
+export DIE_AREA = 0 0 1090.66 500.48
+export FOOTPRINT_TCL = flow/partition/floorplan.tcl
+export TAPCELL_TCL = flow/partition/tapcell.tcl
+export PDN_TCL = flow/partition/pdn.tcl
+export POST_PDN_TCL = flow/partition/post_pdn.tcl
+export POST_FLOORPLAN_TCL = flow/partition/scan_replace.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Buffer the ports with buf_4, because buffer_ports otherwise picks the delay cell clkdlybuf4s15
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+export POST_GLOBAL_PLACE_TCL = flow/partition/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = flow/partition/padding.tcl
+export POST_DETAIL_PLACE_TCL = flow/partition/post_detail_place.tcl
+
+# Clock tree
+export PRE_CTS_TCL = flow/partition/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/partition/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/partition/padding.tcl

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, count the result
+step() {
+    local name=$1
+    shift
+    echo "ci: $name: $*"
+    local start=$SECONDS
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log"
+    fi
+}
+
+# Judge a sign-off run by its verdict line, since --only ends in PARTIAL when it passes
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return "$status"
+    grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)' "$log"
+}
+
+# Function: bench and mutants at both levels
+step partition-function verdict "$out/partition-function.verdict" \
+    signoff run signoff/tpg_partition.toml --only lock,design,bench,mutants --out "$out/signoff/partition-function"
+step top-function verdict "$out/top-function.verdict" \
+    signoff run signoff/tpg_top.toml --only lock,design,bench,mutants --out "$out/signoff/top-function"
+
+# Flow: the partition through global placement, held to its logs and the floorplan
+step partition-flow make --no-print-directory ci-flow
+
+# Constraints and taps before routing, at every level
+step partition-early verdict "$out/partition-early.verdict" \
+    signoff run signoff/tpg_partition.toml --early build/partition/results/sky130hd/tpg_partition/base/3_3_place_gp.odb \
+    --out "$out/signoff/partition-early"
+step top-synth make --no-print-directory top-synth
+step top-early verdict "$out/top-early.verdict" \
+    signoff run signoff/tpg_top.toml --early build/top/results/sky130hd/tpg_top/base/1_2_yosys.v \
+    --out "$out/signoff/top-early"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
