@@ -25,8 +25,8 @@ Parameters
      - Value
      - Meaning
    * - ``SHAPER_WINDOW``
-     - 8
-     - samples in the moving sum (6 to 12 accepted)
+     - 6
+     - samples in the moving sum (6 to 12 accepted; 6 gives the cell count nearest the planned 14,000)
    * - ``SUM_WIDTH``
      - 13
      - 10 + clog2(``SHAPER_WINDOW``), width of a shaped sample and of a threshold

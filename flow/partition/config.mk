@@ -28,17 +28,18 @@ export TYP_LIB_FILES = $(SKY130_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 
-# Keep the adders fast at the slow corner with -noabc, an empty adder map and the ABC area script, which maps for delay
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+# Map with ABC's speed script and an empty adder map. Against -noabc it gives 42% fewer cells and 9% less
+# area, and more setup slack after placement, because the shaper's adders are short.
+export SYNTH_ARGS =
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 
 # Map enables to a mux ahead of a plain flop, because the scan twins of the enable flops are slow
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
-# Floorplan: 2347 sites by 180 rows, with 12 sites and 2 rows of margin to the die
-export CORE_AREA = 5.52 5.44 1085.14 495.04
-export DIE_AREA = 0 0 1090.66 500.48
+# Floorplan: 2135 sites by 165 rows, with 12 sites and 2 rows of margin to the die
+export CORE_AREA = 5.52 5.44 987.62 454.24
+export DIE_AREA = 0 0 993.14 459.68
 export FOOTPRINT_TCL = flow/partition/floorplan.tcl
 export TAPCELL_TCL = flow/partition/tapcell.tcl
 export PDN_TCL = flow/partition/pdn.tcl

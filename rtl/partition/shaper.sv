@@ -1,7 +1,7 @@
 // Moving-sum shaper
 
 module shaper #(
-    parameter int WINDOW = 8,
+    parameter int WINDOW = 6,
     parameter int SUM_WIDTH = 13
 ) (
     input  logic                 clk,

@@ -1,7 +1,7 @@
 // Strip front end
 
 module strip_front #(
-    parameter int SHAPER_WINDOW = 8,
+    parameter int SHAPER_WINDOW = 6,
     parameter int SUM_WIDTH = 13
 ) (
     input  logic                 clk,

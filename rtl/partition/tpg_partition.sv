@@ -1,7 +1,7 @@
 // Strip partition
 
 module tpg_partition #(
-    parameter int SHAPER_WINDOW = 8,
+    parameter int SHAPER_WINDOW = 6,
     parameter int HIT_WINDOW = 8
 ) (
     input  logic         clk_core,
