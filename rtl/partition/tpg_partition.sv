@@ -54,6 +54,7 @@ module tpg_partition #(
     logic [15:0]                             nbr_enable;
     logic                                    bcr;
     logic                                    first;
+    logic                                    previous_first;
     logic [CLOSE_STAGE-1:2]                  first_flag;
     logic [CLOSE_STAGE-1:2]                  bcr_flag;
     logic [4:1]                              live;
@@ -106,15 +107,17 @@ module tpg_partition #(
         end
     end
 
-    crossing_counter u_crossing_counter (
-        .clk    (clk_core),
-        .rst_n  (rst_core_n),
-        .bcr    (bcr),
-        .phase  (),
-        .number (),
-        .count  (),
-        .first  (first)
-    );
+    // Mark the first sample of each crossing at the input register
+    // The reset value makes the sample captured at the edge that ends reset the first of a crossing.
+    assign first = bcr | ~previous_first;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            previous_first <= 1'b1;
+        end else begin
+            previous_first <= first;
+        end
+    end
 
     // Carry the crossing boundaries along the pipeline, indexed by stage
     always_ff @(posedge clk_core) begin
