@@ -577,8 +577,9 @@ reset comes:
      - Outcome
    * - idle, or the ring side has already dropped its request
      - the shadow copies keep their reset values until the next update
-   * - request high, whether or not the core has acknowledged
-     - the core loads the shift register once more after E3 and completes the handshake
+   * - request high
+     - free for each node: if the ring side saw the acknowledge before the reset cleared it, the node ends idle with its
+       reset values; otherwise the core loads the shift register once more after E3 and completes the handshake
 
 An update requested while ``ring_busy`` is high is ignored, so after a core reset the strips stay masked until you update
 the ring again.

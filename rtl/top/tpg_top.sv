@@ -106,10 +106,15 @@ module tpg_top (
         .rst_n  (ring_rst_n)
     );
 
-    reset_sync u_core_reset_ring (
-        .clk    (clk_ring),
-        .arst_n (rst_core_n),
-        .rst_n  (core_running_ring)
+    // Bring the core reset into clk_ring with a plain synchronizer, so that ring_busy rises at a ring edge and
+    // every node sees the gated ring controls change at the same edge.
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_core_reset_ring (
+        .clk   (clk_ring),
+        .rst_n (ring_rst_n),
+        .d     (rst_core_n),
+        .q     (core_running_ring)
     );
 
     // Count crossings in the top's own copy
