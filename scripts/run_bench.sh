@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator and run every run
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build_dir=build/bench
+object_dir=$build_dir/obj
+log_dir=$build_dir/logs
+mkdir -p "$object_dir" "$log_dir"
+
+# The last run repeats the reset run from a random start state.
+runs=(workload backpressure l0_edges hits ring resets resets_random)
+if [ $# -gt 0 ]; then
+    runs=("$@")
+fi
+
+# kit models: the clock-gate cell with its primitives, and the SRAM macro
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
+    if [ ! -f "$file" ]; then
+        echo "missing kit model $file"
+        echo "0 passed, ${#runs[@]} failed"
+        exit 1
+    fi
+done
+
+rtl=(rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv)
+bench=(model/tpg_model_pkg.sv tb/tpg_tb.sv)
+
+echo "building the bench in $object_dir"
+if ! verilator --binary --timing -O2 -j 4 --threads 1 \
+        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --x-assign unique --x-initial unique \
+        -DFUNCTIONAL -DUNIT_DELAY= \
+        -Itb -Imodel \
+        --top-module tpg_tb -Mdir "$object_dir" -o tpg_tb \
+        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" \
+        "${rtl[@]}" "${bench[@]}" > "$log_dir/build.log" 2>&1; then
+    tail -n 40 "$log_dir/build.log"
+    echo "build failed, see $log_dir/build.log"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+fi
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+    log=$log_dir/$run.log
+    start=$(date +%s.%N)
+    case $run in
+        resets_random) arguments=(+test=resets +verilator+rand+reset+2 +verilator+seed+7) ;;
+        *) arguments=("+test=$run") ;;
+    esac
+    timeout 120 "$object_dir/tpg_tb" "${arguments[@]}" "+period_ns=12.475" > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    # Verilator adds its own lines after $finish, each starting with a dash
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        passed=$((passed + 1))
+        printf "%-14s pass  %6.1f s\n" "$run" "$seconds"
+    else
+        failed=$((failed + 1))
+        printf "%-14s FAIL  %6.1f s  %s\n" "$run" "$seconds" "$last"
+        grep -m 5 "ERROR" "$log" | sed 's/^/    /'
+    fi
+    grep "^FIGURE" "$log" | sed 's/^/    /'
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
