@@ -54,6 +54,7 @@ module l0_matcher (
     logic [1:0]  first_part;
     logic [3:1]  first_rest;
     logic [1:0]  next_part;
+    logic [4:0]  next_left;
     logic [3:1]  next_rest;
 
     logic        word_go;
@@ -147,6 +148,15 @@ module l0_matcher (
         end
     end
 
+    // Select the count of the next FIFO, which is never FIFO 0
+    always_comb begin
+        case (next_part)
+            2'd1: next_left = later[1];
+            2'd2: next_left = later[2];
+            default: next_left = later[3];
+        endcase
+    end
+
     always_ff @(posedge clk) begin
         if (header_go) begin
             part <= first_part;
@@ -158,7 +168,7 @@ module l0_matcher (
         end else if (word_go) begin
             if (part_left == 5'd1) begin
                 part <= next_part;
-                part_left <= later[next_part];
+                part_left <= next_left;
                 rest <= next_rest;
             end else begin
                 part_left <= part_left - 5'd1;
