@@ -1,0 +1,73 @@
+# Top level flow settings
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/top
+TOP_VIEWS ?= $(TOP_ROOT)/build/top/views
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = tpg_top
+export DESIGN_NICKNAME = tpg_top
+
+# Design sources: the partitions are read as their abstract
+export VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))
+export SDC_FILE = $(TOP_ROOT)/constraints/tpg_top.sdc
+
+# Partition abstract, from the partition flow
+PARTITION_VIEWS ?= $(TOP_ROOT)/build/partition/views
+PARTITION_GDS ?= $(wildcard $(PARTITION_VIEWS)/tpg_partition.gds)
+
+# Macro views: run-time copies from flow/common/top_sram_views.tcl
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/tpg_partition.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(PARTITION_VIEWS)/tpg_partition_typ.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PARTITION_GDS)
+
+# Corners: the SRAM has a typical view only, derated in the SDC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(PARTITION_VIEWS)/tpg_partition_slow.lib
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(PARTITION_VIEWS)/tpg_partition_fast.lib
+
+# Repeatable runs
+export NUM_CORES ?= 4
+export OR_SEED ?= 1
+
+# Synthesis
+# ABC maps with the typical library, and the slow corner needs about
+# 1.95 times the typical delay, so map for 12.475 ns / 1.95.
+export ABC_CLOCK_PERIOD_IN_PS = 6400
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+# Map enables to a mux ahead of a plain flop, since the scan twins of the
+# enable flops are slow
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan: 1.6:1 die, high enough for the partition stack, core inset by
+# whole sites and rows
+export DIE_AREA = 0 0 3520 2200
+export CORE_AREA = 10.12 10.88 3509.80 2186.88
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/padding.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

@@ -1,0 +1,5 @@
+# Cell padding
+
+# Keep a site free on both sides of tie cells, since conb_1 abutting some
+# cells (o21ai_0, and3_1) breaks the npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

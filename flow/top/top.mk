@@ -1,0 +1,70 @@
+# Top level make targets
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK ?= $(TOP_DIR)/build/top
+TOP_VIEWS ?= $(TOP_WORK)/views
+PARTITION_VIEWS ?= $(TOP_DIR)/build/partition/views
+TOP_RESULTS = $(TOP_WORK)/results/sky130hd/tpg_top/base
+
+# Run ORFS from the project root, so that the SDC's relative paths resolve
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_DIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
+	TOP_VIEWS=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+.PHONY: top-views top-synth top-floorplan top-global-place top-place top-check-logs top-report top-picture top-floorplan-fails top-clean
+
+# Write the run-time SRAM and partition views
+top-views: $(TOP_VIEWS)/tpg_partition.lef
+
+$(TOP_VIEWS)/tpg_partition.lef: $(TOP_DIR)/flow/common/top_sram_views.tcl $(PARTITION_VIEWS)/tpg_partition.lef
+	tclsh $(TOP_DIR)/flow/common/top_sram_views.tcl $(TOP_VIEWS) $(PARTITION_VIEWS)/tpg_partition.lef
+
+top-synth: top-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-global-place: top-floorplan
+	$(TOP_ORFS) 3_3_place_gp
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# Hold the flow's logs and check reports to clean constraints, supplies and macros
+TOP_LOGS = $(TOP_WORK)/logs/sky130hd/tpg_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/sky130hd/tpg_top/base
+top-check-logs:
+	python3 $(TOP_DIR)/flow/common/check_logs.py --logs $(TOP_LOGS) --reports $(TOP_REPORTS) \
+		--stages 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+		3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp --checks 2_floorplan_checks.rpt 3_3_place_checks.rpt
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_VIEWS)
+
+# Report cells, macro legality, placed timing and congestion
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
+
+# Draw the placed top for the run records
+TOP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(TOP_VIEWS)/tpg_partition.lef
+TOP_PICTURE_STAGE ?= 3_place
+top-picture:
+	echo "read_db $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb" > $(TOP_WORK)/picture.tcl
+	echo "write_def $(TOP_WORK)/$(TOP_PICTURE_STAGE).def" >> $(TOP_WORK)/picture.tcl
+	openroad -no_init -exit $(TOP_WORK)/picture.tcl
+	klayout -zz -r $(TOP_DIR)/flow/top/picture.py -rd layout=$(TOP_WORK)/$(TOP_PICTURE_STAGE).def \
+		-rd lefs="$(TOP_LEFS)" -rd png=$(TOP_WORK)/tpg_top_$(TOP_PICTURE_STAGE).png
+
+# Show the floorplan hooks stopping on the first die estimate, which the
+# partition stack no longer fits
+TOP_FAULTY = $(TOP_WORK)/faulty
+top-floorplan-fails:
+	rm -rf $(TOP_FAULTY)
+	-$(TOP_ORFS) WORK_HOME=$(TOP_FAULTY) SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
+		DIE_AREA="0 0 3200 2000" CORE_AREA="10.12 10.88 3189.64 1988.32" floorplan > $(TOP_FAULTY).log 2>&1
+	grep 'macros: the partition stack is' $(TOP_FAULTY).log
+	test ! -f $(TOP_FAULTY)/results/sky130hd/tpg_top/base/2_floorplan.odb
+	@echo "Top floorplan stopped on the undersized die as it must"
