@@ -207,15 +207,16 @@ length of the last orbit sets how the matcher reads ``l0_bcid`` (see Requests).
 
 If ``sample_bcr`` comes with what would have been a phase-1 sample, that sample starts crossing 0 anyway, and the crossing
 before it has one sample only. The short crossing keeps the timing of its phase-0 sample, so its candidates and its trigger
-primitive are shown for one cycle instead of two.
+primitive are shown for one cycle instead of two. ``sample_bcr`` must come at most once in 64 crossings, because the group
+queues of the partitions are sized for that rate.
 
 After a core reset the sample captured at E3 is phase 0 of crossing number 0, with crossing count 0 (see Resets). A
 ``sample_bcr`` captured before E3 is ignored. Samples captured before E3 still pass through the data pipeline, but their
 ``above`` flags are forced low, so the sample captured at E3 is the first that can start a hit.
 
-The specification gives the pipeline under Partition pipeline. For the interface, note that a strip starts a hit at most
-once in ``HIT_WINDOW`` (8) cycles, so it starts at most once per crossing, and that a hit belongs to the crossing of the
-sample whose ``armed`` flag rose.
+The specification gives the pipeline under Partition pipeline. For the interface, note that two starts of one strip are at
+least ``HIT_WINDOW + 1`` (9) cycles apart, so a strip starts at most once per crossing, and that a hit belongs to the
+crossing of the sample whose ``armed`` flag rose.
 
 Trigger primitives
 ------------------
@@ -245,7 +246,8 @@ Requests
 
 A request is accepted at an edge at which ``l0_valid`` and ``l0_ready`` are both high. ``l0_bcid`` is sampled only at
 that edge, so you may change or withdraw a request that has not been accepted. The request queue holds up to
-``REQUEST_QUEUE_DEPTH`` (8) accepted requests that are not yet fully answered, the one being answered included.
+``REQUEST_QUEUE_DEPTH`` (8) accepted requests whose header has not yet been put on ``rd_data`` (shown with ``rd_valid``), and a request leaves the queue when its
+header goes out.
 ``l0_ready`` is a register output. It is high in a cycle when the queue held fewer than eight requests after the previous
 edge and the core is out of reset, and it never depends on ``l0_valid`` in the same cycle. Every accepted request gets one
 response unless a core reset discards it, and the responses come in the order of acceptance.
@@ -253,7 +255,8 @@ response unless a core reset discards it, and the responses come in the order of
 At acceptance the matcher turns ``l0_bcid`` into an age in crossings. It uses the crossing number ``n`` of the sample
 captured at the accepting edge, and ``L``, the length of the last orbit that ended at or before that edge. ``L`` is the
 crossing number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``. After a core
-reset ``L`` is 0, because crossing numbers from before the reset name nothing.
+reset ``L`` is 0, because crossing numbers from before the reset name nothing. A ``sample_bcr`` on the sample captured at
+E3, the first sample after the reset, ends no orbit, so ``L`` stays 0.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +294,8 @@ the first row that matches applies.
      - any other request
      - header and the hits of the crossing, sent once the crossing is at least D (32 crossings) old
 
-The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D. The present age of the last served
+The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D, and this value is used for the
+classification, the retirement and the flush alike. The present age of the last served
 request is counted in crossings and saturates at 2,047, so that a long pause between requests never makes a new request
 look older than it. The minimum L0 latency is D, which is 32 crossings or 64 cycles, and the maximum is the maximum
 latency. The time from acceptance to the header is not fixed, so wait for the header rather than count cycles.
@@ -304,11 +308,11 @@ Responses
 ~~~~~~~~~
 
 A response is a header followed by the hit words that the header counts (0 to 64). A word is transferred at every edge at
-which ``rd_valid`` and ``rd_ready`` are high, and ``rd_data`` holds its word while ``rd_valid`` is high and ``rd_ready``
-low. The hit words come from FIFO 0, 1, 2 and 3 in that order, and within a FIFO in ascending strip order, so a response
-lists its strips in ascending global address with each strip at most once. A hit word carries the global strip address
-``16k + local`` in bits 30:25. Markers are internal to the FIFOs and never appear on ``rd_data``. The header and hit word
-layouts are given under Word formats in the specification.
+which ``rd_valid`` and ``rd_ready`` are high. Once ``rd_valid`` is high, it stays high and ``rd_data`` holds its word
+until the word is transferred. The hit words come from FIFO 0, 1, 2 and 3 in that order, and within a FIFO in ascending
+strip order, so a response lists its strips in ascending global address with each strip at most once. A hit word carries
+the global strip address ``16k + local`` in bits 30:25. Markers are internal to the FIFOs and never appear on
+``rd_data``. The header and hit word layouts are given under Word formats in the specification.
 
 While ``rd_ready`` is high, the hit words of one response follow each other with no gap, across FIFO boundaries too.
 Gaps with ``rd_valid`` low can come before a header and between a header and its first hit word. ``rd_data`` has no reset
@@ -341,30 +345,33 @@ since the previous header.
 Retirement
 ~~~~~~~~~~
 
-Groups older than ``max_latency`` that are also older than every accepted and unanswered request are skipped without a
-request. The group of an accepted request, and every newer group, stays in its FIFO until that request has been served.
+Groups older than the maximum latency that are also older than every accepted and unanswered request are skipped without
+a request. A group is retired at the earliest when its age exceeds the maximum latency by one crossing, which covers a
+request that is still being classified, and each FIFO retires at most one group every two cycles. The group of an
+accepted request, and every newer group, stays in its FIFO until that request has been served.
 
 Flush
 ~~~~~
 
-If ``rd_valid`` is high and ``rd_ready`` low at ``2 * max_latency + 1`` consecutive edges, the matcher flushes all four
-FIFOs at the last of those edges. The count then starts again, so a stall that goes on flushes again after another
-``2 * max_latency + 1`` edges. At a flush every read pointer moves to its write pointer, a group that is being written is
+If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus one consecutive edges, the matcher
+flushes all four FIFOs at the last of those edges. The count then starts again, so a stall that goes on flushes again
+after as many edges. At a flush every read pointer moves to its write pointer, a group that is being written is
 cut off and the rest of its words are dropped, and every scanner enters a loss range.
 
 The response in progress keeps the length that its header announced. The word held on ``rd_data`` at the flush is still
-delivered, and every later hit word of that response is a void word (``32'h0000_0001``). The next header has the flushed
-bit set.
+delivered, and every hit word of that response that is not yet on the port at the flush is a void word
+(``32'h0000_0001``). The next header sent has the flushed bit set.
 
-Requests already accepted are answered from the emptied FIFOs. In each FIFO, a crossing up to the next marker written
-after the flush is flagged as lost, even one that had no hits, because the FIFO cannot tell. A group written after the
-flush is served normally.
+Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits and
+all four lost bits set. A request accepted later is served from the FIFOs. In each FIFO, a crossing up to the next marker
+written after the flush is flagged as lost, even one that had no hits, because the FIFO cannot tell. A group written after
+the flush is served normally.
 
 Register ring
 -------------
 
 The ring is one serial chain on ``clk_ring`` of ``RING_LENGTH`` bits, which is 11 + 64 ``FIELD_WIDTH``. Each strip has
-``FIELD_WIDTH`` = ``SUM_WIDTH`` + 12 bits. At the planned ``SHAPER_WINDOW`` of 8, ``SUM_WIDTH`` is 13, ``FIELD_WIDTH`` is
+``FIELD_WIDTH`` = ``SUM_WIDTH`` + 12 bits. At the planned ``SHAPER_WINDOW`` of 6, ``SUM_WIDTH`` is 13, ``FIELD_WIDTH`` is
 25 and ``RING_LENGTH`` is 1,611. The chain runs from ``ring_in`` through the top node, ``u_part0``, ``u_part1``,
 ``u_part2`` and ``u_part3`` to ``ring_out``. Every node holds a shift register on ``clk_ring`` and a shadow copy on
 ``clk_core``, and the logic uses only the shadow copies. You write the ring by shifting in all ``RING_LENGTH`` bits and
@@ -379,7 +386,7 @@ every field lies nearest ``ring_in``. In the tables ``F`` stands for ``FIELD_WID
    * - Node
      - Width
      - Chain positions
-     - At ``SHAPER_WINDOW`` 8
+     - At ``SHAPER_WINDOW`` 6
    * - top node
      - 11
      - 0 to 10
@@ -403,7 +410,7 @@ every field lies nearest ``ring_in``. In the tables ``F`` stands for ``FIELD_WID
 
 Within a partition node, local strip ``s`` holds node bits ``F s`` to ``F s + F - 1``. For global strip ``g = 16k + s`` of
 partition ``k`` the strip's field therefore starts at chain position ``p = 11 + F g`` (``11 + 25g`` at ``SHAPER_WINDOW``
-8).
+6).
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +427,8 @@ partition ``k`` the strip's field therefore starts at chain position ``p = 11 + 
      - 0 to 9
      - 10
      - 400
-     - Maximum L0 latency in crossings. It sets the retired bit (a value below D acts as D there), the retirement of
-       unrequested groups and the flush count.
+     - Maximum L0 latency in crossings. It sets the retired bit, the retirement of unrequested groups and the flush
+       count, and a value below D acts as D in all three.
    * - top
      - ``tp_enable``
      - 10
@@ -453,7 +460,7 @@ partition ``k`` the strip's field therefore starts at chain position ``p = 11 + 
      - 0
      - When set, strip ``g`` is also armed while strip ``g - 1`` or ``g + 1`` is above threshold
 
-At ``SHAPER_WINDOW`` 8 the threshold of strip ``g`` takes positions ``21 + 25g`` to ``33 + 25g`` with a reset value of
+At ``SHAPER_WINDOW`` 6 the threshold of strip ``g`` takes positions ``21 + 25g`` to ``33 + 25g`` with a reset value of
 8191, the mask is at ``34 + 25g`` and the neighbor enable at ``35 + 25g``. The reset value is that of the shadow copy after
 a core reset. The shift registers are not reset.
 
@@ -516,8 +523,9 @@ Resets
 
 Both resets are asynchronous and active low. Each has a two-flop reset synchronizer at the top in its own domain, which
 asserts at once and releases on the second clock edge. ``rst_core_n`` is also brought into ``clk_ring`` through a plain
-two-flop synchronizer that feeds ``ring_busy``, so ``ring_busy`` follows the core reset two ``clk_ring`` edges late in
-both directions. Both clocks must run while either reset is low.
+two-flop synchronizer that feeds ``ring_busy``. ``ring_busy`` rises after the second ``clk_ring`` edge at least 6 ns
+after ``rst_core_n`` falls, and falls after the second ``clk_ring`` edge at least 6 ns after it rises. Both clocks must
+run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -537,9 +545,10 @@ both directions. Both clocks must run while either reset is low.
        contents.
 
 E0 is the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 the first rising edge at
-least 6 ns after it rises. E3 is the second edge after E1. The core is in reset from E0 up to E3 and runs normally from
-E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and R3 of
-``clk_ring`` are defined the same way for ``rst_ring_n``, and the ring-side flops leave reset at R3.
+least 6 ns after it rises. E2 is the edge after E1, and E3 the edge after E2. The core is in reset from E0 up to E3 and
+runs normally from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges
+R0 to R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``, and the ring-side flops leave reset at R3. The same
+6 ns rule applies to the synchronizer that brings ``rst_core_n`` into ``clk_ring``.
 
 Core reset
 ~~~~~~~~~~
@@ -569,10 +578,10 @@ Core reset
      - Edge E0 at the latest. The response in progress is cut off there, and ``rd_valid`` is low from the cycle after E0.
      - The header of the first request accepted after the reset.
    * - ``ring_shift``, ``ring_update``
-     - Still taken, while ``ring_busy`` is low, at the first two ``clk_ring`` edges at which ``rst_core_n`` is low.
-       ``ring_busy`` rises after the second of them, and both inputs are ignored from then on.
+     - Still taken, while ``ring_busy`` is low, at the first two ``clk_ring`` edges at least 6 ns after ``rst_core_n``
+       falls. ``ring_busy`` rises after the second of them, and both inputs are ignored from then on.
      - The first rising edge of ``clk_ring`` at which ``ring_busy`` is low. ``ring_busy`` falls after the second
-       ``clk_ring`` edge at which ``rst_core_n`` is high again, or later while a handshake is still in progress.
+       ``clk_ring`` edge at least 6 ns after ``rst_core_n`` rises, or later while a handshake is still in progress.
    * - ``ring_in``, ``ring_out``
      - The shift registers keep their contents.
      - Readback shows the settings that were last shifted in.
@@ -586,12 +595,13 @@ The outcome of an update handshake depends on its phase when the core reset come
      - Outcome
    * - idle, or the ring side has already dropped its request
      - The shadow copies keep their reset values until the next update.
-   * - request high, whether or not the core has acknowledged
-     - The core loads the shift register once more after E3 and completes the handshake.
+   * - request high
+     - Free for each node. If the ring side saw the acknowledge before the reset cleared it, the node ends idle with its
+       reset values. Otherwise the core loads the shift register once more after E3 and completes the handshake.
 
 This includes an update taken at one of the two ``clk_ring`` edges before ``ring_busy`` rises. An update requested while
-``ring_busy`` is high is ignored, so in every other case the strips stay masked after a core reset until you update the
-ring again.
+``ring_busy`` is high is ignored. Because the outcome can differ from node to node, update the ring after every core
+reset before you rely on the settings.
 
 Ring reset
 ~~~~~~~~~~
@@ -599,12 +609,12 @@ Ring reset
 The core keeps running, and no ``clk_core`` port sees the ring reset. The shift registers and shadow copies keep their
 contents, so ``ring_out`` still shows the previous contents.
 
-``ring_busy`` is high from R0 until the cycle after R2 at the earliest, and the first edge that takes ``ring_shift`` or
-``ring_update`` is R3 when no acknowledge is pending. A handshake that was in progress is cut short on the ring side. If
-the core had not yet seen the request, it still loads the unchanged shift register once, because the request was high for
-at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches. A core acknowledge that
-is still high after the reset keeps ``ring_busy`` high until it has dropped, and the first shift or update is then taken at
-the first edge at which ``ring_busy`` is low.
+``ring_busy`` is high from R0 until the cycle after R2 at the earliest. Edges R0 to R2 take no ``ring_shift`` or
+``ring_update``, and the first edge that takes them is R3 when no acknowledge is pending. A handshake that was in
+progress is cut short on the ring side. If the core had not yet seen the request, it still loads the unchanged shift
+register once, because the request was high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its
+synchronizer always catches. A core acknowledge that is still high after the reset keeps ``ring_busy`` high until it has
+dropped, and the first shift or update is then taken at the first edge at which ``ring_busy`` is low.
 
 Both resets
 ~~~~~~~~~~~
@@ -638,7 +648,7 @@ Hit FIFOs and hit merger
        gets lost bit ``8+k``, also when it is answered before the range has closed. A crossing that was written whole is
        not flagged.
    * - A hit closes while its strip's buffer still holds the previous hit
-     - The new hit is dropped. A buffer is free from the cycle after its word is written on ``hit_data``, so a hit that
+     - The new hit is dropped. A buffer is free from the cycle after its word is on ``hit_data``, so a hit that
        closes in that same cycle is dropped and one that closes in the next cycle is stored. The crossing's marker has its
        dropped bit set, which reaches the header as dropped bit ``4+k``. The hit count covers only stored hits. The strip
        still takes part in address selection and can appear in ``tp_word``. A crossing whose hits were all dropped writes a
@@ -682,16 +692,17 @@ L0 requests
      - Only the value at the accepting edge counts. A request can also be withdrawn before it is accepted.
    * - Request while the request queue is full
      - ``l0_ready`` is low in every cycle that follows an edge after which the queue holds eight requests, and no request
-       is accepted at those edges. A request leaves the queue when its response has been fully transferred.
+       is accepted at those edges. A request leaves the queue when its header is sent.
    * - Retirement of a group that an accepted request names
      - The group of an accepted request, and every newer group, stays in the FIFO until that request has been served.
    * - ``max_latency`` is changed with requests and groups in flight
      - A request keeps the classification from its acceptance. Retirement of groups follows the new value at once. Wait
        for the larger of the old and new values before you rely on the retired bit.
-   * - ``rd_valid`` high with ``rd_ready`` low at ``2 * max_latency + 1`` consecutive edges
+   * - ``rd_valid`` high with ``rd_ready`` low at twice the maximum latency plus one consecutive edges
      - Flush at the last of those edges, as described under Flush. The response in progress keeps its announced length,
        with void words in place of the hit words after the one held at the flush, and the next header has the flushed
-       bit set.
+       bit set. Requests accepted up to the flush edge that are neither retired nor order get no hits and all four lost
+       bits.
 
 Ring
 ~~~~
@@ -706,7 +717,7 @@ Ring
      - Ignored. This covers an update in progress, a ring reset and a core reset.
    * - ``ring_update`` while the core is in reset
      - Ignored once ``ring_busy`` is high. An update taken at the two ``clk_ring`` edges before ``ring_busy`` rises leaves
-       its request high, and the core loads the shift register after E3.
+       its request high, and the outcome is then free for each node, as given under Core reset.
    * - ``ring_shift`` while ``ring_busy`` is high
      - Ignored. The chain does not move.
    * - ``ring_shift`` and ``ring_update`` at the same edge
@@ -799,7 +810,7 @@ given in the floorplan chapter.
      - out
      - ``clk_core``
      - Bits ``4j+3`` to ``4j`` hold the ``j``-th lowest local strip that started a hit in the crossing, or 0 when
-       candidate ``j`` is not present
+       candidate ``j`` is not present. No reset value, read only with ``cand_valid``.
    * - ``hit_valid``
      - 1
      - out
@@ -819,7 +830,7 @@ given in the floorplan chapter.
      - 1
      - out
      - ``clk_ring``
-     - Bit 16 ``FIELD_WIDTH`` - 1 of the node (399 at ``SHAPER_WINDOW`` 8), to the next node
+     - Bit 16 ``FIELD_WIDTH`` - 1 of the node (399 at ``SHAPER_WINDOW`` 6), to the next node
    * - ``ring_shift``
      - 1
      - in
@@ -868,8 +879,12 @@ candidates in cycles ``c+9`` and ``c+10``. They load once per crossing. A crossi
 ``hit_data`` carries one word in every cycle in which ``hit_valid`` is high, and there is no back-pressure. Each crossing
 with at least one hit start gives a marker and then its stored hit words in ascending strip order, and crossings come in
 order. The partition sends its local strip number in bits 28:25 with bits 30:29 at 0, and the loss start bit of its markers
-at 0. The FIFO write control of the top fills in the partition number and the loss start bit. A crossing is on
-``hit_data`` at the latest 51 cycles after its phase-0 sample, as the specification derives under Completion bound D.
+at 0. The FIFO write control of the top fills in the partition number and the loss start bit.
+
+A crossing enters the group queue in the cycle after its last hits close. In each cycle the merger writes the next stored
+hit of the group in progress, or else the marker of the oldest group that has entered the queue by that cycle, one
+entering in that same cycle included. The first word of a crossing can therefore be on ``hit_data`` in cycle ``c+17`` at
+the earliest, and its last word is there by cycle ``c+51``, as the specification derives under Completion bound D.
 
 Partition reset
 ~~~~~~~~~~~~~~~

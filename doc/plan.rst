@@ -359,14 +359,15 @@ Requests
 
 A request is accepted when ``l0_valid`` and ``l0_ready`` are high at a clock edge. ``l0_bcid`` is sampled only at that
 edge, so you may change or withdraw a request that has not been accepted. The request queue holds up to eight accepted
-requests whose header has not yet been sent. ``l0_ready`` is a register output, high when the queue held fewer than eight
+requests whose header has not yet been put on ``rd_data`` (shown with ``rd_valid``). ``l0_ready`` is a register output, high when the queue held fewer than eight
 requests after the previous edge and the core is out of reset. Requests are answered in
 the order they are accepted, each with one response.
 
 At acceptance the matcher computes the request's age in crossings from the crossing number ``n`` of the sample captured
 at the west edge at the same edge, and ``L``, the length of the last orbit that ended at or before that edge (the crossing
 number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``; 0 after reset, since
-crossing numbers from before a reset name nothing):
+crossing numbers from before a reset name nothing, and a ``sample_bcr`` on the sample captured at E3 ends no orbit and
+leaves ``L`` at 0):
 
 * if ``l0_bcid <= n``, the age is ``n - l0_bcid``;
 * if ``l0_bcid > n`` and ``l0_bcid < L``, the age is ``n + L - l0_bcid``;
