@@ -5,7 +5,6 @@
     "rtl/common/crossing_counter.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/ring_node.sv",
-    "rtl/common/sram_512x32.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/partition/candidate_select.sv",
     "rtl/partition/group_queue.sv",
@@ -48,6 +47,7 @@
       "rtl/top/hit_fifo_write.sv",
       "rtl/top/l0_matcher.sv",
       "rtl/top/request_queue.sv",
+      "rtl/top/sram_512x32.sv",
       "rtl/top/tpg_top.sv",
       "rtl/top/tree_arbiter.sv",
       "rtl/top/tree_merge.sv",
@@ -59,7 +59,12 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=l0_edges",
+      "+test=hits",
+      "+test=ring",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

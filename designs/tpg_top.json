@@ -5,7 +5,6 @@
     "rtl/common/crossing_counter.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/ring_node.sv",
-    "rtl/common/sram_512x32.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/partition/candidate_select.sv",
     "rtl/partition/group_queue.sv",
@@ -19,6 +18,7 @@
     "rtl/top/hit_fifo_write.sv",
     "rtl/top/l0_matcher.sv",
     "rtl/top/request_queue.sv",
+    "rtl/top/sram_512x32.sv",
     "rtl/top/tpg_top.sv",
     "rtl/top/tree_arbiter.sv",
     "rtl/top/tree_merge.sv"

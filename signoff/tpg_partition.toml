@@ -15,6 +15,10 @@ sdc = ["constraints/tpg_partition.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_partition.sdc"]
 
+# The SRAMs sit at the top, where the bench tests the partition
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
