@@ -16,7 +16,8 @@ PARTITION_STAGES = 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floor
 	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place \
-	partition-views partition-report partition-check-logs partition-check-floorplan partition-clean ci-flow check-floorplan-fails check-logs-fails
+	partition-views partition-check-views partition-report partition-check-logs partition-check-floorplan partition-clean \
+	ci-flow check-floorplan-fails check-logs-fails check-views-fails
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -39,6 +40,15 @@ partition-views:
 			PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/partition/abstract.tcl \
 			RUN_LOG_NAME_STEM=partition_views_$$corner || exit 1; \
 	done
+	$(MAKE) --no-print-directory partition-check-views
+
+# Views from before the tree must show ideal clocks, views from 4_cts on the real latency
+PARTITION_VIEW_LIMITS = --max-pin-capacitance 0.5
+ifeq ($(filter 4_% 5_% 6_%,$(PARTITION_ABSTRACT_SOURCE)),)
+PARTITION_VIEW_LIMITS += --max-clock-tree 2.0
+endif
+partition-check-views:
+	$(PYTHON) flow/partition/check_views.py --views $(PARTITION_VIEWS) $(PARTITION_VIEW_LIMITS)
 
 partition-report:
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/partition/report.tcl RUN_LOG_NAME_STEM=partition_report
@@ -93,6 +103,17 @@ check-logs-fails:
 	grep -q 'constraint matches nothing' $(FAULTY_WORK)/sdc.log
 	grep -q 'unconstrained endpoints' $(FAULTY_WORK)/sdc.log
 	@echo "Log check failed on the faulty constraints as it must"
+
+# Show the view check failing on a view with a bare clock net and an unbuffered scan enable
+check-views-fails:
+	mkdir -p $(FAULTY_WORK)
+	$(PYTHON) flow/partition/check_views.py --views tests/cases/views_faulty --corners slow \
+		--max-pin-capacitance 0.5 --max-clock-tree 2.0 > $(FAULTY_WORK)/views.log 2>&1; \
+		status=$$?; cat $(FAULTY_WORK)/views.log; test $$status -ne 0
+	grep -q '^FAIL  slow: input clk_core loads' $(FAULTY_WORK)/views.log
+	grep -q '^FAIL  slow: input scan_en loads' $(FAULTY_WORK)/views.log
+	grep -q '^FAIL  slow: max_clock_tree_path of clk_core' $(FAULTY_WORK)/views.log
+	@echo "View check failed on the faulty view as it must"
 
 # Top-level targets
 ifneq ($(wildcard flow/top/top.mk),)

@@ -1,12 +1,16 @@
 # Strip partition constraints
 
-set mode $::env(SIGNOFF_MODE)
-if {$mode ni {func shift}} {
-    error "tpg_partition.sdc: SIGNOFF_MODE is '$mode', expected func or shift"
+# Flow mode when SIGNOFF_MODE is unset, func and shift for sign-off
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "tpg_partition.sdc: SIGNOFF_MODE is '$mode', expected flow, func or shift"
 }
 
 # Clocks
-if {$mode eq "func"} {
+if {$mode in {flow func}} {
     set core_period 12.475
 } else {
     set core_period 50.0
@@ -27,8 +31,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Hold scan_en at 0 in func and at 1 in shift, so that each mode times only its own side of the
-# scan muxes and clock-gate test enables.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan muxes and clock-gate test enables. The flow leaves it free, so that repair buffers its net
+# and the shift paths get hold repair.
+if {$mode ne "flow"} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -39,12 +46,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
-# West edge: samples, scan enable and scan inputs from top ports
-set west_inputs [get_ports {sample_data[*] sample_bcr scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# West edge: samples and scan inputs from the top ports beside them
+set west_inputs [get_ports {sample_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max 5.5 $west_inputs
 set_input_delay {*}$core -min 0.0 $west_inputs
+
+# West edge: bunch crossing and scan enable from the top's west ports at the clock trunk
+set west_controls [get_ports {sample_bcr scan_en}]
+set_input_delay {*}$core -max 6.1 $west_controls
+set_input_delay {*}$core -min 0.0 $west_controls
+
+# West edge: ring chain scan input
 set_input_delay {*}$ring -max 5.5 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
+
+# The flow times scan_en, which switches only between shift and capture while the clocks stand still.
+# Bound it to half the 50 ns shift period into both clocks' registers, leaving the other half to the top.
+if {$mode eq "flow"} {
+    set_max_delay 25.0 -from [get_ports scan_en]
+}
 
 # Neighbor flags: register to register across the channel, with 0.7 ns of skew shared out
 # between the two partitions as 0.35 ns of hold margin on each side
@@ -63,18 +83,18 @@ set_output_delay {*}$core -max 8.0 $east_outputs
 set_output_delay {*}$core -min 0.0 $east_outputs
 
 # Scan outputs across the die to the top's east ports
-set_output_delay {*}$core -max 8.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max 9.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$ring -max 8.5 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -max 9.5 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
 
 # Register ring: half the ring period from the node before, more where the top's own ports are half a period away
 set_input_delay {*}$ring -max 25.0 [get_ports {ring_in rst_ring_n}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in rst_ring_n}]
-set_input_delay {*}$ring -max 28.5 [get_ports {ring_shift ring_update}]
+set_input_delay {*}$ring -max 29.0 [get_ports {ring_shift ring_update}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_shift ring_update}]
-set_output_delay {*}$ring -max 28.0 [get_ports ring_out]
-set_output_delay {*}$ring -max 28.5 [get_ports ring_busy]
+set_output_delay {*}$ring -max 29.0 [get_ports ring_out]
+set_output_delay {*}$ring -max 29.5 [get_ports ring_busy]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out ring_busy}]
 
 # Crossings between clk_ring and clk_core in the ring node

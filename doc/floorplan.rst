@@ -14,8 +14,8 @@ All sizes are in um.
 Outline
 -------
 
-The outline is computed from the synthesized area, with the scan flops that the flow swaps in after synthesis, at 50%
-utilization of the core and an aspect ratio of 2.2.
+The outline is computed from the synthesized area of run P3 (``SHAPER_WINDOW`` = 6), with the scan flops that the flow
+swaps in after synthesis, at 50% utilization of the core and an aspect ratio of 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -24,45 +24,45 @@ utilization of the core and an aspect ratio of 2.2.
      - Value
      - Derivation
    * - Synthesized cell area
-     - 231,468 um2
-     - the flow's synthesis statistics for the first full RTL, 32,859 cells
+     - 189,274 um2
+     - the flow's synthesis statistics of run P3, 16,999 cells
    * - Flip-flops
-     - 5,243
+     - 4,958
      - all ``sky130_fd_sc_hd__dfxtp_1``
    * - Scan increment
-     - 32,800 um2
-     - 5,243 times 6.256 um2, from ``dfxtp_1`` (20.019) to ``sdfxtp_1`` (26.275)
+     - 31,017 um2
+     - 4,958 times 6.256 um2, from ``dfxtp_1`` (20.019) to ``sdfxtp_1`` (26.275)
    * - Cell area with scan
-     - 264,268 um2
+     - 220,291 um2
      -
    * - Core area at 50%
-     - 528,537 um2
+     - 440,582 um2
      - twice the cell area with scan
    * - Core height
-     - 489.60
-     - sqrt(528,537 / 2.2) = 490.2, rounded to 180 rows of 2.72
+     - 448.80
+     - sqrt(440,582 / 2.2) = 447.5, rounded to 165 rows of 2.72
    * - Core width
-     - 1,079.62
-     - 528,537 / 489.60 = 1,079.5, rounded up to 2,347 sites of 0.46
+     - 982.10
+     - 440,582 / 448.80 = 981.7, rounded up to 2,135 sites of 0.46
    * - Margin
      - 5.52 west and east, 5.44 south and north
      - 12 sites and 2 rows between core and die, for the pin stubs
    * - Die
-     - 1,090.66 x 500.48
-     - aspect ratio 2.18
+     - 993.14 x 459.68
+     - aspect ratio 2.16
 
-The present RTL synthesizes to 230,507 um2 in 32,957 cells with 5,247 flip-flops, which fills the same core to 49.8%
-with scan. Placed with its port buffers, the partition uses 49.6% of the core, taps left out.
+Synthesis maps with ABC's speed script and an empty adder map (``SYNTH_ARGS`` empty, ``ABC_AREA = 0``, ``ADDER_MAP_FILE``
+empty). Against ``-noabc`` it gives 42% fewer cells and 9% less area and more setup slack after placement, because the
+shaper's adders are short. The enable flops ``edfxtp`` and ``edfxbp`` are not used, because their scan twin ``sedfxbp`` is
+slower than a mux ahead of ``sdfxtp``.
 
-The synthesis that sets the outline uses the settings that keep the shaper's adders fast at the slow corner:
-``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE`` and ``ABC_AREA = 1``. The first full RTL with the default ABC script gives
-210,657 um2 in 19,283 cells, which would make the core 4% lower. The enable flops ``edfxtp`` and ``edfxbp`` are not used,
-because their scan twin ``sedfxbp`` is slower than a mux ahead of ``sdfxtp``.
+The present RTL synthesizes to 193,939 um2 in 17,875 cells, of which 708 are buffers (3,742 um2) and 2 are tie cells, with
+4,891 flip-flops and 18 clock gates. With scan that fills the same core to 50.9%. Run P4 placed it at
+51.6% of the core after detailed placement, port and repair buffers included and taps left out.
 
-The first estimate was 189,000 um2 of core (910 x 415). The measured area is 40% larger, mostly in the shaper (16 x
-6,010 um2), the group queue of the hit merger (37,500 um2) and the ring node (19,500 um2, 800 flip-flops). Four
-partitions at this height with three 30 um channels need a stack of 2,092 um, so the top's die must grow in height
-beyond the first estimate of 2,000 um.
+The first estimate was 189,000 um2 of core (910 x 415). The core is 17% larger, mostly for the group queue of the hit
+merger (38,200 um2), the ring node (18,800 um2, 800 flip-flops) and the 16 shapers (4,100 um2 each). Four partitions with
+three channels of 29.92 stack to 1,928.48, which fits the top's planned die height of 2,000.
 
 .. list-table:: Outline in the database
    :header-rows: 1
@@ -72,12 +72,12 @@ beyond the first estimate of 2,000 um.
      - Upper right
    * - Die
      - (0, 0)
-     - (1,090.66, 500.48)
+     - (993.14, 459.68)
    * - Core
      - (5.52, 5.44)
-     - (1,085.14, 495.04)
+     - (987.62, 454.24)
    * - Rows
-     - 180 rows of 2,347 ``unithd`` sites
+     - 165 rows of 2,135 ``unithd`` sites
      - every row starts at x = 5.52, on the site grid
 
 The core origin is a whole number of sites and rows, so the partition's rows fall on the top's rows when the top places
@@ -97,13 +97,13 @@ are on met3, south and north pins on met2, each snapped to the nearest track.
      - Position
    * - West
      - ``sample_data[10s+9:10s]`` of strip ``s``
-     - ten pins 1.36 apart at the middle of lane ``s``, which is one sixteenth of the core high (30.6)
+     - ten pins 1.36 apart at the middle of lane ``s``, which is one sixteenth of the core high (28.05)
    * - West
      - ``sample_bcr``, ``scan_en``, ``scan_in[4:0]``
-     - 1.36 apart, centered on the boundary between lanes 7 and 8 (y = 250.24)
+     - 1.36 apart, centered on the boundary between lanes 7 and 8 (y = 229.84)
    * - East
      - ``clk_core``
-     - middle of the edge (y = 250.58)
+     - middle of the edge (y = 230.18 on its track)
    * - East
      - ``hit_valid``, ``hit_data[31:0]``
      - 1.36 apart downward from 8 below the clock pin
@@ -118,16 +118,16 @@ are on met3, south and north pins on met2, each snapped to the nearest track.
      - 1.36 apart upward from 56 above the clock pin
    * - South
      - ``nbr_lo_in``, ``nbr_lo_out``
-     - x = 436.31 and 439.07 (0.40 of the width)
+     - x = 397.21 and 399.97 (0.40 of the width)
    * - North
      - ``nbr_hi_out``, ``nbr_hi_in``
-     - x = 436.31 and 439.07
+     - x = 397.21 and 399.97
    * - South
      - ``ring_in``
-     - x = 545.33 (half the width)
+     - x = 496.57 (half the width)
    * - North
      - ``ring_out``
-     - x = 545.33
+     - x = 496.57
 
 Because every copy is placed in R0 with the same x, ``nbr_hi_out`` of partition ``k`` lies straight below
 ``nbr_lo_in`` of partition ``k+1``, ``nbr_lo_out`` of partition ``k+1`` straight above ``nbr_hi_in`` of partition ``k``,
@@ -154,12 +154,12 @@ Power grid
 No partition wire lies above met4. The top crosses the met4 straps with its own met5 straps and joins them there.
 
 The partition's share of the static drop is 1.0% of 1.60 V at the slow corner, 16 mV. Take 20 mW for the partition,
-12.5 mA over the core of 528,582 um2. Each rail carries the current of one row, 6.4e-8 A per um of length, and its
+12.5 mA over the core of 440,766 um2. Each rail carries the current of one row, 7.7e-8 A per um of length, and its
 resistance is 0.26 ohm per um (0.125 ohm per square at 0.48 width). Between two straps of one net, 46 apart, the drop at
-the middle is 6.4e-8 x 0.26 x 46^2 / 8 = 4.4 uV. Each net has about 2,100 rail and strap crossings, so a via stack of
-about 8 ohm carries 6 uA and drops 0.05 mV. The grid inside the partition therefore uses well under a tenth of its share,
+the middle is 7.7e-8 x 0.26 x 46^2 / 8 = 5.3 uV. Each net has about 1,800 rail and strap crossings, so a via stack of
+about 8 ohm carries 7 uA and drops 0.06 mV. The grid inside the partition therefore uses well under a tenth of its share,
 and the strap pitch is set by the top's met5 connection and by routing room on met4, where two straps take about 10% of
-the tracks. The current in a rail, 0.14 mA, is a tenth of its limit of 1.3 mA (2.8 mA per um of width).
+the tracks. The current in a rail, 0.15 mA, is a tenth of its limit of 1.3 mA (2.8 mA per um of width).
 
 Well taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed by ``flow/partition/tapcell.tcl`` in a checkerboard 14 apart,
 so that no cell is more than 15 from a tap along its wells.
@@ -171,12 +171,16 @@ Every port delay counts from the mean clock arrival at the partition's registers
 ``constraints/tpg_partition.sdc``), and the top's own budgets count from the mean arrival at the top's registers. The
 clock plan balances both to one target arrival, so the two means differ by at most the skew limit of 0.7 ns over all of
 ``clk_core``. A budget for a path from or to a top register therefore carries 0.7 ns of skew. A path from or to a top port
-carries the top's port delay instead.
+carries the top's port delay instead (5.0 in and 5.6 out, 25.0 for the ring ports).
 
-The budgets are taken from the top floorplan for the worst of the four placed contexts. The partitions are stacked at
-the west edge of the top, with the logic channel (tree arbiter level 1 at mid-height, FIFO write control beside each
-partition and the clock spine) east of them and the top's east ports about 2.2 mm further east. Delays across the top
-are taken at about 1 ns per mm of repeated wire at the slow corner, and a buffer or gate at 0.2 to 0.3 ns.
+The budgets are taken from the top floorplan for the worst of the four placed contexts. The top's die is 3,200 x 2,000.
+The partitions are stacked at x = 34.96 with their east edges at x = 1,028.10, ``u_part0`` from y = 35.36 to 495.04 and
+``u_part3`` from y = 1,504.16 to 1,963.84. The logic channel (tree arbiter level 1 at mid-height, FIFO write control
+beside each partition and the clock spine) runs from x = 1,028.10 to 1,277.88. The clock trunk enters from the west in the
+channel between ``u_part1`` and ``u_part2`` (y = 999.60), together with ``sample_bcr``, ``scan_en`` and the resets. The
+ring controls enter on the west edge south of ``u_part0``, and ``ring_out``, ``ring_busy`` and ``scan_out`` leave on the
+east edge (x = 3,200) between y = 1,300 and 1,600. Distances are Manhattan, and delays across the top are taken at about
+1 ns per mm of repeated wire at the slow corner, and a buffer or gate at 0.2 to 0.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -186,24 +190,30 @@ are taken at about 1 ns per mm of repeated wire at the slow corner, and a buffer
      - Max
      - Min
      - Derivation
-   * - ``sample_data``, ``sample_bcr``, ``scan_en``, ``scan_in[3:0]``
+   * - ``sample_data``, ``scan_in[3:0]``
      - ``clk_core``
      - 5.5 in
      - 0 in
      - the top's input delay of 5.0 and its port buffer and wire to the partition's west edge (0.5), alike in every
-       context
+       context, because each of these top ports faces its partition pin
+   * - ``sample_bcr``, ``scan_en``
+     - ``clk_core``
+     - 6.1 in
+     - 0 in
+     - the top's input delay of 5.0, its port buffer (0.3) and 0.76 mm of wire from the trunk channel to the pins of
+       ``u_part0`` or ``u_part3`` at 230 above their lower edge (0.8)
    * - ``scan_in[4]``
      - ``clk_ring``
      - 5.5 in
      - 0 in
-     - as above, for the ring chain
+     - as ``scan_in[3:0]``, for the ring chain
    * - ``nbr_lo_in``, ``nbr_hi_in``
      - ``clk_core``
      - 3.1 in
      - -0.35 in
-     - the other partition's register to pin (2.1, the budget its output delay leaves), the channel (0.3) and the skew
-       (0.7). The hold side takes half of the skew and ``nbr_*_out`` the other half. The interior hops are the worst
-       contexts, because ``u_part0.nbr_lo_in`` and ``u_part3.nbr_hi_in`` are tied
+     - the other partition's register to pin (2.1, the budget its output delay leaves), the channel of 29.92 (0.3) and
+       the skew (0.7). The hold side takes half of the skew and ``nbr_*_out`` the other half. The interior hops are the
+       worst contexts, because ``u_part0.nbr_lo_in`` and ``u_part3.nbr_hi_in`` are tied
    * - ``nbr_lo_out``, ``nbr_hi_out``
      - ``clk_core``
      - 10.0 out
@@ -213,14 +223,14 @@ are taken at about 1 ns per mm of repeated wire at the slow corner, and a buffer
      - ``clk_core``
      - 2.5 in
      - 0 in
-     - clock to output of the top's reset synchronizer at mid-height of the logic channel (0.5), 1 mm of repeated wire
-       to the farthest partition, ``u_part0`` or ``u_part3`` (1.3), and the skew (0.7)
+     - clock to output of the top's reset synchronizer in the logic channel at mid-height (0.5), 0.85 mm of repeated
+       wire to the pin of ``u_part0`` or ``u_part3`` (1.1), and the skew (0.7), 2.3 in all
    * - ``cand_valid``, ``cand_strip``
      - ``clk_core``
      - 8.0 out
      - 0 out
-     - the level-1 register at mid-height needs 4.4 after the pin of ``u_part0`` or ``u_part3``, for 0.85 mm of wire
-       (1.0), the merge of eight candidates (2.5), setup (0.2) and skew (0.7). 8.0 leaves the partition 4.1 from its
+     - the level-1 register at mid-height needs 4.3 after the pin of ``u_part0`` or ``u_part3``, for 0.8 mm of wire
+       (0.9), the merge of eight candidates (2.5), setup (0.2) and skew (0.7). 8.0 leaves the partition 4.1 from its
        output register
    * - ``hit_valid``, ``hit_data``
      - ``clk_core``
@@ -230,12 +240,13 @@ are taken at about 1 ns per mm of repeated wire at the slow corner, and a buffer
        port is held to the same 8.0 as the candidates
    * - ``scan_out[3:0]``
      - ``clk_core``
-     - 8.5 out
+     - 9.5 out
      - 0 out
-     - the top's output delay of 5.6 at its east edge, 2.2 mm of wire (2.2) and skew (0.7)
+     - the top's output delay of 5.6 at its east edge, 3.15 mm of wire from the east edge of ``u_part0`` (3.2) and skew
+       (0.7)
    * - ``scan_out[4]``
      - ``clk_ring``
-     - 8.5 out
+     - 9.5 out
      - 0 out
      - as above, for the ring chain
    * - ``ring_in``, ``rst_ring_n``
@@ -243,26 +254,37 @@ are taken at about 1 ns per mm of repeated wire at the slow corner, and a buffer
      - 25.0 in
      - 0 in
      - half the ring period from the node before (the top node or the partition below) or from the top's ring reset
-       synchronizer. The node before has at most 21.6 from register to pin
+       synchronizer. The node before has at most 20.6 from register to pin, and the channel and skew add 1.0
    * - ``ring_shift``, ``ring_update``
      - ``clk_ring``
-     - 28.5 in
+     - 29.0 in
      - 0 in
-     - the top's input delay of 25.0 at its west ports, gating at the top node and 2 mm of wire to ``u_part3`` (2.8),
-       skew (0.7)
+     - the top's input delay of 25.0 at its west ports south of ``u_part0``, gating at the top node (0.3), 2.8 mm of wire
+       to the pins of ``u_part3`` (2.8) and skew (0.7)
    * - ``ring_out``
      - ``clk_ring``
-     - 28.0 out
+     - 29.0 out
      - 0 out
-     - ``u_part3.ring_out`` goes to the top's east port with its output delay of 25.0, 2.3 mm away (2.3), skew (0.7)
+     - ``u_part3.ring_out`` goes to the top's east port with its output delay of 25.0, 3.0 mm away (3.0), and skew (0.7)
    * - ``ring_busy``
      - ``clk_ring``
-     - 28.5 out
+     - 29.5 out
      - 0 out
-     - the top's OR of the nodes (0.5) and the wire to its east port (2.3), with its output delay of 25.0, skew (0.7)
+     - the top's OR of the nodes (0.5), 3.2 mm of wire from ``u_part0`` to the east port (3.2), its output delay of
+       25.0 and skew (0.7)
 
 In ``shift`` both clocks run at 50 ns and the same delays apply. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and
 outputs carry 20 fF.
+
+Timing modes
+------------
+
+The constraints have three modes, chosen by ``SIGNOFF_MODE``. Sign-off runs ``func`` and ``shift``, which hold
+``scan_en`` at 0 and 1 by case analysis. The flow sets ``flow`` (an unset variable also gives it), which is ``func`` with
+``scan_en`` left free. Repair then buffers the ``scan_en`` net, and the shift paths from each flop to the scan input of the
+next are timed at the core period and get hold repair. Because ``scan_en`` changes only while the clocks stand still
+between shift and capture, the flow bounds it with ``set_max_delay`` of 25.0, half the shift period, into the registers of
+both clocks.
 
 Crossings
 ---------
@@ -305,10 +327,31 @@ ends on a first stage. Each ``scan_out`` is moved from its tie cell in the RTL t
      - Flops
    * - 0 to 3
      - ``clk_core``
-     - 1,200 to 1,202 each
+     - 1,121 to 1,123 each
    * - 4
      - ``clk_ring``
      - 403
+
+Timing views
+------------
+
+``make partition-views`` writes the abstract ``tpg_partition.lef`` and one Liberty view for each corner
+(``tpg_partition_slow.lib``, ``_fast`` and ``_typ``) into ``build/partition/views``, each corner in a session of its own,
+because with several corners loaded the fast view gets the slow clock-to-output. ``PARTITION_ABSTRACT_SOURCE`` names the
+stage (``3_place`` unless you set it).
+
+Views written before the clock tree have ideal clocks, to match the top's ideal clocks before its own tree, so the
+partition's internal clock latency in them is 0. Two steps in ``flow/partition/abstract.tcl`` give that. The clock tree
+paths that the timing model takes from the bare clock nets (up to 28 ns at the slow corner) are set to 0, and ``clk_core``
+is driven through a ``sky130_fd_sc_hd__clkbuf_16`` in the view session only, so its pin shows the 8 fF of a tree's root
+and not the 7 pF of 3,769 clock pins. Views from ``4_cts`` or later are written with propagated clocks and carry the
+partition's real latency L_p in their clock tree paths, and the top's tree must then allow for it.
+
+``flow/partition/check_views.py`` runs after the views are written. It fails on an input pin above 0.5 pF in any corner,
+and for views from before the tree on a clock tree path above 2 ns. In the views of run P4 the largest input pin is
+0.16 pF (``scan_in[0]``), because the chains are stitched after the port buffers, so each ``scan_in`` drives the wire
+to its first flop unbuffered. Every clock tree path is 0. ``scan_en`` has a setup arc of about 7.2 ns at the slow corner (its
+buffer tree), which the top must time within the same bound of 25.0.
 
 Checks
 ------
@@ -326,3 +369,40 @@ moved off its partner, a chain ended on a synchronizer's first stage) and ``test
 (met5 as top layer) to a copy of the placed database, and succeeds only if the check fails on each.
 ``make check-logs-fails`` runs the floorplan with ``tests/cases/tpg_partition_faulty.sdc`` (a lost clock and a
 constraint on a register that does not exist) and succeeds only if the log check fails on both.
+``make check-views-fails`` runs the view check on ``tests/cases/views_faulty/tpg_partition_slow.lib``, cut from a view
+written before these fixes (``clk_core`` at 6.5 pF with clock tree paths up to 28 ns, ``scan_en`` at 24.6 pF), and
+succeeds only if the check fails on each.
+
+Placed partition
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells after synthesis
+     - Placed area with taps (um2)
+     - Utilization
+     - WNS
+     - TNS
+     - Hold WNS
+   * - P3
+     - 16,999
+     - 227,376
+     - 49.9%
+     - +0.79
+     - 0
+     - -0.10
+   * - P4
+     - 17,875
+     - 234,829
+     - 51.6%
+     - +0.57
+     - 0
+     - -0.11
+
+Slack is in ns after detailed placement, before the clock tree and before hold repair, setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. P4 ran the present RTL in the flow mode, with the budgets above. Its worst setup paths are the neighbor flags
+again, whose budget leaves 2.1 from register to pin, and the worst register path ends in the group queue of the hit
+merger. Its worst hold misses are on the neighbor flags, whose minimum budgets of -0.35 ask for more delay than a bare input
+buffer gives. The flow repairs hold only after the tree, which was not run.

@@ -48,7 +48,7 @@ load_ff = 20.0
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 8.5]
+output_ns = [0.0, 9.5]
 load_ff = 20.0
 
 [[timing.port]]
@@ -58,18 +58,23 @@ driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["ring_shift", "ring_update"]
-input_ns = [0.0, 28.5]
+input_ns = [0.0, 29.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["ring_out"]
-output_ns = [0.0, 28.0]
+output_ns = [0.0, 29.0]
 load_ff = 20.0
 
 [[timing.port]]
 name = ["ring_busy"]
-output_ns = [0.0, 28.5]
+output_ns = [0.0, 29.5]
 load_ff = 20.0
+
+[[timing.port]]
+name = ["sample_bcr", "scan_en"]
+input_ns = [0.0, 6.1]
+driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["*"]

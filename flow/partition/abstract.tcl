@@ -14,15 +14,50 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 }
 
 # Count port timing from the built tree after clock tree synthesis
-if {[string index $stage 0] >= 4} {
+set tree_built [expr {[string index $stage 0] >= 4}]
+if {$tree_built} {
     set ::clock_tree_built 1
     source $::env(TPG_PARTITION_SDC)
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Write the abstract from the database as placed
+file mkdir $::env(PARTITION_VIEWS)
+write_abstract_lef -bloat_occupied_layers $::env(PARTITION_VIEWS)/tpg_partition.lef
+
+# Drive clk_core through a root buffer before the tree, so that its pin shows the load of a tree's root
+# and not the 7 pF of every clock pin on the bare net. The buffer stays in this session.
+if {!$tree_built} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk_core -buffer_name clk_core_root -net_name clk_core_root
+    estimate_parasitics -placement
+}
+
 # Drive the clock ports ideally, because write_timing_model would count their driving cell into every arc
 set_drive 0 [get_ports {clk_core clk_ring}]
 
-file mkdir $::env(PARTITION_VIEWS)
-write_timing_model -scene $corner $::env(PARTITION_VIEWS)/tpg_partition_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(PARTITION_VIEWS)/tpg_partition.lef
+set view $::env(PARTITION_VIEWS)/tpg_partition_$corner.lib
+write_timing_model -scene $corner $view
+
+# Zero the clock tree paths before the tree. The timing model takes them from the unbuffered clock nets
+# even for ideal clocks (up to 28 ns), and the top, whose clocks are ideal too until its own tree, must
+# see no latency inside the partition.
+if {!$tree_built} {
+    set channel [open $view]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set tree_path 0
+    set zeroed {}
+    foreach line $lines {
+        if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+            set tree_path 1
+        } elseif {$tree_path && [regexp {^(\s*values\(")[^"]*("\);)} $line -> head tail]} {
+            set line "${head}0.00000$tail"
+        } elseif {$tree_path && [regexp {^      \}$} $line]} {
+            set tree_path 0
+        }
+        lappend zeroed $line
+    }
+    set channel [open $view w]
+    puts -nonewline $channel [join $zeroed "\n"]
+    close $channel
+}

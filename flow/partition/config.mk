@@ -8,8 +8,8 @@ export PLATFORM = sky130hd
 export NUM_CORES = 4
 export OR_SEED = 1
 
-# Mode for the flow's own timing
-export SIGNOFF_MODE = func
+# Time func and shift paths at once, scan_en free
+export SIGNOFF_MODE = flow
 
 # Design sources
 export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
