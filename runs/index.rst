@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones too, with a short record beside this page.
+Slack is in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with ideal clocks before the clock tree, scan flops,
+clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell area with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - partition
+     - detailed placement
+     - +0.80
+     - 0
+     - -0.11
+     - not routed
+     - not routed
+     - 271,178
+     - partition synthesis
+   * - P2
+     - partition
+     - detailed placement
+     - +1.08
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 250,998
+     - partition synthesis
+   * - P3
+     - partition
+     - detailed placement
+     - +0.79
+     - 0
+     - -0.10
+     - not routed
+     - not routed
+     - 227,376
+     - shaper window
+   * - P4
+     - partition
+     - detailed placement
+     - +0.57
+     - 0
+     - -0.11
+     - not routed
+     - not routed
+     - 234,829
+     - partition views
