@@ -37,6 +37,6 @@ P3 views with 22 faults and passes on the P4 views.
      - -0.10
      - -0.11
 
-P4 has 876 more cells than P3, most of them the buffer tree of ``scan_en`` and the ports, and its worst setup path is
-the ``nbr_hi_out`` budget (+0.57 ns against 2.10 ns). The hold misses are on the neighbor flags and wait for hold repair
+P4 has 876 more cells than P3 after synthesis (708 buffers against 653); where the rest come from was not examined.
+Its worst setup path is the ``nbr_hi_out`` budget (+0.57 ns against 2.10 ns). The hold misses are on the neighbor flags and wait for hold repair
 after the clock tree, which was not run.
