@@ -10,7 +10,7 @@ the east edge where those ports leave.
 
 The floorplan is built by the top flow's hooks, which find the partitions and SRAMs by their master names and compute every
 position below from the core box and the masters' sizes. A new partition outline therefore moves the whole plan without an
-edit. All coordinates are in um from the die origin, for the present partition outline of 1,090.66 x 500.48 um.
+edit. All coordinates are in um from the die origin, for the present partition outline of 993.14 x 459.68 um.
 
 Die and core
 ------------
@@ -22,19 +22,28 @@ Die and core
      - Value
      - Derivation
    * - Die
-     - 3,520 x 2,200
+     - 3,200 x 2,000
      - 1.6:1, long side east-west; the height is set by the partition stack below
    * - Core
-     - (10.12, 10.88) to (3,509.80, 2,186.88)
+     - (10.12, 10.88) to (3,189.64, 1,988.32)
      - inset by 22 sites and 4 rows, so that core rows and sites start on the grid of the partition's own rows
    * - Rows
-     - 800 rows of 7,608 sites
+     - 727 rows of 6,912 sites
      - ``unithd``, 0.46 x 2.72
 
-The die height follows from the partitions. Four partitions of 500.48 um with three channels make a stack of 2,091.68 um.
-With about 40 um of rows above and below it for the ring and scan pins and the top logic there, the core needs 800 rows
-(2,176 um), and the die is 2,200 um high. The width is 1.6 times that. The first estimate of 3,200 x 2,000 um assumed
-partitions 415 um high, which the measured partition area no longer allows.
+The die height follows from the partitions. Four partitions of 459.68 um with three channels of 29.92 um make a stack of
+1,928.48 um. The planned die of 3,200 x 2,000 um gives a core of 1,977.44 um (727 rows), which leaves 24.48 um (9 rows)
+below and above the stack. After the 5 um halo, 19.48 um of rows remain on each side, more than the 14 um that a row needs
+to get a tap, and the south rows take the eight ring and scan input pins. The planned die therefore fits, and the width of
+3,200 um is 1.6 times its height. A die of 1,900 um would leave the core 1,876.80 um high, below the stack, and the floorplan
+hooks stop on it.
+
+The width is the sum of the partition column, the logic channel, the SRAM block and the east strip. With the partitions at
+x = 34.96 and 993.14 um wide, a logic channel of 249.78 um and an SRAM block of 1,426.00 um, the east strip is 485.76 um
+wide. It holds the L0 matcher, the four scanners, the readout port and the trigger-primitive output register, about a
+third of the top's own 113,000 um2 of cells, against 0.96 mm2 of rows there. The strip was 708.40 um wide on the earlier
+die of 3,520 um. Of the 320 um that the planned die gives up, the narrower partitions return 97.52 um, and the strip takes
+the other 222.64 um.
 
 The pins sit on the die edge and the core starts 10 um inside it, which leaves room for the pin stubs and no row narrower
 than a tap pitch.
@@ -49,22 +58,22 @@ Partition column
      - Lower left
      - Orientation
    * - ``u_part0``
-     - (34.96, 51.68)
+     - (34.96, 35.36)
      - R0
    * - ``u_part1``
-     - (34.96, 582.08)
+     - (34.96, 524.96)
      - R0
    * - ``u_part2``
-     - (34.96, 1,112.48)
+     - (34.96, 1,014.56)
      - R0
    * - ``u_part3``
-     - (34.96, 1,642.88)
+     - (34.96, 1,504.16)
      - R0
 
-The partitions are stacked with a pitch of 530.40 um, the largest multiple of the row height that is at most the partition
-height plus 30 um. The channels between them are therefore 29.92 um wide, within the 30 um that the requirements allow,
-and every partition starts on a top row and on a met3 track, so its pins land on the top's tracks. The stack is centered in
-the core, with 40.80 um of rows below it and 43.52 um above.
+The partitions are stacked with a pitch of 489.60 um (180 rows), the largest multiple of the row height that is at most the
+partition height plus 30 um. The channels between them are therefore 29.92 um wide, within the 30 um that the requirements
+allow, and every partition starts on a top row and on a met3 track, so its pins land on the top's tracks. The stack is
+centered in the core, with 24.48 um of rows below it and above it.
 
 A band of 24.84 um (54 sites) lies between the core's west edge and the partitions. It holds the input buffers of the 660
 ports that feed a partition pin on its west edge. After the 5 um halo it keeps 19.84 um of rows, so every row there still
@@ -72,15 +81,15 @@ gets a tap.
 
 The neighbor pins (``nbr_hi_*`` of partition ``k`` and ``nbr_lo_*`` of partition ``k+1``) and the ring pins face each other
 at the same x across each channel, so every hop is a straight crossing of 29.92 um. The channel between ``u_part1`` and
-``u_part2``, centered at y = 1,097.52, carries the ``clk_core`` trunk from the west pin to the spine in the logic channel.
+``u_part2``, centered at y = 999.60, carries the ``clk_core`` trunk from the west pin to the spine in the logic channel.
 
 Logic channel and SRAM block
 ----------------------------
 
-The logic channel is 249.78 um wide, from the partitions' east edge at x = 1,125.62 to the SRAM block at x = 1,375.40 (250
+The logic channel is 249.78 um wide, from the partitions' east edge at x = 1,028.10 to the SRAM block at x = 1,277.88 (250
 um rounded down to a site). The SRAM block has two columns of four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x
 416.54 um). Bank 0 of every FIFO is in the west column and bank 1 in the east column. The east strip is the remaining
-708.40 um up to the core's east edge.
+485.76 um up to the core's east edge.
 
 .. list-table::
    :header-rows: 1
@@ -93,45 +102,45 @@ um rounded down to a site). The SRAM block has two columns of four ``sky130_sram
      - North edge
    * - 0
      - ``u_fifo0_bank0``, ``u_fifo0_bank1``
-     - 163.86
+     - 67.26
      - R0
      - write pins (outer channel)
      - read pins
    * - 1
      - ``u_fifo1_bank0``, ``u_fifo1_bank1``
-     - 646.86
+     - 550.26
      - MX
      - read pins
      - write pins
    * - 2
      - ``u_fifo2_bank0``, ``u_fifo2_bank1``
-     - 1,129.86
+     - 1,033.26
      - R0
      - write pins
      - read pins
    * - 3
      - ``u_fifo3_bank0``, ``u_fifo3_bank1``
-     - 1,612.86
+     - 1,516.26
      - MX
      - read pins
      - write pins (outer channel)
 
-The west column is at x = 1,375.40 and the east column at x = 2,118.30. The macro carries ``din0``, ``dout0`` and ``wmask0``
+The west column is at x = 1,277.88 and the east column at x = 2,020.78. The macro carries ``din0``, ``dout0`` and ``wmask0``
 on its south edge and ``dout1`` and ``clk1`` on its north edge (met4). Rows alternate R0 and MX, so facing edges carry the
 same port: the read channels lie between rows 0 and 1 and between rows 2 and 3, and the write channel between rows 1 and
 2. The outer channels take the write pins of rows 0 and 3.
 
 The rows sit on a 6.9 um grid with each top edge 0.8 um above a grid line, the offset at which SRAM columns routed in this
 kit. The row pitch is the smallest such step that leaves at least 60 um between rows: 70 steps, 483.0 um, which leaves
-channels of 66.46 um. The block is 1,865.54 um high and is centered in the core, which leaves outer channels of 152.98 um
-(south) and 157.48 um (north), far more than the 40 um that the write pins need.
+channels of 66.46 um. The block is 1,865.54 um high and is centered in the core, which leaves outer channels of 56.38 um
+(south) and 55.52 um (north), more than the 40 um that the write pins need.
 
 Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are on the west edge of the macro (met3) and port 1's ``csb1`` and
 ``addr1[6:2]`` on its east edge, in both orientations. The west column's port-0 pins face the logic channel, where the
 write control sits. The 59.8 um channel between the columns takes the west column's port-1 pins and the east column's
 port-0 pins. The east column's port-1 pins face the east strip, where the scanners and the matcher sit.
 
-The write channel (y = 1,063.40 to 1,129.86) lines up with the trunk channel between ``u_part1`` and ``u_part2``, so the
+The write channel (y = 966.80 to 1,033.26) lines up with the trunk channel between ``u_part1`` and ``u_part2``, so the
 clock trunk can run on from the logic channel across the SRAM block to the east strip at mid-height.
 
 Keep-outs
@@ -147,13 +156,13 @@ Keep-outs
      - 5 um halo; rows under 14 um dropped
      - keeps cells off the pin edges and leaves no row too short for a tap
    * - Soft placement blockage over the write channel
-     - x = 1,375.40 to 2,801.40, y = 1,063.40 to 1,129.86
+     - x = 1,277.88 to 2,703.88, y = 966.80 to 1,033.26
      - the placer otherwise fills the channel and global routing overflows at its mouths
    * - Soft blockage over the outer channels
      - the SRAM block's width, from the core edge to rows 0 and 3
      - keeps the write pins of rows 0 and 3 reachable
    * - Soft blockage over the column channel
-     - x = 2,058.50 to 2,118.30, rows 0 to 3
+     - x = 1,960.98 to 2,020.78, rows 0 to 3
      - keeps the port-0 and port-1 control pins reachable
 
 The read channels are left open, so that the registers that capture ``dout1`` can sit at the pins, as the half-cycle read
@@ -204,34 +213,47 @@ Every pin is on met3, on a track, at the die edge.
      - the channel between ``u_part1`` and ``u_part2``, at the start of the clock trunk
    * - west
      - ``ring_in``, ``ring_shift``, ``ring_update``, ``scan_in[4:0]``
-     - y = 20 to 41.7, south of ``u_part0``, near the ring's top node
+     - y = 12 to 30.4, south of ``u_part0`` and clear of its halo, near the ring's top node
    * - east
      - ``tp_word[39:0]``, ``tp_valid``
-     - y = 950 to 1,250, at mid-height where the arbiter's second level ends
+     - y = 850 to 1,150, at mid-height where the arbiter's second level ends
    * - east
      - ``rd_data[31:0]``, ``rd_valid``, ``rd_ready``, ``l0_bcid[11:0]``, ``l0_valid``, ``l0_ready``
-     - y = 400 to 800
+     - y = 300 to 700
    * - east
      - ``ring_out``, ``ring_busy``, ``scan_out[24:0]``
-     - y = 1,400 to 1,700
+     - y = 1,300 to 1,600
 
 The facing rule is found from the netlist: a port that drives exactly one partition pin on the partition's west edge, through
 at most three buffers, is placed at that pin's y. The flow stops when fewer than the 640 strip sample pins are found.
 
+Port budgets in shift mode
+--------------------------
+
+In shift mode both clocks run at the tester's 50 ns, and the ports keep the budgets of the functional mode: 5.0 ns in and
+5.6 ns out for the strip samples, the trigger-primitive word, the scan ports and the other ports, 6.2 ns in and out for
+``rd_*`` and ``l0_*``, and 25 ns for ``ring_*``. The outside delays come from the parts around the die (digitizers,
+serializer, readout controller), whose wiring does not change with the clock, so the functional figures stand. At a 50 ns
+period they leave more than 40 ns for the logic inside, and the minimum delays stay at 0 ns, so hold at the ports is
+checked as in func. The sign-off configuration lists the same figures for ``shift``, since the locked limits give them for
+``func`` only.
+
 Placement settings
 ------------------
 
-The top's own logic is about 12,100 cells after synthesis and 14,700 after placement (125,000 um2, port and repair
-buffers included), against 2.35 mm2 of free rows, so the target density of 0.70 concerns local crowding only. It packs
-each unit closer than 0.55 did, which took the worst top-level path from -1.82 to -0.23 ns at placement with no
-global-route overflow either way. Placement is timing and routability driven, with ``NUM_CORES`` = 4 and ``OR_SEED`` =
+The top's own logic is about 12,100 cells after synthesis and 14,400 after placement (113,000 um2, port and repair
+buffers included), against about 2.2 mm2 of free rows, so the target density of 0.70 concerns local crowding only. It
+packs each unit closer than 0.55 did, which took the worst top-level path from -1.82 to -0.23 ns at placement on the
+earlier die of 3,520 x 2,200 um, with no global-route overflow either way. Placement is timing and routability driven, with ``NUM_CORES`` = 4 and ``OR_SEED`` =
 1, and two runs from the same inputs give the same database at every stage. The input and output port buffers are
 ``sky130_fd_sc_hd__buf_4``, and tie cells keep a free site on either side before each legalization.
 
 Running the flow
 ----------------
 
-The top flow needs the partition abstract (``tpg_partition.lef`` and ``tpg_partition_{slow,fast,typ}.lib``) in
+Synthesis reads the partition as a black box, written from the port list of its RTL header into
+``build/top/views/tpg_partition_blackbox.v``, so ``make top-synth`` runs from a clean build folder. The stages from the
+floorplan on need the partition abstract (``tpg_partition.lef`` and ``tpg_partition_{slow,fast,typ}.lib``) in
 ``build/partition/views``, or in the folder that you name with ``PARTITION_VIEWS``.
 
 .. list-table::
@@ -241,7 +263,9 @@ The top flow needs the partition abstract (``tpg_partition.lef`` and ``tpg_parti
      - What it does
    * - ``make top-views``
      - writes the run-time copies of the SRAM views and the partition LEF with antenna gate areas under ``build/top/views``
-   * - ``make top-synth``, ``top-floorplan``, ``top-global-place``, ``top-place``
+   * - ``make top-synth``
+     - writes the partition black box and the SRAM views, and synthesizes the top to ``1_2_yosys.v``
+   * - ``make top-floorplan``, ``top-global-place``, ``top-place``
      - runs the flow up to that stage in ``build/top``
    * - ``make top-check-logs``
      - holds the stage logs and the check reports to clean constraints, connected supplies and legal macros
@@ -250,4 +274,4 @@ The top flow needs the partition abstract (``tpg_partition.lef`` and ``tpg_parti
    * - ``make top-picture``
      - draws the placed top into ``build/top/tpg_top_3_place.png``
    * - ``make top-floorplan-fails``
-     - shows the floorplan hooks stopping on the first die estimate, which the partition stack no longer fits
+     - shows the floorplan hooks stopping on a 1.6:1 die of 3,040 x 1,900 um, which the partition stack does not fit

@@ -58,3 +58,33 @@ clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell a
      - not routed
      - 234,829
      - partition views
+   * - T1
+     - top
+     - detailed placement
+     - -0.23
+     - -0.37
+     - +0.13 (own paths)
+     - 0
+     - not routed
+     - not read
+     - top floorplan
+   * - T2
+     - top
+     - detailed placement
+     - +0.18
+     - 0
+     - +0.13 (own paths)
+     - 0
+     - not routed
+     - 116,519 (top's own cells)
+     - top floorplan
+   * - T3
+     - top
+     - detailed placement
+     - +1.78
+     - 0
+     - +0.12
+     - 0
+     - not routed
+     - 112,822 (top's own cells)
+     - top floorplan

@@ -15,17 +15,49 @@ sdc = ["constraints/tpg_top.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_top.sdc"]
 
+# the run-time copy of the SRAM LEF, with antenna gate areas on its inputs,
+# which the layout is made with
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "tpg_partition"
-lef = "build/partition/results/sky130hd/tpg_partition/base/tpg_partition.lef"
+lef = "build/top/views/tpg_partition.lef"
 gds = "build/partition/results/sky130hd/tpg_partition/base/6_final.gds"
-lib = { slow = "build/partition/views/tpg_partition_slow.lib", typical = "build/partition/views/tpg_partition_typical.lib", fast = "build/partition/views/tpg_partition_fast.lib" }
+lib = { slow = "build/partition/views/tpg_partition_slow.lib", typical = "build/partition/views/tpg_partition_typ.lib", fast = "build/partition/views/tpg_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops and stitches the chains after synthesis"
+
+[[timing.macro_pin]]
+name = ["u_fifo*_bank*.u_macro/addr0*", "u_fifo*_bank*.u_macro/addr1*", "u_fifo*_bank*.u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns of transition, which no cell meets; they are held to the SDC's limit"
+
+# shift mode: the same surroundings as in func, at the tester's clocks
+[[timing.port]]
+name = ["rd_*", "l0_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.2]
+output_ns = [0.0, 6.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0

@@ -10,8 +10,10 @@ export PLATFORM = sky130hd
 export DESIGN_NAME = tpg_top
 export DESIGN_NICKNAME = tpg_top
 
-# Design sources: the partitions are read as their abstract
-export VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))
+# Design sources: synthesis reads the partition as a black box made from its
+# RTL header, so the top synthesizes before the partition abstract exists
+export VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
+                        $(TOP_VIEWS)/tpg_partition_blackbox.v
 export SDC_FILE = $(TOP_ROOT)/constraints/tpg_top.sdc
 
 # Partition abstract, from the partition flow
@@ -20,7 +22,7 @@ PARTITION_GDS ?= $(wildcard $(PARTITION_VIEWS)/tpg_partition.gds)
 
 # Macro views: run-time copies from flow/common/top_sram_views.tcl
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/tpg_partition.lef
-export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib $(PARTITION_VIEWS)/tpg_partition_typ.lib
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(PARTITION_GDS)
 
 # Corners: the SRAM has a typical view only, derated in the SDC
@@ -45,10 +47,9 @@ export SYNTH_ARGS = -noabc
 # enable flops are slow
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
-# Floorplan: 1.6:1 die, high enough for the partition stack, core inset by
-# whole sites and rows
-export DIE_AREA = 0 0 3520 2200
-export CORE_AREA = 10.12 10.88 3509.80 2186.88
+# Floorplan: 1.6:1 die, core inset by whole sites and rows
+export DIE_AREA = 0 0 3200 2000
+export CORE_AREA = 10.12 10.88 3189.64 1988.32
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl

@@ -122,9 +122,9 @@ foreach name {sample_bcr rst_core_n scan_en clk_ring rst_ring_n} {
 puts "pins: clocks and resets at y [format %.1f $trunk_y] um"
 
 # Ring inputs and the top's own scan inputs go south of u_part0, near the
-# ring's top node
+# ring's top node, clear of the partition's 5 um halo
 lassign [inst_box [dict get $partitions 0]] - part0_bottom - -
-edge_group [concat ring_in ring_shift ring_update [bus_bits scan_in 4]] west 20.0 [expr {$part0_bottom - 10.0}]
+edge_group [concat ring_in ring_shift ring_update [bus_bits scan_in 4]] west 12.0 [expr {$part0_bottom - 5.0}]
 
 # East edge: the trigger-primitive word at mid-height, the readout port to
 # the south and the ring and scan outputs to the north

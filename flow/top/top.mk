@@ -14,15 +14,23 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 .PHONY: top-views top-synth top-floorplan top-global-place top-place top-check-logs top-report top-picture top-floorplan-fails top-clean
 
 # Write the run-time SRAM and partition views
-top-views: $(TOP_VIEWS)/tpg_partition.lef
+TOP_SRAM_VIEWS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+top-views: $(TOP_SRAM_VIEWS) $(TOP_VIEWS)/tpg_partition.lef
+
+$(TOP_SRAM_VIEWS) &: $(TOP_DIR)/flow/common/top_sram_views.tcl
+	tclsh $(TOP_DIR)/flow/common/top_sram_views.tcl $(TOP_VIEWS)
 
 $(TOP_VIEWS)/tpg_partition.lef: $(TOP_DIR)/flow/common/top_sram_views.tcl $(PARTITION_VIEWS)/tpg_partition.lef
 	tclsh $(TOP_DIR)/flow/common/top_sram_views.tcl $(TOP_VIEWS) $(PARTITION_VIEWS)/tpg_partition.lef
 
-top-synth: top-views
-	$(TOP_ORFS) synth
+$(TOP_VIEWS)/tpg_partition_blackbox.v: $(TOP_DIR)/flow/common/top_partition_blackbox.tcl $(TOP_DIR)/rtl/partition/tpg_partition.sv
+	tclsh $(TOP_DIR)/flow/common/top_partition_blackbox.tcl $(TOP_DIR)/rtl/partition/tpg_partition.sv $@
 
-top-floorplan: top-synth
+# Synthesize to the netlist alone, which needs no partition abstract
+top-synth: $(TOP_SRAM_VIEWS) $(TOP_VIEWS)/tpg_partition_blackbox.v
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan: top-synth top-views
 	$(TOP_ORFS) floorplan
 
 top-global-place: top-floorplan
@@ -58,13 +66,13 @@ top-picture:
 	klayout -zz -r $(TOP_DIR)/flow/top/picture.py -rd layout=$(TOP_WORK)/$(TOP_PICTURE_STAGE).def \
 		-rd lefs="$(TOP_LEFS)" -rd png=$(TOP_WORK)/tpg_top_$(TOP_PICTURE_STAGE).png
 
-# Show the floorplan hooks stopping on the first die estimate, which the
-# partition stack no longer fits
+# Show the floorplan hooks stopping on a 1.6:1 die too low for the
+# partition stack
 TOP_FAULTY = $(TOP_WORK)/faulty
 top-floorplan-fails:
 	rm -rf $(TOP_FAULTY)
 	-$(TOP_ORFS) WORK_HOME=$(TOP_FAULTY) SYNTH_NETLIST_FILES=$(TOP_RESULTS)/1_2_yosys.v \
-		DIE_AREA="0 0 3200 2000" CORE_AREA="10.12 10.88 3189.64 1988.32" floorplan > $(TOP_FAULTY).log 2>&1
+		DIE_AREA="0 0 3040 1900" CORE_AREA="10.12 10.88 3029.56 1887.68" floorplan > $(TOP_FAULTY).log 2>&1
 	grep 'macros: the partition stack is' $(TOP_FAULTY).log
 	test ! -f $(TOP_FAULTY)/results/sky130hd/tpg_top/base/2_floorplan.odb
-	@echo "Top floorplan stopped on the undersized die as it must"
+	@echo "Top floorplan stopped on the low die as it must"
