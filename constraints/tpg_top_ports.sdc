@@ -57,6 +57,9 @@ if {$tpg_mode eq "flow"} {
     set_input_delay {*}$ring_clock -min -add_delay 0.0 [get_ports scan_en]
     set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
     set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+    # Bound scan_en to half the 50 ns shift period, as the partition's flow mode does, since it switches only
+    # while the tester holds the clocks still.
+    set_max_delay 25.0 -from [get_ports scan_en]
 }
 
 # Register ring: half the ring period

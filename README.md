@@ -1,0 +1,75 @@
+# Cukai-TPG
+
+Cukai-TPG is the hit-processing core of a 64-strip micromegas and GEM trigger-primitive ASIC in sky130hd at 80.16 MHz.
+Four hardened 16-strip partitions subtract pedestals, shape the samples, find hits and send up to four strip addresses
+per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
+keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
+
+<img src="runs/tpg_top_placed.png" width="480" alt="Top level after detailed placement, run T3">
+
+**Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T3, with the
+partition views of P4). No clock tree, routing or GDS exists yet, so every layout and timing sign-off item stands open
+in `signoff/pending`. The figures below come from commit 8402995 and the runs named beside them (see `runs/`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sample-to-address latency | at most 12 cycles | 11 cycles | bench `workload` |
+| Readout rate within a response | at least 1.0 word per cycle | 1.0 | bench `workload` |
+| Setup, partition, placed (ss_100C_1v60, scan, 5% OCV, ideal clocks) | WNS no worse than -0.62 ns | +0.57 ns | P4 |
+| Setup, top's own paths, placed | WNS no worse than -0.62 ns | +1.78 ns | T3 |
+| Setup and hold flat with extracted parasitics | met | not measured: not routed | |
+| Insertion delay, clock port to any flop or SRAM clock pin | at most 6.0 ns | not measured: no clock tree | |
+| Skew over all of `clk_core`, macros included | at most 0.7 ns | not measured: no clock tree | |
+| Hold buffers | under 8% of cell area | not measured: no hold repair | |
+| Static IR drop, top / partition | 2.0% / 1.0% | not measured | |
+| Cells per partition (plan 14,000) | | 17,875 at a shaper window of 6 | P4 |
+| Top's own cells (plan 9,000) | | 12,092 after synthesis, 14,417 placed | T3 |
+
+## What is closed and what is open
+
+Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
+and coverage at the top and mutants at the partition within their bars, the partition placed with stitched scan chains
+and its floorplan check, the top floorplan with the SRAM channels of the design review, both levels placed within the
+timing target.
+
+Open: the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
+for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run;
+surviving mutants that still need better tests; the cell counts, which are above the plan at both levels; the
+tree arbiter's level-1 registers, which the placer puts in the logic channel without a fence, but not held at
+mid-height. `signoff/pending` lists each miss.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `partition/`, `top/`, and `common/` (clock gate, synchronizers, ring node) |
+| `model/`, `tb/` | reference model and the self-checking top-level bench |
+| `constraints/` | SDC of both levels, modes `func` and `shift` and the flow's own mode |
+| `flow/` | OpenROAD-flow-scripts settings and hooks of both levels |
+| `doc/` | specification (`plan.rst`), interface, floorplans, verification, design review |
+| `designs/`, `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and records, layout picture |
+
+## Tools and commands
+
+The project needs OpenROAD-flow-scripts (`FLOW_HOME`), the sky130A kit with its SRAM macros (`PDK_ROOT`), Yosys with
+slang, Verilator, Icarus, KLayout and the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS
+signs a level off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+```sh
+make ci
+```
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its
+log and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. Other targets:
+
+```sh
+scripts/run_bench.sh                    # the bench runs one by one
+make partition-place partition-views    # the partition through detailed placement, and its views
+make top-synth top-place top-picture    # the top, with the partition views
+make check-floorplan-fails check-logs-fails check-views-fails   # the own checks, failing on bad inputs
+```
+
+`build/` holds every output and is not committed.
