@@ -117,7 +117,8 @@ Second review
      - Does not hold for this plan. Port budgets count from the mean clock arrival at the capturing registers, so the
        0 ns minimum input delay is measured from that arrival and not from the clock port. The stage-1 registers need
        only their hold time, the hold uncertainty and their spread about the mean.
-     - hold slack of the ``sample_*`` inputs at the fast corner, and the hold-buffer share, once the tree is built
+     - hold slack of the ``sample_*`` inputs at the fast corner: +0.05 ns in run P4 with no hold buffer, before the
+       tree; to be read again with the tree, with the hold-buffer share
    * - R2-2
      - A flush during a stalled response cut the response short after its header, so the controller misread every later
        response.
