@@ -112,12 +112,13 @@ Runs
      - DR-9 (latency figure), throughput
    * - ``backpressure``
      - With ``max_latency`` 1023 and ``sample_bcr`` every 3,564 crossings: a request across the orbit boundary and one
-       past the orbit length; FIFO 0 filled behind a stalled response with one hit per crossing, the first lost group
-       predicted from the room rule and requested on both sides of it, a crossing inside the loss range, the next
-       complete crossing, and a repeated request; a stall of exactly twice the maximum latency (no flush); a stall one
-       edge longer during a response (flush, void words after the held word, flushed bit on the next header, earlier
-       requests lost); a stall of 4,200 crossings from a header on, across an orbit boundary, with repeated flushes;
-       fresh requests after it.
+       past the orbit length; FIFOs 0 and 2 filled behind a stalled response with one hit per crossing in each, the
+       first lost group predicted from the room rule and requested on both sides of it, a crossing inside the loss
+       range, the next complete crossing, and a repeated request; a stall of exactly twice the maximum latency (no
+       flush); a stall one edge longer during a response (flush, void words after the held word, flushed bit on the
+       next header, earlier requests lost) with two served requests waiting in the queue, then a crossing written well
+       after the flush, which must be read out whole with no lost bit; a stall of 4,200 crossings from a header on,
+       across an orbit boundary, with repeated flushes; fresh requests after it.
      - DR-2, DR-6, DR-10, R2-2
    * - ``l0_edges``
      - Requests at ages 400 (served) and 405 (retired) with ``max_latency`` 400; a crossing with hits in partition 0
@@ -125,7 +126,10 @@ Runs
        partition 1; requests at ages 0 and 10 (they wait for D); a repeated and an out-of-order request; a future
        crossing number; ``sample_bcr`` at a phase-1 sample, then a request of the previous orbit and one past the orbit
        length; a request taken at age 366 behind a 16-word response read at 2% ``rd_ready``, so that it waits past the
-       maximum latency, with the request queue filled behind it.
+       maximum latency, with the request queue filled behind it; eight flushes, each with a retired request taken at
+       every one of the eight edges up to the flush edge behind a served response stalled at its header. Served
+       requests before each stall shift the retired ones by one queue position per flush, so that every position of
+       the queue takes a retired request at every edge, and each must keep its retired header.
      - DR-1, R2-4
    * - ``hits``
      - Strip 32 started through strip 33, whose sum is above for two samples, and strip 32's own sum crossing three
@@ -154,3 +158,12 @@ update edge the ring side's request is certainly still high, because the acknowl
 back and the request flop one more, so every node must load the shift register after E3. Once ``ring_busy`` has fallen,
 the strips must stay masked. In between the outcome depends on whether the ring side has dropped its request, and either
 is accepted. A ring reset at any offset must leave every node loaded.
+
+What the bench cannot see
+-------------------------
+
+Two faults leave every port unchanged and are left to other checks. If a node loads its shadow copy one ``clk_core``
+cycle later than its synchronizer allows, it looks like a synchronizer that resolved one cycle late, which the
+specification permits. A repeated load in the same handshake copies the same shift register, because the chain cannot
+move while ``ring_busy`` is high. If a strip hit buffer is clocked on the falling edge, it stores the same word half a
+cycle early. No buffer is read in a cycle in which it stores, so only timing analysis can find the wrong edge.
