@@ -88,3 +88,13 @@ clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell a
      - not routed
      - 112,822 (top's own cells)
      - top floorplan
+   * - T4
+     - top
+     - detailed placement, global route estimate
+     - -0.56
+     - -4.74
+     - +0.12
+     - 417
+     - not routed
+     - 121,288 (top's own cells)
+     - top floorplan

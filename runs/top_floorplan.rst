@@ -4,7 +4,7 @@ Top floorplan and placement
 .. image:: tpg_top_placed.png
    :width: 600
 
-The picture is run T3 after detailed placement: the four partitions stacked at the west edge, the logic channel east
+The picture is run T4 after detailed placement: the four partitions stacked at the west edge, the logic channel east
 of them, the two SRAM columns with their read channels (rows 0-1 and 2-3) open to cells and the write, column and outer
 channels under soft blockages (shaded), and the east strip with the L0 matcher and the output registers.
 
@@ -53,3 +53,42 @@ the shift period as the partition's does. In T3 global placement stopped at an o
 (it converged in T2); detailed placement and the log check passed, but the cause is open. All figures are from
 placement with ideal clocks, the partition views and the typical-only SRAM view, so they are estimates. Nothing was
 routed.
+
+Run T4 bounds ``scan_en`` in the top's flow mode by half the shift period, as the partition's flow mode does, and
+places the top again from the floorplan. The paths into the partitions then pass (+4.43 ns, ``sample_bcr``), but the
+placement differs, and the top's own worst path, which had +0.18 ns in T2, now misses by 0.56 ns, within the -0.62 ns
+target:
+
+::
+
+   report: max slow clk_core         worst   -0.559 ns, total negative     -4.740 ns
+   Startpoint: u_fifo2_scanner.tag_bank_back$_DFF_P_
+   Endpoint: u_fifo2_scanner.read_pointer[9]$_SDFFE_PN0P_
+
+The path is the scanner's marker decision: from the bank tag of the registered SRAM read data, through the marker's hit
+count, to the next read pointer, in one cycle. It is the candidate for an RTL pipeline stage. T4's report also ran a
+global route, which ended with congestion (total overflow 417, at most 8 on one layer), while global placement again
+stopped at an overflow of 0.193. Where the overflow lies was not read yet; it has to be cleared before detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (T4)
+     - Setup WNS, slow (ns)
+     - Hold WNS, fast (ns)
+   * - ``clk_core``, top's own paths
+     - -0.559
+     - +0.131
+   * - into the partitions
+     - +4.432
+     - +0.121
+   * - from the partitions
+     - +2.448
+     - +0.255
+   * - ``clk_ring``
+     - +20.117
+     - +0.145
+   * - bounded crossings and resets
+     - +4.212
+     -
