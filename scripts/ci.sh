@@ -49,6 +49,7 @@ step partition-flow make --no-print-directory ci-flow
 step partition-early verdict "$out/partition-early.verdict" \
     signoff run signoff/tpg_partition.toml --early build/partition/results/sky130hd/tpg_partition/base/3_3_place_gp.odb \
     --out "$out/signoff/partition-early"
+step partition-views make --no-print-directory partition-place partition-views
 step top-synth make --no-print-directory top-synth
 step top-early verdict "$out/top-early.verdict" \
     signoff run signoff/tpg_top.toml --early build/top/results/sky130hd/tpg_top/base/1_2_yosys.v \
