@@ -68,8 +68,9 @@ target:
 The path is the scanner's marker decision: from the bank tag of the registered SRAM read data, through the marker's hit
 count, to the next read pointer, in one cycle. It is the candidate for an RTL pipeline stage. T4's report also ran a
 global route, which ended with congestion (total overflow 417, at most 8 on one layer), while global placement again
-stopped at an overflow of 0.193. Where the overflow lies was not read yet; it has to be cleared before detailed
-routing.
+stopped at an overflow of 0.193. The congestion report puts 391 of its 395 entries at x 2,000 to 2,400 um and
+y 200 to 800 um, in and beside the column channel next to SRAM rows 0 and 1, many of them tiles of zero capacity. So the
+design review's channel case (DR-7) is not closed yet; the cause has to be found and cleared before detailed routing.
 
 .. list-table::
    :header-rows: 1
