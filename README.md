@@ -9,7 +9,7 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 
 **Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T4, with the
 partition views of P4). No clock tree, routing or GDS exists yet, so every layout and timing sign-off item stands open
-in `signoff/pending`. The figures below come from commit 8402995 and the runs named beside them (see `runs/`).
+in `signoff/pending`. The figures below come from commit f668083 and the runs named beside them (see `runs/`); the partition sources of P4 and the top sources of T4 are those of that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
