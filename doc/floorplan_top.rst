@@ -275,3 +275,23 @@ floorplan on need the partition abstract (``tpg_partition.lef`` and ``tpg_partit
      - draws the placed top into ``build/top/tpg_top_3_place.png``
    * - ``make top-floorplan-fails``
      - shows the floorplan hooks stopping on a 1.6:1 die of 3,040 x 1,900 um, which the partition stack does not fit
+
+Floorplan check
+---------------
+
+``make top-check-floorplan`` runs ``scripts/check_floorplan_top.tcl`` on the placed top (``3_place.odb``, or the database
+that you name with ``TOP_CHECK_DB``) and ``flow/top/config.mk``. It holds them to this chapter: die and core as set, an
+aspect ratio of 1.55 to 1.65, the partitions in R0 on top rows with channels of at most 30 um, the SRAM rows in R0 and MX
+beside their partitions, a logic channel and a column channel of 250 and 60 um to a site, row channels of at least 60 um
+and outer channels of at least 40 um. The write, outer and column channels must carry a soft blockage and the read channels
+none. Every macro must be LOCKED or FIRM, on the manufacturing grid, inside the core and clear of the others, with no cell
+within its 5 um halo. Every signal pin must be on a met3 track on the edge given under Pins, and ``MAX_ROUTING_LAYER`` must
+be met5. The top's own cells, taps left out, must fill 3% to 12% of the rows (6.0% of 2.02 mm2 in the present run), so a
+lost or doubled netlist is caught. The check prints a PASS or FAIL line for each item and exits non-zero on any failure or
+on a missing file or setting.
+
+``make top-check-floorplan-fails`` applies ``tests/cases/top_floorplan_faults.tcl`` to a copy of the placed top in
+``build/top/faulty`` (``u_fifo2_bank1`` flipped to MX, ``tp_valid`` moved to the west edge, ``u_part3`` raised by two rows,
+a cell moved into the halo of ``u_fifo0_bank0`` and the write-channel blockage removed) and checks it against
+``tests/cases/top_floorplan_faults.mk`` (met4 as top layer). It succeeds only if the check fails on each fault, on settings
+without ``MAX_ROUTING_LAYER`` and on a missing database.

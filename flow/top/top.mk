@@ -11,7 +11,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
 	TOP_VIEWS=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS)
 
-.PHONY: top-views top-synth top-floorplan top-global-place top-place top-check-logs top-report top-picture top-floorplan-fails top-clean
+.PHONY: top-views top-synth top-floorplan top-global-place top-place top-check-logs top-report top-picture top-floorplan-fails top-clean \
+	top-check-floorplan top-check-floorplan-fails
 
 # Write the run-time SRAM and partition views
 TOP_SRAM_VIEWS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -76,3 +77,35 @@ top-floorplan-fails:
 	grep 'macros: the partition stack is' $(TOP_FAULTY).log
 	test ! -f $(TOP_FAULTY)/results/sky130hd/tpg_top/base/2_floorplan.odb
 	@echo "Top floorplan stopped on the low die as it must"
+
+# Hold the placed top and its settings to the floorplan
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+top-check-floorplan:
+	FLOORPLAN_DB=$(TOP_CHECK_DB) FLOW_CONFIG=$(TOP_DIR)/flow/top/config.mk \
+		$(OPENROAD) -threads 2 -no_init -exit $(TOP_DIR)/scripts/check_floorplan_top.tcl
+
+# Show the top floorplan check failing on a placed top with a flipped SRAM,
+# a moved pin, a wide channel, a cell in a halo and a lost blockage, and on
+# a missing file and setting
+top-check-floorplan-fails:
+	mkdir -p $(TOP_FAULTY)
+	GOOD_DB=$(TOP_CHECK_DB) FAULTY_DB=$(TOP_FAULTY)/top_floorplan.odb \
+		$(OPENROAD) -threads 2 -no_init -exit $(TOP_DIR)/tests/cases/top_floorplan_faults.tcl
+	FLOORPLAN_DB=$(TOP_FAULTY)/top_floorplan.odb FLOW_CONFIG=$(TOP_DIR)/tests/cases/top_floorplan_faults.mk \
+		$(OPENROAD) -threads 2 -no_init -exit $(TOP_DIR)/scripts/check_floorplan_top.tcl > $(TOP_FAULTY)/top_floorplan.log 2>&1; \
+		status=$$?; cat $(TOP_FAULTY)/top_floorplan.log; test $$status -ne 0
+	grep -q '^FAIL  u_fifo2_bank1 in MX, row 2 wants R0' $(TOP_FAULTY)/top_floorplan.log
+	grep -q '^FAIL  pin sides tp_valid on west, wanted east' $(TOP_FAULTY)/top_floorplan.log
+	grep -q '^FAIL  channel of 35.36 um south of u_part3' $(TOP_FAULTY)/top_floorplan.log
+	grep -q '^FAIL  .* cells inside a 5 um macro halo, .*1 of u_fifo0_bank0' $(TOP_FAULTY)/top_floorplan.log
+	grep -q '^FAIL  soft blockage over the write channel' $(TOP_FAULTY)/top_floorplan.log
+	grep -q '^FAIL  MAX_ROUTING_LAYER is met4' $(TOP_FAULTY)/top_floorplan.log
+	FLOORPLAN_DB=$(TOP_CHECK_DB) FLOW_CONFIG=$(TOP_DIR)/tests/cases/top_floorplan_unset.mk \
+		$(OPENROAD) -threads 2 -no_init -exit $(TOP_DIR)/scripts/check_floorplan_top.tcl > $(TOP_FAULTY)/top_floorplan_unset.log 2>&1; \
+		status=$$?; cat $(TOP_FAULTY)/top_floorplan_unset.log; test $$status -ne 0
+	grep -q '^FAIL  MAX_ROUTING_LAYER is not set' $(TOP_FAULTY)/top_floorplan_unset.log
+	FLOORPLAN_DB=$(TOP_FAULTY)/missing.odb FLOW_CONFIG=$(TOP_DIR)/flow/top/config.mk \
+		$(OPENROAD) -threads 2 -no_init -exit $(TOP_DIR)/scripts/check_floorplan_top.tcl > $(TOP_FAULTY)/top_floorplan_missing.log 2>&1; \
+		status=$$?; cat $(TOP_FAULTY)/top_floorplan_missing.log; test $$status -ne 0
+	grep -q '^FAIL  FLOORPLAN_DB is unset or names no file' $(TOP_FAULTY)/top_floorplan_missing.log
+	@echo "Top floorplan check failed on the faulty top as it must"

@@ -1,0 +1,5 @@
+# Top settings with the top routing layer too low
+
+export DIE_AREA = 0 0 3200 2000
+export CORE_AREA = 10.12 10.88 3189.64 1988.32
+export MAX_ROUTING_LAYER = met4
