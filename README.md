@@ -28,7 +28,8 @@ in `signoff/pending`. The figures below come from commit f668083 and the runs na
 ## What is closed and what is open
 
 Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
-and coverage at the top and mutants at the partition within their bars, the partition placed with stitched scan chains
+and coverage at the top and mutants at the partition within their bars (five survivors are listed in the verification
+chapter and `runs/`), the partition placed with stitched scan chains
 and its floorplan check, the top floorplan with the SRAM channels of the design review, both levels placed within the
 timing target.
 
@@ -70,7 +71,8 @@ log and floorplan checks, the top's synthesis, and `signoff run --early` at both
 scripts/run_bench.sh                    # the bench runs one by one
 make partition-place partition-views    # the partition through detailed placement, and its views
 make top-synth top-place top-picture    # the top, with the partition views
-make check-floorplan-fails check-logs-fails check-views-fails   # the own checks, failing on bad inputs
+make top-check-floorplan                # the placed top against its floorplan
+make check-floorplan-fails check-logs-fails check-views-fails top-check-floorplan-fails   # own checks on bad inputs
 ```
 
 `build/` holds every output and is not committed.
