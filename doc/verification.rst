@@ -134,8 +134,10 @@ Runs
    * - ``hits``
      - Strip 32 started through strip 33, whose sum is above for two samples, and strip 32's own sum crossing three
        crossings later inside its open window; a sum that steps across the threshold at every sample; sixteen hits in
-       partition 1 with quick second hits on five strips whose buffers are still full; every strip of partition 3 at the
-       highest start rate, with requests at exactly D; random traffic read out.
+       partition 1 with quick second hits on five strips whose buffers are still full; for each strip of partition 1 in
+       turn, a word held behind two groups while their markers pass and a second hit of the strip closing before the
+       word is written (see below); every strip of partition 3 at the highest start rate, with requests at exactly D;
+       random traffic read out.
      - DR-3, R2-3, the group-queue bound
    * - ``ring``
      - A whole ring write and update; a shift and an update attempted while ``ring_busy`` is high (the handshake must not
@@ -153,6 +155,14 @@ Runs
        back. Resets last their minimum length: 8 ``clk_core`` or 4 ``clk_ring`` cycles.
      - DR-4, DR-5, DR-12
 
+A marker word carries crossing number bits 9:6 in bits 28:25, where a hit word carries its local strip number, so a
+strip buffer that were freed by any word with a matching strip field would be freed early by a marker. The ``hits``
+run places the crossing numbers with ``sample_bcr`` and sweeps the sixteen strips of partition 1, one in each block of
+64 crossings, so that the markers which pass while the strip's word waits hold that strip's number in those bits. The
+second hit must be dropped, with the dropped bit of partition 1 set on its crossing, and the first word must come out
+with its own amplitude (the second pulse is higher). The bench confirms from the model that each case is set up as
+intended and fails the run otherwise.
+
 A core reset during an update handshake has a fixed outcome at both ends of the handshake. Less than 140 ns after the
 update edge the ring side's request is certainly still high, because the acknowledge needs two ``clk_ring`` edges to come
 back and the request flop one more, so every node must load the shift register after E3. Once ``ring_busy`` has fallen,
@@ -167,3 +177,7 @@ cycle later than its synchronizer allows, it looks like a synchronizer that reso
 specification permits. A repeated load in the same handshake copies the same shift register, because the chain cannot
 move while ``ring_busy`` is high. If a strip hit buffer is clocked on the falling edge, it stores the same word half a
 cycle early. No buffer is read in a cycle in which it stores, so only timing analysis can find the wrong edge.
+
+A hit word is on the partition's ``hit_data`` with ``hit_valid`` low only in the cycle after a core reset edge, when
+every strip buffer has just been emptied. A buffer-free condition that ignores ``hit_valid`` therefore behaves exactly
+like the real one, and no run can tell them apart.
