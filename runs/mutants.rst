@@ -21,11 +21,13 @@ through the top's bench, with all six runs. Survivors of the last runs:
        only timing analysis sees the half-cycle path
    * - partition
      - ``hit_merger.sv:72``, ``~hit_data[31]`` stuck at 1 in the buffer-free term
-     - open: frees a buffer when a marker's crossing-number bits match its strip; needs a backlog test in which a marker
-       with those bits passes while the strip's word waits and the strip closes a new hit
+     - caught now by ``hits``: a marker whose crossing-number bits equal a strip's number passes while that strip's word
+       waits, and the strip's quick second hit must be dropped
    * - partition
      - ``hit_merger.sv:72``, ``hit_valid`` stuck at 1 in the same term
-     - open: as above, with ``hit_data`` while ``hit_valid`` is low
+     - open: ``hit_data`` holds a hit word with ``hit_valid`` low only in the cycle after a reset edge, which also
+       cleared every buffer's full flag, so no reachable state tells the mutant apart. This is a hand argument and 16
+       runs of a hand-made copy, one per strip; a bounded proof was stopped at depth 13 without a counterexample
    * - partition
      - ``hit_merger.sv:111``, bit 0 of the marker's crossing number stuck at 1
      - open: the matcher matches groups by crossing count, so no top port shows the marker's crossing number

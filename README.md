@@ -28,7 +28,7 @@ in `signoff/pending`. The figures below come from commit f668083 and the runs na
 ## What is closed and what is open
 
 Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
-and coverage at the top and mutants at the partition within their bars (five survivors are listed in the verification
+and coverage at the top and mutants at the partition within their bars (four survivors are listed in the verification
 chapter and `runs/`), the partition placed with stitched scan chains
 and its floorplan check, the top floorplan with the SRAM channels of the design review, both levels placed within the
 timing target.
