@@ -164,9 +164,16 @@ Keep-outs
    * - Soft blockage over the column channel
      - x = 1,960.98 to 2,020.78, rows 0 to 3
      - keeps the port-0 and port-1 control pins reachable
+   * - Partial blockage over the read channels
+     - the SRAM block's width, y = 483.80 to 550.26 and 1,449.80 to 1,516.26, at most 15% of the sites
+     - keeps the scanners out of the channels, whose horizontal tracks they overflow
 
-The read channels are left open, so that the registers that capture ``dout1`` can sit at the pins, as the half-cycle read
-needs. The blockages are soft, so timing repair can still put buffers there.
+The read channels stay partly open, so that the registers that capture ``dout1`` can sit at the pins, as the half-cycle
+read needs. The placer need not put them there, so check the paths from the SRAMs to the ``bank*_word`` registers in the
+placed report. Left fully open, the channel between rows 0 and 1 took most of the registers of the scanners of FIFOs 0 and 1
+as well, and about 250 nets then ran along it past the column channel, more than its horizontal tracks hold. The cap is
+set by ``READ_CHANNEL_DENSITY`` in percent. The blockages are soft, so timing repair and legalization can still put cells
+there.
 
 Taps are placed every 14 um in every row, so each cell is within the kit's 15 um of a tap along both wells.
 

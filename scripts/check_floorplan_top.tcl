@@ -177,43 +177,57 @@ for {set fifo 1} {$fifo < 4} {incr fifo} {
 check {$block_y0 - $core_y0 >= 40.0} "south outer channel [format %.2f [expr {$block_y0 - $core_y0}]] um, at least 40 um"
 check {$core_y1 - $block_y1 >= 40.0} "north outer channel [format %.2f [expr {$core_y1 - $block_y1}]] um, at least 40 um"
 
-# Soft blockages over the write, outer and column channels, none over the read channels
+# Soft blockages over the write, outer and column channels, and a partial one over the read channels
 set blockages {}
 foreach blockage [$block getBlockages] {
-    lappend blockages [list [$blockage isSoft] {*}[box_um [$blockage getBBox]]]
+    lappend blockages [list [$blockage isSoft] {*}[box_um [$blockage getBBox]] [$blockage getMaxDensity]]
 }
 proc covered {x0 y0 x1 y1} {
     global blockages
     foreach blockage $blockages {
-        lassign $blockage soft bx0 by0 bx1 by1
-        if {$soft && $bx0 <= $x0 + 0.001 && $by0 <= $y0 + 0.001 && $bx1 >= $x1 - 0.001 && $by1 >= $y1 - 0.001} {
+        lassign $blockage soft bx0 by0 bx1 by1 density
+        if {$soft && $density == 0 && $bx0 <= $x0 + 0.001 && $by0 <= $y0 + 0.001 && $bx1 >= $x1 - 0.001 && $by1 >= $y1 - 0.001} {
             return 1
         }
     }
     return 0
 }
-proc touched {x0 y0 x1 y1} {
+proc densities {x0 y0 x1 y1} {
     global blockages
+    set found {}
     foreach blockage $blockages {
-        lassign $blockage soft bx0 by0 bx1 by1
+        lassign $blockage soft bx0 by0 bx1 by1 density
         if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
-            return 1
+            lappend found [expr {$soft ? $density : 0}]
         }
     }
-    return 0
+    return $found
 }
 lassign [lindex $row_channels 1] write_y0 write_y1
 check {[covered $block_x0 $write_y0 $block_x1 $write_y1]} "soft blockage over the write channel y = $write_y0 to $write_y1"
 check {[covered $block_x0 $core_y0 $block_x1 $block_y0]} "soft blockage over the south outer channel"
 check {[covered $block_x0 $block_y1 $block_x1 $core_y1]} "soft blockage over the north outer channel"
 check {[covered [expr {$west_column + $sram_width}] $block_y0 $east_column $block_y1]} "soft blockage over the column channel"
+# Cap the read channels' density but never close them, since the capture registers of dout1 belong there
+if {![dict exists $settings READ_CHANNEL_DENSITY]} {
+    fail "READ_CHANNEL_DENSITY is not set in $::env(FLOW_CONFIG)"
+    set read_density 0
+} else {
+    set read_density [dict get $settings READ_CHANNEL_DENSITY]
+}
 foreach index {0 2} {
     lassign [lindex $row_channels $index] read_y0 read_y1
-    set blocked 0
+    set found {}
     foreach x0 [list $west_column $east_column] {
-        incr blocked [touched $x0 $read_y0 [expr {$x0 + $sram_width}] $read_y1]
+        lappend found {*}[densities $x0 $read_y0 [expr {$x0 + $sram_width}] $read_y1]
     }
-    check {$blocked == 0} "read channel y = $read_y0 to $read_y1 open"
+    set partial [expr {[llength $found] > 0}]
+    foreach density $found {
+        if {$density <= 0 || $density > $read_density} {
+            set partial 0
+        }
+    }
+    check {$partial} "read channel y = $read_y0 to $read_y1 under partial blockages of densities {$found}, at most $read_density%"
 }
 
 # Every macro locked, on the grid, inside the core and apart

@@ -52,6 +52,8 @@ export DIE_AREA = 0 0 3200 2000
 export CORE_AREA = 10.12 10.88 3189.64 1988.32
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+# Cell density allowed in the read channels, in percent
+export READ_CHANNEL_DENSITY ?= 15
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl

@@ -112,19 +112,20 @@ for {set fifo 0} {$fifo < 4} {incr fifo} {
 
 # Keep the placer out of the write, outer and column channels, where global
 # routing overflows at the channel mouths once logic fills them. The read
-# channels stay open for the registers that capture dout1 at once. The
-# blockages are soft, so repair buffers can still go there.
+# channels only get a density cap below. The blockages are soft, so repair
+# buffers can still go there.
 set block_x0 $column_x0
 set block_x1 [expr {$column_x0 + $column_pitch + $sram_width}]
 set block_y0 [expr {$first_top - $sram_height}]
 set block_y1 [expr {$first_top + 3 * $row_pitch}]
-proc soft_blockage {x0 y0 x1 y1} {
+proc soft_blockage {x0 y0 x1 y1 {density 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
-    puts "macros: soft blockage ([format %.2f $x0], [format %.2f $y0]) to ([format %.2f $x1], [format %.2f $y1])"
+    $blockage setMaxDensity $density
+    puts "macros: soft blockage ([format %.2f $x0], [format %.2f $y0]) to ([format %.2f $x1], [format %.2f $y1]), density $density %"
 }
 
 # Block the write channel between rows 1 and 2
@@ -137,3 +138,12 @@ soft_blockage $block_x0 $block_y1 $block_x1 $core_y1
 
 # Block the channel between the columns
 soft_blockage [expr {$column_x0 + $sram_width}] $block_y0 [expr {$column_x0 + $column_pitch}] $block_y1
+
+# Cap the cell density in the read channels. Open, they filled with the
+# scanners of FIFOs 0 and 1, whose nets ran along the channel and overflowed
+# its horizontal tracks.
+set read_density $::env(READ_CHANNEL_DENSITY)
+for {set fifo 0} {$fifo < 4} {incr fifo 2} {
+    set read_y0 [expr {$first_top + $fifo * $row_pitch}]
+    soft_blockage $block_x0 $read_y0 $block_x1 [expr {$read_y0 + $row_pitch - $sram_height}] $read_density
+}
