@@ -66,9 +66,9 @@ First review
      - serious
      - A 60 um channel between the columns, outer channels for the write pins of rows 0 and 3, and each pin group assigned
        to a channel.
-     - top floorplan and its global route (no overflow at the macro pins). Still open: the global route of run T4
-       ends with a total overflow of 417, most of it in and beside the column channel next to SRAM rows 0 and 1
-       (x 2,000 to 2,400 um, y 200 to 800 um)
+     - top floorplan and its global route (no overflow at the macro pins). Run T4 overflowed (417) in the read channel
+       of rows 0 and 1, filled with scanner logic; run T5 caps the read channels' density and routes globally with
+       no overflow
    * - DR-8
      - With the clock root on the west edge, padding the SRAM and top branches by the partition latency put the east strip
        near 5.5 ns against 6.0 ns insertion and 0.7 ns skew.

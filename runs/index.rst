@@ -98,3 +98,13 @@ clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell a
      - not routed
      - 121,288 (top's own cells)
      - top floorplan
+   * - T5
+     - top
+     - detailed placement, global route estimate
+     - +1.74
+     - 0
+     - +0.13
+     - 0
+     - not routed
+     - 136,573 (top's own cells)
+     - top floorplan

@@ -4,9 +4,9 @@ Top floorplan and placement
 .. image:: tpg_top_placed.png
    :width: 600
 
-The picture is run T4 after detailed placement: the four partitions stacked at the west edge, the logic channel east
-of them, the two SRAM columns with their read channels (rows 0-1 and 2-3) open to cells and the write, column and outer
-channels under soft blockages (shaded), and the east strip with the L0 matcher and the output registers.
+The picture is run T5 after detailed placement: the four partitions stacked at the west edge, the logic channel east
+of them, the two SRAM columns with their read channels (rows 0-1 and 2-3) under a 15% density cap and the write,
+column and outer channels under full soft blockages (shaded), and the east strip with the L0 matcher and the output registers.
 
 Runs T1 and T2 read partition views whose clock pin carried the unbuffered clock net, so every path across the
 partition boundary was 14 to 21 ns off, and the unbuffered ``scan_en`` pin had to be patched to 0.01 pF before global
@@ -93,3 +93,55 @@ design review's channel case (DR-7) is not closed yet; the cause has to be found
    * - bounded crossings and resets
      - +4.212
      -
+
+Run T5 found the cause of T4's overflow in the read channel between rows 0 and 1, not in the column channel. Of the 395
+congestion entries, 49 have real capacity and lie inside that channel (capacity 15 to 21 against usage 16 to 23); the
+346 entries of zero capacity lie over the east column's SRAMs, where the router pushed routes out of the full channel.
+The channel held 264 registers: 93 of FIFO 0's scanner, 87 of FIFO 1's and 84 of the two FIFOs' write control, and
+250 nets crossed a vertical cut at x = 2,100 um after global placement, against 147 in the read channel of rows 2 and
+3, which routed. The power grid in that area is the same as in T3, which routed. T5 caps the cell density of both read
+channels at 15% with a partial soft blockage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - 30% cap
+     - T5, 15% cap
+   * - Nets across x = 2,100 um in the read channel
+     - 250
+     - 68
+     - 70
+   * - Global-route overflow
+     - 417
+     - 0
+     - 0
+   * - Wire length
+     - 2.25 m
+     - 2.12 m
+     - 1.67 m
+   * - Global-route time
+     - 7 min 23 s
+     - 21 s
+     - 9 s
+   * - Setup WNS, top's own paths (ns)
+     - -0.559
+     - -1.514
+     - +1.738
+   * - Into / from the partitions (ns)
+     - +4.43 / +2.45
+     - +4.24 / +0.32
+     - +4.64 / +1.53
+   * - Hold WNS, fast corner (ns)
+     - +0.131
+     - +0.131
+     - +0.130
+
+T5 keeps the 15% cap. Only three or four scanner registers stay in each read channel, so the registers that capture
+``dout1`` no longer sit at the SRAM pins. The half-cycle SRAM read is now the worst top path
+(``u_fifo2_bank0.u_macro`` to ``u_fifo2_scanner.bank0_word[6]``), still within the +1.738 ns, against the typical-only
+SRAM view with ideal clocks; it is to be read again after the clock tree. The top's own cells rose from 14,971 to 16,238
+(136,573 um2), which was not examined. Global placement still stops at an overflow of 0.194, because its routability
+estimate counts most of the macro area as overflowed. T5 was run in its own work folder from T4's synthesis, on the
+committed settings with four threads, and gave the same database as a two-thread run.

@@ -5,25 +5,26 @@ Four hardened 16-strip partitions subtract pedestals, shape the samples, find hi
 per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
 keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
 
-<img src="runs/tpg_top_placed.png" width="480" alt="Top level after detailed placement, run T4">
+<img src="runs/tpg_top_placed.png" width="480" alt="Top level after detailed placement, run T5">
 
-**Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T4, with the
+**Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T5, with the
 partition views of P4). No clock tree, routing or GDS exists yet, so every layout and timing sign-off item stands open
-in `signoff/pending`. The figures below come from commit f668083 and the runs named beside them (see `runs/`); the partition sources of P4 and the top sources of T4 are those of that commit.
+in `signoff/pending`. The figures below come from the runs named beside them (see `runs/`): the partition sources of P4 are those of commit f668083, and T5 is the top of commit 0372ad9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample-to-address latency | at most 12 cycles | 11 cycles | bench `workload` |
 | Readout rate within a response | at least 1.0 word per cycle | 1.0 | bench `workload` |
 | Setup, partition, placed (ss_100C_1v60, scan, 5% OCV, ideal clocks) | WNS no worse than -0.62 ns | +0.57 ns | P4 |
-| Setup, top's own paths, placed | WNS no worse than -0.62 ns | -0.56 ns | T4 |
+| Setup, top's own paths, placed | WNS no worse than -0.62 ns | +1.74 ns | T5 |
 | Setup and hold flat with extracted parasitics | met | not measured: not routed | |
 | Insertion delay, clock port to any flop or SRAM clock pin | at most 6.0 ns | not measured: no clock tree | |
 | Skew over all of `clk_core`, macros included | at most 0.7 ns | not measured: no clock tree | |
 | Hold buffers | under 8% of cell area | not measured: no hold repair | |
 | Static IR drop, top / partition | 2.0% / 1.0% | not measured | |
 | Cells per partition (plan 14,000) | | 17,875 at a shaper window of 6 | P4 |
-| Top's own cells (plan 9,000) | | 12,092 after synthesis, 14,971 placed | T4 |
+| Top's own cells (plan 9,000) | | 12,092 after synthesis, 16,238 placed | T5 |
+| Top global-route overflow | 0 | 0 | T5 |
 
 ## What is closed and what is open
 
@@ -33,8 +34,8 @@ chapter and `runs/`), the partition placed with stitched scan chains
 and its floorplan check, the top floorplan with the SRAM channels of the design review, both levels placed within the
 timing target.
 
-Open: the top's global route, which ends with congestion (total overflow 417 in T4); the top's worst path, the FIFO
-scanner's marker decision (-0.56 ns in T4); the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
+Open: the SRAM read-data capture registers, which the read-channel density cap of T5 moved away from the SRAM pins;
+the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
 for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run;
 surviving mutants that still need better tests; the cell counts, which are above the plan at both levels; the
 tree arbiter's level-1 registers, which the placer puts in the logic channel without a fence, but not held at
