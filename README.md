@@ -29,17 +29,16 @@ in `signoff/pending`. The figures below come from the runs named beside them (se
 ## What is closed and what is open
 
 Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
-and coverage at the top and mutants at the partition within their bars (four survivors are listed in the verification
-chapter and `runs/`), the partition placed with stitched scan chains
-and its floorplan check, the top floorplan with the SRAM channels of the design review, both levels placed within the
-timing target.
+and coverage at the top and mutants at the partition within their bars, the partition placed with stitched scan chains
+and its floorplan check, the top floorplan with the SRAM channels of the design review and its floorplan check, both
+levels placed within the timing target, and the top's global route without overflow.
 
-Open: the SRAM read-data capture registers, which the read-channel density cap of T5 moved away from the SRAM pins;
-the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
-for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run;
-surviving mutants that still need better tests; the cell counts, which are above the plan at both levels; the
-tree arbiter's level-1 registers, which the placer puts in the logic channel without a fence, but not held at
-mid-height. `signoff/pending` lists each miss.
+Open: the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
+for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run; the
+SRAM read-data capture registers, which the read-channel density cap of T5 moved away from the SRAM pins; four
+surviving mutants, each argued in `runs/mutants.rst`; the cell counts, which are above the plan at both levels; the
+tree arbiter's level-1 registers, which the placer puts in the logic channel but which no fence holds at mid-height.
+`signoff/pending` lists each miss.
 
 ## Layout
 
