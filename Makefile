@@ -15,7 +15,7 @@ PARTITION_REPORTS = $(PARTITION_WORK)/reports/sky130hd/tpg_partition/base
 PARTITION_STAGES = 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 	2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 
-.PHONY: partition-synth partition-floorplan partition-global-place partition-place \
+.PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-finish \
 	partition-views partition-check-views partition-report partition-check-logs partition-check-floorplan partition-clean \
 	ci-flow check-floorplan-fails check-logs-fails check-views-fails
 
@@ -30,6 +30,9 @@ partition-global-place:
 
 partition-place:
 	$(PARTITION_FLOW) place
+
+partition-finish:
+	$(PARTITION_FLOW) finish
 
 # Timing views and LEF of the partition for the top, one corner per session
 PARTITION_VIEWS = $(PARTITION_WORK)/views

@@ -108,3 +108,13 @@ clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell a
      - not routed
      - 136,573 (top's own cells)
      - top floorplan
+   * - P5
+     - partition
+     - GDS (flow's own report)
+     - +0.59
+     - 0
+     - -0.10
+     - 0
+     - 0 (router)
+     - not read
+     - partition first route

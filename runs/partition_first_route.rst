@@ -1,0 +1,42 @@
+Partition first route
+=====================
+
+.. image:: tpg_partition_routed.png
+   :width: 600
+
+Run P5 continued the placed partition of run P4 through the clock tree, timing repair, global and detailed routing,
+fill and GDS with the committed settings (``make partition-finish``, four threads). It is a first pass to see every
+class of problem, not a closure run, and the figures below are the flow's own final report, in the flow's mode, with
+the flow's extraction; sign-off has not judged them.
+
+::
+
+   finish report_tns          tns max 0.00
+   finish report_worst_slack  worst slack max 0.59
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P5
+   * - Setup WNS, TNS (ns)
+     - +0.59, 0 (``g_front[15].u_strip_front/above`` to ``nbr_hi_out``)
+   * - Hold WNS (ns)
+     - -0.10 (``g_front[0].u_strip_front/above`` to ``nbr_lo_out``, against the port's -0.35 ns minimum budget)
+   * - Router violations, antenna violations
+     - 0, 0
+   * - Largest ``clk_core`` latency inside the partition (ns)
+     - 2.70 (``u_ring_node/acknowledge``)
+   * - ``clk_core`` setup skew as reported (ns)
+     - 2.17, between that flop and the shadow copy's clock gate (0.91)
+   * - Wire on met2, met3, met4
+     - 217,483 um, 130,925 um, 12,007 um
+
+Two findings steer the next pass. The partition's internal latency L_p is near 2.7 ns, so with the 6.0 ns insertion
+limit the top has at most about 3.3 ns to deliver ``clk_core`` to the partition pin, and the clock plan's target arrival
+has to be set from that. The gated branches (shadow copy, ring shift register and strip hit buffers) are not balanced
+with the free branch, which the reported skew shows. The hold miss on ``nbr_lo_out`` remains after hold repair, because
+the port's minimum budget asks for 0.35 ns of hold margin at the boundary. The picture shows the cells gathered toward
+the west and the middle of the east edge, with empty rows in the east corners. A whole sign-off run of P5 was started;
+its result is not in this record.
