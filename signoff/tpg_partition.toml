@@ -15,6 +15,24 @@ sdc = ["constraints/tpg_partition.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_partition.sdc"]
 
+# Register ring handshake between clk_ring and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase update handshake of the ring node, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shift_register"]
+to = ["u_ring_node.settings"]
+reason = "the shadow copy loads the shift register only on the synchronized request, while ring_busy stops shifting"
+
+# The void bit of a hit word is set only by the top's matcher
+[[allow]]
+what = "constant_output"
+names = ["hit_data[0]"]
+reason = "the word format's void bit marks filler words of a flushed response, which only the top writes; the partition always sends 0"
+
 # The SRAMs sit at the top, where the bench tests the partition
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
