@@ -8,8 +8,9 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 <img src="runs/tpg_top_placed.png" width="480" alt="Top level after detailed placement, run T5">
 
 **Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T5, with the
-partition views of P4). No clock tree, routing or GDS exists yet, so every layout and timing sign-off item stands open
-in `signoff/pending`. The figures below come from the runs named beside them (see `runs/`): the partition sources of P4 are those of commit f668083, and T5 is the top of commit 0372ad9.
+partition views of P4). The partition has also been routed to GDS once (run P5), and its whole sign-off run passed
+everything but one hold path, three unbuffered scan ports and the record. The top has no clock tree, routing or GDS
+yet. `signoff/pending` lists every miss. The figures below come from the runs named beside them (see `runs/`): the partition sources and settings of P4 and P5 are those of commit f668083, and T5 is the top of commit 0372ad9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -17,11 +18,12 @@ in `signoff/pending`. The figures below come from the runs named beside them (se
 | Readout rate within a response | at least 1.0 word per cycle | 1.0 | bench `workload` |
 | Setup, partition, placed (ss_100C_1v60, scan, 5% OCV, ideal clocks) | WNS no worse than -0.62 ns | +0.57 ns | P4 |
 | Setup, top's own paths, placed | WNS no worse than -0.62 ns | +1.74 ns | T5 |
-| Setup and hold flat with extracted parasitics | met | not measured: not routed | |
-| Insertion delay, clock port to any flop or SRAM clock pin | at most 6.0 ns | not measured: no clock tree | |
-| Skew over all of `clk_core`, macros included | at most 0.7 ns | not measured: no clock tree | |
-| Hold buffers | under 8% of cell area | not measured: no hold repair | |
-| Static IR drop, top / partition | 2.0% / 1.0% | not measured | |
+| Setup and hold with extracted parasitics, partition alone (sign-off) | met | setup +0.54 ns, hold -0.10 ns at `nbr_lo_out` | P5 |
+| Setup and hold flat over both levels | met | not measured: the top is not routed | |
+| Insertion delay, clock port to any flop or SRAM clock pin | at most 6.0 ns | partition alone 2.68 ns mean at ss; top not measured | P5 |
+| Skew over all of `clk_core`, macros included | at most 0.7 ns | partition alone 0.25 ns; over both levels not measured | P5 |
+| Hold buffers | under 8% of cell area | not measured: the own script is not written yet | |
+| Static IR drop, top / partition | 2.0% / 1.0% | top not measured / 0.011% | P5 |
 | Cells per partition (plan 14,000) | | 17,875 at a shaper window of 6 | P4 |
 | Top's own cells (plan 9,000) | | 12,092 after synthesis, 16,238 placed | T5 |
 | Top global-route overflow | 0 | 0 | T5 |
@@ -31,9 +33,11 @@ in `signoff/pending`. The figures below come from the runs named beside them (se
 Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
 and coverage at the top and mutants at the partition within their bars, the partition placed with stitched scan chains
 and its floorplan check, the top floorplan with the SRAM channels of the design review and its floorplan check, both
-levels placed within the timing target, and the top's global route without overflow.
+levels placed within the timing target, the top's global route without overflow, and a first routed partition whose
+gate simulation, equivalence, DRC, LVS, antenna, power, IR and clock checks pass.
 
-Open: the clock trees, routing, GDS and the whole sign-off at both levels; scan insertion at the top; the own scripts
+Open: the partition's hold at `nbr_lo_out`, its unbuffered scan ports and its record; the top's clock tree, routing,
+GDS and whole sign-off; scan insertion at the top; the own scripts
 for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run; the
 SRAM read-data capture registers, which the read-channel density cap of T5 moved away from the SRAM pins; four
 surviving mutants, each argued in `runs/mutants.rst`; the cell counts, which are above the plan at both levels; the
