@@ -312,8 +312,8 @@ The only paths between ``clk_core`` and ``clk_ring`` are in the ring node. Each 
 Scan chains
 -----------
 
-``flow/partition/scan_replace.tcl`` swaps every flop for ``sdfxtp`` after the floorplan, ties each scan enable to
-``scan_en`` and loops each scan data pin to its own output until the chains exist. ``flow/partition/scan_stitch.tcl``
+``flow/common/scan_replace.tcl`` swaps every flop for ``sdfxtp`` after the floorplan, ties each scan enable to
+``scan_en`` and loops each scan data pin to its own output until the chains exist. ``flow/common/scan_stitch.tcl``
 stitches the chains after global placement. It sorts the flops of each clock along a snake of bands two rows high,
 alternately west to east and east to west, cuts the ``clk_core`` snake into four chains of equal length and keeps the
 ``clk_ring`` flops as one chain. The two stages of every synchronizer stay next to each other in that order, so no chain

@@ -17,7 +17,7 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 set tree_built [expr {[string index $stage 0] >= 4}]
 if {$tree_built} {
     set ::clock_tree_built 1
-    source $::env(TPG_PARTITION_SDC)
+    source $::env(TPG_SDC_FILE)
 }
 set_clock_latency -source 0 [all_clocks]
 

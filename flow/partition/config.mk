@@ -14,7 +14,7 @@ export SIGNOFF_MODE = flow
 # Design sources
 export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 export SDC_FILE = constraints/tpg_partition.sdc
-export TPG_PARTITION_SDC = $(SDC_FILE)
+export TPG_SDC_FILE = $(SDC_FILE)
 
 # Corners
 SKY130_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -44,7 +44,7 @@ export FOOTPRINT_TCL = flow/partition/floorplan.tcl
 export TAPCELL_TCL = flow/partition/tapcell.tcl
 export PDN_TCL = flow/partition/pdn.tcl
 export POST_PDN_TCL = flow/partition/post_pdn.tcl
-export POST_FLOORPLAN_TCL = flow/partition/scan_replace.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3

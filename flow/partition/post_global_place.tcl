@@ -1,6 +1,10 @@
 # After global placement
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Buffer the scan ports, which the stitch joined after port buffering
+source [file join [file dirname [info script]] .. common port_buffers.tcl]
+buffer_scan_ports {0 1 2 3 4}
 
 # Connect the supplies of the port buffers and of every other new cell
 global_connect

@@ -23,4 +23,4 @@ puts "Scan flops: $scan_flops, enables on [$scan_enable getName]"
 # Read the constraints afresh, because scan_replace makes new instances and leaves empty the exceptions that
 # named the old ones
 sta::clear_sta
-source $::env(TPG_PARTITION_SDC)
+source $::env(TPG_SDC_FILE)

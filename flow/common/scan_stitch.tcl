@@ -6,38 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Chains: scan_in[i] and scan_out[i] for chain i, each listed under its clock
 set ::chains_by_clock {clk_core {0 1 2 3} clk_ring {4}}
 
-# Synchronizer stages as the sync_2ff wrapper names them
-set ::first_stage_pattern {^(.*/)stage1\$}
-set ::second_stage_name q
+# Synchronizer stages as the sync_2ff and reset_sync wrappers name them
+set ::first_stage_pattern {^(.*[./])stage1\$}
+set ::second_stage_names {q rst_n}
 
-# Follow a clock pin back through clock gates and buffers to its port
-proc clock_port {pin} {
-    set net [$pin getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 # Net on an output pin, made if the pin has none
 proc output_net {inst pin_name} {
@@ -95,8 +68,10 @@ dict for {name entry} $flops {
     }
     set partner ""
     dict for {other other_entry} $flops {
-        if {[string first "$prefix$::second_stage_name\$" $other] == 0} {
-            set partner [lindex $other_entry 0]
+        foreach second $::second_stage_names {
+            if {[string first "$prefix$second\$" $other] == 0} {
+                set partner [lindex $other_entry 0]
+            }
         }
     }
     if {$partner eq "" || [lindex [dict get $flops [$partner getName]] 1] ne $clock} {
