@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 # Partition flow
-PARTITION_WORK = build/partition
+PARTITION_WORK ?= build/partition
 PARTITION_CONFIG = flow/partition/config.mk
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) WORK_HOME=$(PARTITION_WORK)
@@ -36,7 +36,7 @@ partition-finish:
 
 # Timing views and LEF of the partition for the top, one corner per session
 PARTITION_VIEWS = $(PARTITION_WORK)/views
-PARTITION_ABSTRACT_SOURCE ?= 3_place
+PARTITION_ABSTRACT_SOURCE ?= 6_final
 partition-views:
 	for corner in slow fast typ; do \
 		$(PARTITION_FLOW) run CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
@@ -71,6 +71,11 @@ partition-clean:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, then sign-off and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # Partition through global placement, held to its logs and its floorplan
 ci-flow:
@@ -122,3 +127,6 @@ check-views-fails:
 ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 endif
+
+# Own scan, reset and timing checks
+include flow/common/sims.mk

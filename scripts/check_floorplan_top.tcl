@@ -382,6 +382,9 @@ check {[llength $off_track] == 0} "pins on met3 tracks [join [lrange $off_track 
 # Routing layers
 check {[dict get $settings MAX_ROUTING_LAYER] eq "met5"} "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER]"
 
+# Scan: the top's own five chains
+source [file join [file dirname [info script]] check_scan_chains.tcl]
+
 if {$failures} {
     puts "Top floorplan check: $failures failed"
     exit 1

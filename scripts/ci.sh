@@ -5,26 +5,8 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# Run one step, keep its log, count the result
-step() {
-    local name=$1
-    shift
-    echo "ci: $name: $*"
-    local start=$SECONDS
-    if "$@" >"$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
-        tail -n 25 "$out/$name.log"
-    fi
-}
+label=ci
+source scripts/steps.sh
 
 # Judge a sign-off run by its verdict line, since --only ends in PARTIAL when it passes
 verdict() {
@@ -49,7 +31,7 @@ step partition-flow make --no-print-directory ci-flow
 step partition-early verdict "$out/partition-early.verdict" \
     signoff run signoff/tpg_partition.toml --early build/partition/results/sky130hd/tpg_partition/base/3_3_place_gp.odb \
     --out "$out/signoff/partition-early"
-step partition-views make --no-print-directory partition-place partition-views
+step partition-views make --no-print-directory partition-place partition-views PARTITION_ABSTRACT_SOURCE=3_place
 step top-synth make --no-print-directory top-synth
 step top-early verdict "$out/top-early.verdict" \
     signoff run signoff/tpg_top.toml --early build/top/results/sky130hd/tpg_top/base/1_2_yosys.v \

@@ -15,10 +15,11 @@ export DESIGN_NICKNAME = tpg_top
 export VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
                         $(TOP_VIEWS)/tpg_partition_blackbox.v
 export SDC_FILE = $(TOP_ROOT)/constraints/tpg_top.sdc
+export TPG_SDC_FILE = $(SDC_FILE)
 
 # Partition abstract, from the partition flow
 PARTITION_VIEWS ?= $(TOP_ROOT)/build/partition/views
-PARTITION_GDS ?= $(wildcard $(PARTITION_VIEWS)/tpg_partition.gds)
+PARTITION_GDS ?= $(TOP_ROOT)/build/partition/results/sky130hd/tpg_partition/base/6_final.gds
 
 # Macro views: run-time copies from flow/common/top_sram_views.tcl
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/tpg_partition.lef
@@ -50,6 +51,7 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # Floorplan: 1.6:1 die, core inset by whole sites and rows
 export DIE_AREA = 0 0 3200 2000
 export CORE_AREA = 10.12 10.88 3189.64 1988.32
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 # Cell density allowed in the read channels, in percent
@@ -68,9 +70,18 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
-export PRE_CTS_TCL = $(TOP_FLOW)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/padding.tcl
+
+# Clock tree: an own trunk to the partitions, the stock builder below the
+# top's root, then the SRAMs on the register tree and every group padded up to
+# the latest one
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

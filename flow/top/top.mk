@@ -4,14 +4,15 @@ TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(TOP_DIR)/build/top
 TOP_VIEWS ?= $(TOP_WORK)/views
 PARTITION_VIEWS ?= $(TOP_DIR)/build/partition/views
+PARTITION_GDS ?= $(TOP_DIR)/build/partition/results/sky130hd/tpg_partition/base/6_final.gds
 TOP_RESULTS = $(TOP_WORK)/results/sky130hd/tpg_top/base
 
 # Run ORFS from the project root, so that the SDC's relative paths resolve
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
-	TOP_VIEWS=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS)
+	TOP_VIEWS=$(TOP_VIEWS) PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_GDS=$(PARTITION_GDS)
 
-.PHONY: top-views top-synth top-floorplan top-global-place top-place top-check-logs top-report top-picture top-floorplan-fails top-clean \
+.PHONY: top-views top-synth top-floorplan top-global-place top-place top-cts top-route top-finish top-check-logs top-report top-picture top-floorplan-fails top-clean \
 	top-check-floorplan top-check-floorplan-fails
 
 # Write the run-time SRAM and partition views
@@ -39,6 +40,15 @@ top-global-place: top-floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-finish: top-route
+	$(TOP_ORFS) finish
 
 # Hold the flow's logs and check reports to clean constraints, supplies and macros
 TOP_LOGS = $(TOP_WORK)/logs/sky130hd/tpg_top/base
