@@ -130,3 +130,4 @@ endif
 
 # Own scan, reset and timing checks
 include flow/common/sims.mk
+include flow/common/reports.mk

@@ -30,20 +30,25 @@ proc buffer_ports_by_name {names} {
         set buffer [odb::dbInst_create $block $master "port_buffer_[string map {[ _ ] {}} $name]"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block "[$buffer getName]_net"]
+        set inner_net [odb::dbNet_create $block "[$buffer getName]_net"]
 
+        # The port keeps its own net, so that the netlist names it after the port
         # Inputs: the port drives the buffer, which takes over every load
         # Outputs: the old driver feeds the buffer, which alone drives the port
         if {[$bterm getIoType] eq "INPUT"} {
-            $bterm disconnect
-            $bterm connect $port_net
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm X] connect $net
-        } else {
-            $bterm disconnect
-            $bterm connect $port_net
+            foreach term [$net getITerms] {
+                $term disconnect
+                $term connect $inner_net
+            }
             [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $port_net
+            [$buffer findITerm X] connect $inner_net
+        } else {
+            foreach term [$net getITerms] {
+                $term disconnect
+                $term connect $inner_net
+            }
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm X] connect $net
         }
         puts "Port $name buffered by [$buffer getName]"
     }
