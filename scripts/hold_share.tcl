@@ -29,7 +29,8 @@ proc finish {verdict} {
 
 # Measure one level: standard-cell area and the area of hold repair. Taps, fill, decap and antenna
 # diodes carry no logic and are left out of the base. A cell counts as hold repair when its name starts
-# with hold (repair_timing's hold<N> and the flow's own hold_port_*), or when it is a delay cell.
+# with hold (repair_timing's hold<N> and the flow's own hold_port_*), or when it is a delay cell off the
+# clock nets.
 proc measure {label path} {
     global limit_pct
     puts "Reading $label from $path"
@@ -66,6 +67,18 @@ proc measure {label path} {
         set leaf [lindex [split [$inst getName] /] end]
         set named [string match hold* $leaf]
         set delay [regexp {__(dlygate|dlymetal|clkdlybuf)} $name]
+
+        # Delay cells of the clock tree pad its groups and leaves, and are no hold repair
+        set clock_cell [expr {[string match clock_* $leaf] || [string match delaybuf_* $leaf]}]
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {$clock_cell && !$named} {
+            dict incr clock_pads $name
+            continue
+        }
         if {$named || $delay} {
             set hold_area [expr {$hold_area + $size}]
             incr hold_count
