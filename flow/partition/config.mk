@@ -57,6 +57,10 @@ export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 export POST_GLOBAL_PLACE_TCL = flow/partition/post_global_place.tcl
+
+# Repair slew and capacitance with 20% to spare, because routing added up to 1% over the limits in run P6
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = flow/partition/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/partition/post_detail_place.tcl
 
