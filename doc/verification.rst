@@ -9,22 +9,27 @@ buffers, and how each request is classified. The bench adds the rules of the FIF
 at the ports: loss ranges, flushes, void words and the flags of each header. Stimulus is made in the bench from a seed,
 so the bench reads no data files.
 
-Running the bench
------------------
+A second bench, ``tpg_partition_tb``, drives one ``tpg_partition`` at its own ports with the same model. It checks what
+the top cannot show, such as the marker words on ``hit_data`` and the neighbor flags of an edge partition.
 
-``scripts/run_bench.sh`` builds the bench with Verilator and runs every run in turn. It prints one line per run and a
-final count, and it exits non-zero when a run fails or cannot run. Give run names to run only those.
+Running the benches
+-------------------
+
+``scripts/run_bench.sh`` builds both benches with Verilator and runs every run in turn. It prints one line per run and
+a final count, and it exits non-zero when a run fails or cannot run. Give run names to run only those.
 
 .. code-block:: sh
 
    scripts/run_bench.sh
-   scripts/run_bench.sh backpressure resets
+   scripts/run_bench.sh backpressure resets partition_traffic
 
 The build uses the kit's models of the SRAM macro (read data 3 ns after the falling edge) and of the clock-gate cell,
 compiled from ``$PDK_ROOT``, with a 1 ns/1 ps time scale, four build jobs and one simulation thread. Outputs go to
-``build/bench/``: the build log and one log per run. The last script run, ``resets_random``, repeats the reset run
-from a random start of every register. The official check is ``signoff run signoff/tpg_top.toml --only design,bench``,
-which runs the six runs listed in ``designs/tpg_top.json``.
+``build/bench/``, or to the folder that ``BENCH_BUILD_DIR`` names: the build logs and one log per run. The script's
+``resets_random`` repeats the reset run from a random start of every register, and ``partition_traffic`` and
+``partition_resets`` are the runs of the partition bench. The official check is
+``signoff run signoff/tpg_top.toml --only design,bench``, which runs the six runs listed in ``designs/tpg_top.json``.
+The partition's configuration runs the same six runs on the top bench, with the partition at ``dut.u_part0``.
 
 Every run takes these plusargs:
 
@@ -75,7 +80,14 @@ These checks run in every run, from the first edge after the core reset has acte
   every later hit word of that response void, the flushed bit on the next header, every earlier accepted request answered
   with all four lost bits, and later requests lost in each FIFO up to its first marker written after the flush.
 * Loss ranges at a full FIFO: a crossing inside the range is flagged lost in that FIFO, also when it had no hits there,
-  and a crossing written whole is not. Outside a stall or a designed overflow no FIFO may flag a loss.
+  and a crossing written whole is not. Before the first flush no FIFO may flag a loss that a run has not planned.
+* Room after a flush: a flush moves every read pointer to its write pointer, so the words in FIFO ``k`` when a group
+  arrives are at most the words that partition ``k`` has written since the last flush. The bench counts them from the
+  model, from two cycles before the flush edge on. A group may be lost for lack of room only when that count plus its
+  hit words plus two exceeds 1,024, and a crossing behind it may then be flagged lost. Any other lost bit after a flush
+  fails, except the ones the flush itself sets. The largest count that a requested group reached is printed at the end
+  of each run with a flush (243 words in ``backpressure``, 212 in ``l0_edges``), so in practice no loss for lack of room
+  is accepted after a flush.
 * Outputs held in reset: ``tp_valid``, ``rd_valid`` and ``l0_ready`` low from the cycle after E0 up to E3, and
   ``l0_ready`` high in the cycle after E3.
 * The ring: every bit that leaves on ``ring_out`` while shifting is compared with the bit shifted in earlier, so each
@@ -116,9 +128,11 @@ Runs
        first lost group predicted from the room rule and requested on both sides of it, a crossing inside the loss
        range, the next complete crossing, and a repeated request; a stall of exactly twice the maximum latency (no
        flush); a stall one edge longer during a response (flush, void words after the held word, flushed bit on the
-       next header, earlier requests lost) with two served requests waiting in the queue, then a crossing written well
-       after the flush, which must be read out whole with no lost bit; a stall of 4,200 crossings from a header on,
-       across an orbit boundary, with repeated flushes; fresh requests after it.
+       next header, earlier requests lost) with two served requests waiting in the queue, then the first crossing
+       written after the flush, which must be read out whole with no lost bit; a flush in the cycles
+       in which the four partitions write markers, from one cycle before the flush edge to two after it (queued hit
+       words set each partition's marker cycle), with the three crossings requested after it; a stall of 4,200
+       crossings from a header on, across an orbit boundary, with repeated flushes; fresh requests after it.
      - DR-2, DR-6, DR-10, R2-2
    * - ``l0_edges``
      - Requests at ages 400 (served) and 405 (retired) with ``max_latency`` 400; a crossing with hits in partition 0
@@ -169,15 +183,197 @@ back and the request flop one more, so every node must load the shift register a
 the strips must stay masked. In between the outcome depends on whether the ring side has dropped its request, and either
 is accepted. A ring reset at any offset must leave every node loaded.
 
-What the bench cannot see
--------------------------
+Partition bench
+---------------
 
-Two faults leave every port unchanged and are left to other checks. If a node loads its shadow copy one ``clk_core``
-cycle later than its synchronizer allows, it looks like a synchronizer that resolved one cycle late, which the
-specification permits. A repeated load in the same handshake copies the same shift register, because the chain cannot
-move while ``ring_busy`` is high. If a strip hit buffer is clocked on the falling edge, it stores the same word half a
-cycle early. No buffer is read in a cycle in which it stores, so only timing analysis can find the wrong edge.
+``tpg_partition_tb`` instantiates ``tpg_partition`` alone and lets it stand for partition 1 of the model, so that both
+neighbor inputs carry real flags: ``nbr_lo_in`` gets the above flag of model strip 15 and ``nbr_hi_in`` that of strip 32,
+each in the cycle in which a neighbor partition would send it. The bench drives the resets as the top's synchronizers
+deliver them (low at E0 to E2, and R0 to R2), shifts and updates the 400-bit node only while the top would let it, and
+checks in every cycle:
 
-A hit word is on the partition's ``hit_data`` with ``hit_valid`` low only in the cycle after a core reset edge, when
-every strip buffer has just been emptied. A buffer-free condition that ignores ``hit_valid`` therefore behaves exactly
-like the real one, and no run can tell them apart.
+* ``hit_valid`` and ``hit_data``: every marker (crossing number, crossing count, hit count, dropped bit, loss start 0)
+  and every hit word with its local strip number, in the cycle that the model gives, and ``hit_valid`` low otherwise;
+* ``cand_valid`` and ``cand_strip`` in cycles c+9 and c+10 of each crossing, c+9 only for one shortened by
+  ``sample_bcr``, with the strip field of every entry that is not valid at 0;
+* ``nbr_lo_out`` and ``nbr_hi_out`` in cycle c+5 against the above flags of local strips 0 and 15;
+* the outputs cleared from the cycle after E0 to E3, ``ring_out`` against the bits shifted in 400 shifts earlier, and
+  ``ring_busy`` high after each update and low again within 24 ring cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it does
+   * - ``traffic``
+     - A node write and update, random pulses on the sixteen strips and both model neighbors with random neighbor
+       enables, ``sample_bcr`` every 700 crossings and once at a phase-1 sample, two bursts of all sixteen strips with
+       quick second hits on five of them (dropped hits), then a second image, which reads the first back, and denser
+       traffic. The run fails if no marker with dropped hits, no shortened crossing, or markers of only one
+       crossing-number parity were seen.
+   * - ``resets``
+     - A core reset in traffic (no hit words or candidates until the next update), an update without a new write, a
+       ring reset in traffic, and both resets together.
+
+Both runs take well under a second. The partition's sign-off configuration uses the top bench alone, so this bench
+counts for the partition's coverage and mutants only once that configuration lists it as an extra bench, with
+``model/tpg_model_pkg.sv`` and ``tb/tpg_partition_tb.sv`` and the plusargs ``+test=traffic`` and ``+test=resets``.
+
+What the benches cannot see
+---------------------------
+
+Three faults leave every port unchanged in a simulation without delays, at both levels, and are left to other checks.
+The mutant run record lists them as survivors.
+
+The first is a node that loads with its acknowledge high instead of low. Its acknowledge is the synchronized request
+one ``clk_core`` cycle later, so such a node first loads one cycle late and then loads again in every cycle while the
+synchronized request stays high. The specification fixes no cycle for a node's load relative to the ``ring_update``
+edge: the request passes a two-flop synchronizer whose resolution cycle is free, nodes may load one cycle apart, and the
+bench does not judge hits from the first node's load to two cycles after the last. The repeated loads copy the same
+shift register, because the chain cannot move while ``ring_busy`` is high, and ``ring_busy`` stays high until the
+acknowledge has dropped, which is after the request has. Such a node would miss a load only if the core saw the request
+at exactly one edge. Once taken, the request is high for at least one ring cycle, which spans four core edges, unless a
+core reset cuts what the core sees. With a core reset alone, the ring side drops its request two ring edges (100 ns)
+after the last edge at which it could sample the acknowledge, and that edge is not later than E0. E3 comes at least 9
+core cycles (112 ns) after E0 at the minimum reset length, so the request is already low when the core samples it
+again. When both resets overlap a handshake, the outcome is free.
+
+The second is a strip hit buffer whose clock gate gets the inverted clock. The gate then opens at the falling edge, on the
+store enable of the same cycle, and the buffer takes the same word half a cycle early. A buffer is read at the earliest
+in the cycle in which its crossing enters the group queue, which follows the closing cycle, so no read falls between the
+early and the proper store. Only timing analysis sees the half-cycle path.
+
+The third is a buffer-free condition that ignores ``hit_valid``. It differs from the real one only when ``hit_valid`` is
+low and ``hit_data`` holds a hit word. The merger writes a hit word with ``hit_valid`` high unless the core reset is low
+at that edge, and that same edge clears every full flag, so in such a cycle every buffer is already free and the
+condition changes neither a store nor a full flag. From a start of zeros ``hit_data`` is 0 with every flag clear, which
+satisfies the same rule. The two mergers therefore keep equal state in every cycle, which is a hand proof by induction
+on that invariant; no tool proof was run.
+
+The marker's crossing number is not used by the top, which matches groups by crossing count and copies the header's
+crossing number from the request, so no top port shows it. The partition bench checks it on ``hit_data``.
+
+Coverage
+--------
+
+``signoff run signoff/tpg_partition.toml --only coverage`` and the same for the top measure line and branch coverage of
+the RTL over the six runs of the top bench. Both levels reach 100% of lines and branches. The one branch that the runs
+had missed at the top, the room of a FIFO reloaded at a flush in a cycle with a write, needs a marker on ``hit_data`` in
+the cycle after the flush edge; the flush in the cycles of four partition markers in ``backpressure`` reaches it. The
+coverage run record gives the figures before and after.
+
+Mutants
+-------
+
+``signoff run ... --only mutants`` draws 30 mutants over all modules and 20 in control logic at each level and counts
+a mutant as caught when a run of the bench fails or hangs. The survivors and the argument for each are in the mutant run
+record. At the top two survivors remain, the late-loading node and the inverted buffer clock described above. At the
+partition the buffer-free condition survives, and so does the marker's crossing number until the partition bench is
+listed in the partition's configuration.
+
+Scan shift simulation
+---------------------
+
+The scan shift simulation shifts a pattern through every chain of a level's final netlist in Icarus. Run it with make,
+and point it at another run's netlist with ``SIM_PARTITION_NETLIST`` or ``SIM_TOP_NETLIST``. The top links the
+partition's netlist as well.
+
+.. code-block:: sh
+
+   make scan-shift-partition
+   make scan-shift-top
+   make scan-shift-partition SIM_PARTITION_NETLIST=build/partition/results/sky130hd/tpg_partition/base/6_final.v
+
+The expected chains are taken from the netlist itself. ``scripts/sim/scan_shift.py`` follows each ``scan_out[i]`` back
+through buffers, inverters and the ``SCD`` pin of each scan flop, and at the top through the scan pins of each partition
+instance into the partition's netlist, until it reaches an input port. A chain is traced when that port is
+``scan_in[i]``, and the number of flops on the way is its length. Every scan flop must sit on exactly one chain, and no
+flop may lack scan.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` then holds ``scan_en`` high, both resets released and every other input low,
+drives both clocks at 50 ns in phase, and shifts a pseudo-random pattern into all traced chains at once. Every flop
+starts unknown. The shift lasts twice the longest chain plus 64 edges, so each chain delivers at least its own length
+plus 64 bits of the pattern. Each of these bits must appear at ``scan_out[i]`` exactly the traced length after it
+entered, and none may be X or Z. The kit's cell models are compiled with ``FUNCTIONAL`` and a unit delay of 1 ns on
+flops and latches.
+
+The script prints one trace line and one simulation line per chain, a line for the flop count, and a final count. It
+exits non-zero on any miss, and also when a netlist is missing, a cell has no model, the bench does not compile, or the
+simulation crashes or runs past 20 minutes. The routed partition takes about a minute. ``make scan-shift-fails`` shows
+the check failing on a copy of the partition with chains 1 and 2 crossed over and one scan enable of chain 3 tied low.
+
+The simulation does not time the shift. Hold and setup of the shift paths are left to sign-off timing in the shift
+mode. It runs no capture cycle and no test pattern. The clock of each chain and the rule that no chain ends on a
+synchronizer's first stage are held by the floorplan checks of both levels, not here. Because the expected length
+comes from the same netlist, a chain stitched in an unplanned order or with unbalanced lengths still passes.
+
+Four-state reset simulation
+---------------------------
+
+The four-state reset simulation starts a level with every flop, latch and memory word unknown, resets it, and checks
+that no control output is X or Z from the cycle in which the specification defines it. It runs in Icarus on the RTL and
+on the final netlist. ``SIM_RESET_VIEWS=rtl`` limits a run to the RTL.
+
+.. code-block:: sh
+
+   make reset-four-state-partition
+   make reset-four-state-top
+
+The testbench ``tb/reset/reset_four_state_tb.sv`` runs ``clk_core`` at 12.475 ns and ``clk_ring`` at 50 ns, offset
+by 3.3 ns. ``scan_en`` is low, the samples are random, ``rd_ready`` is high and every other input is idle. Both resets
+are unknown at power-up and fall together at 1 ns. They are released in two orders, one simulation each:
+
+* ``core_first``: ``rst_core_n`` after 8 ``clk_core`` cycles, then ``rst_ring_n`` after 4 ``clk_ring`` cycles, which are
+  the minimum lengths.
+* ``ring_first``: ``rst_ring_n`` after 4 ``clk_ring`` cycles, then ``rst_core_n`` 8 ``clk_core`` cycles later.
+
+Each release comes 2 ns after an edge of its clock, so E1 and R1 are the next edges. At the partition the testbench
+plays the top's synchronizers: the reset inputs fall with the pins and rise 1 ns after E2 and R2. Each run ends 150
+``clk_core`` cycles after E3. Every output is sampled at the edge that ends its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Output
+     - Checked from
+     - Expected value
+   * - top
+     - ``tp_valid``, ``rd_valid``
+     - cycle E0 + 1
+     - 0 throughout, because every strip is masked and no request is made
+   * - top
+     - ``l0_ready``
+     - cycle E0 + 1
+     - 0 up to cycle E3, 1 from cycle E3 + 1
+   * - top
+     - ``ring_busy``
+     - cycle R0 + 1
+     - 1 up to cycle R2, 0 at the end of the run
+   * - partition
+     - ``hit_valid``, ``cand_valid``, ``nbr_lo_out``, ``nbr_hi_out``
+     - cycle E0 + 1
+     - 0 throughout
+   * - partition
+     - ``ring_busy``
+     - cycle R0 + 1
+     - 0 throughout, because the ring reset clears the ring side of the node's handshake
+
+The other outputs may stay unknown. ``tp_word``, ``rd_data``, ``cand_strip`` and ``hit_data`` have no reset value and
+are read only with their valid, and ``ring_out`` and ``scan_out`` show shift registers and scan chains that are not
+reset. Each result line also says whether the output was unknown at the first clock edge, so that a pass can be told
+from an output that was never unknown. The top's ``ring_busy`` is known from the start, because the asynchronous
+assertion of the ring reset forces it high.
+
+The script prints one line per output, view and order, and a final count, and it fails when a view cannot be built or
+run. The top's netlist case fails until the top's final netlist exists. The RTL runs take under a second and the
+partition's netlist about 4 s per order. ``make reset-four-state-fails`` shows the check failing on a copy of the
+partition whose ``hit_valid`` flop holds its own value.
+
+Note that the RTL run is optimistic, since an ``if`` on an unknown condition takes the ``else`` branch in simulation, so
+the netlist run is the one that counts. The cell models can also be pessimistic and report an X that the hardware would
+not have, so an X found here must be traced to its flop before it is called a fault. The simulation covers the reset
+from power-up only. Each reset alone, in traffic and from a random two-state start is covered by the ``resets`` and
+``resets_random`` runs of the bench. No ring update is made, because the shift registers are not reset and would load
+unknown settings. Reset recovery and removal timing are left to sign-off timing.

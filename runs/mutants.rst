@@ -1,37 +1,96 @@
 Mutants
 =======
 
-``signoff run --only lock,design,bench,mutants`` passes its bars at both levels. The partition is tested where it stands,
-through the top's bench, with all six runs. Survivors of the last runs:
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in control logic at each level and passes at
+26 and 14 caught. The partition is tested where it stands, through the top's bench with all six runs, at
+``dut.u_part0``. The runs below used four threads, one level at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/tpg_partition.toml --only mutants --out build/mut/partition -j 4
+   signoff run signoff/tpg_top.toml --only mutants --out build/mut/top -j 4
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Before, all
+     - Before, control
+     - After, all
+     - After, control
+     - Time
+   * - top
+     - 28 of 30
+     - 20 of 20
+     - 28 of 30
+     - 20 of 20
+     - 458 s
+   * - partition
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+     - 203 s
+   * - partition, with the partition bench as an extra bench
+     - 
+     - 
+     - 29 of 30
+     - 20 of 20
+     - 204 s
+
+The closing run of ``--only lock,design,bench,coverage,mutants`` at both levels, after the last bench change, gave the
+same figures (mutants 391 s at the partition and 662 s at the top).
+
+The last row comes from a scratch configuration under ``build/mut/`` that includes the partition's configuration and
+adds the partition bench ``tpg_partition_tb`` (runs ``traffic`` and ``resets``) as an extra bench. It is not the
+project's configuration. The command notes that at a release only the design's own bench counts, which gives the
+partition row above it. Survivor 105 is caught there by the ``resets`` run of the partition bench:
+
+.. code-block:: text
+
+   105,control,caught,tpg_partition_tb.test=resets,"rtl/partition/hit_merger.sv:111: u_hit_merger.crossing_number[0]
+   stuck at 1 (Yosys's $dff, pin Q, bit 0 of 12)"
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
      - Mutant
      - Status
    * - top
-     - ``ring_node.sv:70``, ``acknowledge`` inverted in the load term of ``u_part2``
-     - open: the node then loads one ``clk_core`` cycle later and reloads the same shift register while the request
-       stays high, which the specification cannot tell from a synchronizer that resolves a cycle late (verification
-       chapter)
+     - 7: ``ring_node.sv:70``, ``acknowledge`` inverted in the load term of ``u_part2``
+     - Open, no port shows it. The acknowledge is the synchronized request one ``clk_core`` cycle later, so the node
+       first loads one cycle late and then reloads the same shift register while the synchronized request stays high.
+       The specification fixes no load cycle relative to the ``ring_update`` edge, lets nodes load one cycle apart and
+       leaves hits around the loads unjudged. The chain cannot move while ``ring_busy`` is high, and ``ring_busy``
+       falls only after the request and the acknowledge have dropped. A missed load needs the core to see the request
+       at exactly one edge: a taken request stays high for one ring cycle (four core edges), and after a core reset
+       alone the ring side has dropped it at most 100 ns after E0, while E3 is at least 112 ns after E0 at the minimum
+       reset length. With both resets in a handshake the outcome is free.
    * - top
-     - ``clock_gate.sv:10``, clock inverted at the gate of one strip hit buffer
-     - open: the buffer stores the same values half a cycle early, which no port shows in a simulation without delays;
-       only timing analysis sees the half-cycle path
+     - 8: ``clock_gate.sv:10``, clock inverted at the gate of hit buffer 3 of ``u_part2``
+     - Open, no port shows it in a simulation without delays. The gate opens at the falling edge on the store enable
+       of the same cycle, so the buffer takes the same word half a cycle early. A buffer is read at the earliest in the
+       cycle in which its crossing enters the group queue, after the closing cycle, so no read falls between the two
+       stores. Only timing analysis sees the half-cycle path.
    * - partition
-     - ``hit_merger.sv:72``, ``~hit_data[31]`` stuck at 1 in the buffer-free term
-     - caught now by ``hits``: a marker whose crossing-number bits equal a strip's number passes while that strip's word
-       waits, and the strip's quick second hit must be dropped
+     - 27: ``hit_merger.sv:72``, ``hit_valid`` stuck at 1 in the buffer-free term
+     - Open, equivalent by a hand proof. The term differs only while ``hit_valid`` is low and ``hit_data`` holds a hit
+       word. A hit word goes out with ``hit_valid`` low only at an edge with the core reset low, which clears every
+       full flag at the same edge, and the start of zeros has every flag clear too. Whenever the terms differ, every
+       buffer is therefore free, and the store enables and full flags of both mergers agree, so their state stays equal
+       by induction. No tool proof was run; the command's own proof is undecided within its time.
    * - partition
-     - ``hit_merger.sv:72``, ``hit_valid`` stuck at 1 in the same term
-     - open: ``hit_data`` holds a hit word with ``hit_valid`` low only in the cycle after a reset edge, which also
-       cleared every buffer's full flag, so no reachable state tells the mutant apart. This is a hand argument and 16
-       runs of a hand-made copy, one per strip; a bounded proof was stopped at depth 13 without a counterexample
-   * - partition
-     - ``hit_merger.sv:111``, bit 0 of the marker's crossing number stuck at 1
-     - open: the matcher matches groups by crossing count, so no top port shows the marker's crossing number
+     - 105: ``hit_merger.sv:111``, bit 0 of the marker's crossing number stuck at 1
+     - Open in the project's configuration, caught by the partition bench. The top matches groups by crossing count and
+       takes the header's crossing number from the request, so no top port shows the marker's crossing number. The
+       marker on the partition's ``hit_data`` does, and the partition bench checks every marker there. It counts for
+       the partition's sign-off once the partition's configuration lists it as an extra bench.
 
-Three earlier top survivors (FIFO 2's room count, a slot of the request queue's classification table, and the scan
-index cleared by a flush) are now caught by targeted checks in ``backpressure`` and ``l0_edges``. Top: 28 of 30 mutants
-over all modules and 20 of 20 in control logic caught; the mutants check took 520 s with four cores.
+An earlier survivor, the buffer-free term with ``~hit_data[31]`` stuck at 1, stays caught by the ``hits`` run. Three
+earlier top survivors (FIFO 2's room count, a slot of the request queue's classification table and the scan index
+cleared by a flush) stay caught by targeted checks in ``backpressure`` and ``l0_edges``.

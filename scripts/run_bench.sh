@@ -5,13 +5,14 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build_dir=build/bench
+# BENCH_BUILD_DIR moves the build and the logs, for example under a scratch folder
+build_dir=${BENCH_BUILD_DIR:-build/bench}
 object_dir=$build_dir/obj
 log_dir=$build_dir/logs
 mkdir -p "$object_dir" "$log_dir"
 
-# The last run repeats the reset run from a random start state.
-runs=(workload backpressure l0_edges hits ring resets resets_random)
+# resets_random repeats the reset run from a random start state; the partition_* runs use the partition bench.
+runs=(workload backpressure l0_edges hits ring resets resets_random partition_traffic partition_resets)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
@@ -27,20 +28,29 @@ for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
     fi
 done
 
-rtl=(rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv)
-bench=(model/tpg_model_pkg.sv tb/tpg_tb.sv)
+options=(--binary --timing -O2 -j 4 --threads 1
+         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+         --x-assign unique --x-initial unique
+         -DFUNCTIONAL -DUNIT_DELAY= -Itb -Imodel)
 
-echo "building the bench in $object_dir"
-if ! verilator --binary --timing -O2 -j 4 --threads 1 \
-        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --x-assign unique --x-initial unique \
-        -DFUNCTIONAL -DUNIT_DELAY= \
-        -Itb -Imodel \
-        --top-module tpg_tb -Mdir "$object_dir" -o tpg_tb \
+echo "building the top bench in $object_dir"
+if ! verilator "${options[@]}" --top-module tpg_tb -Mdir "$object_dir" -o tpg_tb \
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" \
-        "${rtl[@]}" "${bench[@]}" > "$log_dir/build.log" 2>&1; then
+        rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv \
+        model/tpg_model_pkg.sv tb/tpg_tb.sv > "$log_dir/build.log" 2>&1; then
     tail -n 40 "$log_dir/build.log"
     echo "build failed, see $log_dir/build.log"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+fi
+
+echo "building the partition bench in $object_dir/partition"
+if ! verilator "${options[@]}" --top-module tpg_partition_tb -Mdir "$object_dir/partition" -o tpg_partition_tb \
+        "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+        rtl/common/*.sv rtl/partition/*.sv \
+        model/tpg_model_pkg.sv tb/tpg_partition_tb.sv > "$log_dir/build_partition.log" 2>&1; then
+    tail -n 40 "$log_dir/build_partition.log"
+    echo "build failed, see $log_dir/build_partition.log"
     echo "0 passed, ${#runs[@]} failed"
     exit 1
 fi
@@ -50,21 +60,25 @@ failed=0
 for run in "${runs[@]}"; do
     log=$log_dir/$run.log
     start=$(date +%s.%N)
+    binary=$object_dir/tpg_tb
     case $run in
         resets_random) arguments=(+test=resets +verilator+rand+reset+2 +verilator+seed+7) ;;
+        partition_*)
+            binary=$object_dir/partition/tpg_partition_tb
+            arguments=("+test=${run#partition_}") ;;
         *) arguments=("+test=$run") ;;
     esac
-    timeout 120 "$object_dir/tpg_tb" "${arguments[@]}" "+period_ns=12.475" > "$log" 2>&1
+    timeout 120 "$binary" "${arguments[@]}" "+period_ns=12.475" > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # Verilator adds its own lines after $finish, each starting with a dash
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
         passed=$((passed + 1))
-        printf "%-14s pass  %6.1f s\n" "$run" "$seconds"
+        printf "%-18s pass  %6.1f s\n" "$run" "$seconds"
     else
         failed=$((failed + 1))
-        printf "%-14s FAIL  %6.1f s  %s\n" "$run" "$seconds" "$last"
+        printf "%-18s FAIL  %6.1f s  %s\n" "$run" "$seconds" "$last"
         grep -m 5 "ERROR" "$log" | sed 's/^/    /'
     fi
     grep "^FIGURE" "$log" | sed 's/^/    /'

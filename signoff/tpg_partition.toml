@@ -33,6 +33,12 @@ what = "constant_output"
 names = ["hit_data[0]"]
 reason = "the word format's void bit marks filler words of a flushed response, which only the top writes; the partition always sends 0"
 
+# The partition's own bench, which sees the ports that the top leaves unread (markers, nbr_lo_out of u_part0)
+[[extra_bench]]
+top = "tpg_partition_tb"
+files = ["model/tpg_model_pkg.sv", "tb/tpg_partition_tb.sv"]
+plusargs = ["+test=traffic", "+test=resets"]
+
 # The SRAMs sit at the top, where the bench tests the partition
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
