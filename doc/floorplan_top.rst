@@ -251,9 +251,68 @@ Placement settings
 The top's own logic is about 12,100 cells after synthesis and 14,400 after placement (113,000 um2, port and repair
 buffers included), against about 2.2 mm2 of free rows, so the target density of 0.70 concerns local crowding only. It
 packs each unit closer than 0.55 did, which took the worst top-level path from -1.82 to -0.23 ns at placement on the
-earlier die of 3,520 x 2,200 um, with no global-route overflow either way. Placement is timing and routability driven, with ``NUM_CORES`` = 4 and ``OR_SEED`` =
+earlier die of 3,520 x 2,200 um, with no global-route overflow either way. Placement is timing driven, with ``NUM_CORES`` = 4 and ``OR_SEED`` =
 1, and two runs from the same inputs give the same database at every stage. The input and output port buffers are
-``sky130_fd_sc_hd__buf_4``, and tie cells keep a free site on either side before each legalization.
+``sky130_fd_sc_hd__buf_4``, and tie cells keep a free site on either side before each legalization. Routability mode is
+off, because the placer's congestion model counts the macros' met1 to met4 as full (62% of its tiles overflowed): in run
+T6 it inflated cells over 14 rounds, the wirelength ended 61% up and the worst path at -11 ns after the tree. Without it,
+run T7 converged at an overflow of 0.10, setup was +0.82 ns after placement and global routing had no overflow.
+
+Scan chains
+-----------
+
+The top's own 1,972 flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
+twin after the floorplan and stitches the chains by location after global placement (``flow/common``). Chains 0 to 3 hold
+the ``clk_core`` flops, 488 to 490 each, and chain 4 the 18 ``clk_ring`` flops of the top's ring node and reset
+synchronizers. The two stages of every synchronizer stay next to each other, so chain 4 ends on the second stage of the
+ring node's acknowledge synchronizer. Chains 5 to 24 run through the partitions only, from ``scan_in[5k+5+i]`` to
+``u_part{k}`` chain i and out to ``scan_out[5k+5+i]``. Every scan port of the top's own chains gets a buffer of its
+own beside its pin after the stitch, with the port kept on its own net.
+
+Clock tree
+----------
+
+The clock plan balances ``clk_core`` over three sink groups: the flops of the four partitions, which lie 2.48 to 2.71 ns
+behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins and the top's own flops.
+``flow/top/pre_cts.tcl`` and ``flow/top/clock.tcl`` build it in these steps.
+
+#. The SRAM clock pins and the clock gate of the ring node are taken off ``clk_core``, because the tree builder would put
+   the SRAMs on one macro tree with the partitions and hang the gate on an upper level of the tree.
+#. A ``clkbuf_16`` at the port drives the trunk east through the channel between ``u_part1`` and ``u_part2`` to a hub
+   at the middle of the logic channel. The hub drives one spine buffer for the pins of ``u_part0`` and ``u_part1``, one
+   for ``u_part2`` and ``u_part3``, and the root of the top's register tree. These buffers are fixed on the site grid.
+#. The tree builder makes the register tree below that root (``-clk_nets clk_core_top clk_ring
+   u_ring_node.shift_clk``), so the trunk is not buffered again.
+#. Each SRAM clock pin goes on the nearest leaf of the register tree that has no SRAM yet, and the clock gate on the net
+   ahead of its nearest leaf buffer, so that the gated registers see about the leaf level.
+#. Every leaf earlier than the latest one gets clock delay cells ahead of its buffer, picked by their slow-corner delay,
+   and registers on nets that also drive clock buffers get a ``clkbuf_4`` and delay cells of their own.
+#. The target arrival is the middle of the later of the partition flops and the top flops at ss, and every partition
+   pin and SRAM pin more than 0.1 ns early is padded up to it through a ``clkbuf_8`` of its own, one delay cell at a time
+   and measured after each.
+
+The script prints every group before and after padding. After the tree of run T7, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group at ss_100C_1v60
+     - Before padding (ns)
+     - After padding (ns)
+   * - partition clock pins
+     - 1.85
+     - 2.31 to 2.47
+   * - partition flops
+     - 4.33 to 4.56
+     - 4.78 to 5.18
+   * - top flops
+     - 4.79 to 5.38
+     - 4.79 to 5.38
+   * - target arrival
+     -
+     - 5.09
+
+The routed figures at both corners come from the own clock report (see the timing reports chapter).
 
 Running the flow
 ----------------

@@ -15,6 +15,18 @@ sdc = ["constraints/tpg_top.sdc"]
 name = "shift"
 sdc = ["constraints/tpg_top.sdc"]
 
+# Register ring handshake of the top node between clk_ring and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase update handshake of the ring node, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.shift_register"]
+to = ["u_ring_node.settings"]
+reason = "the shadow copy loads the shift register only on the synchronized request, while ring_busy stops shifting"
+
 # the run-time copy of the SRAM LEF, with antenna gate areas on its inputs,
 # which the layout is made with
 [[macro]]

@@ -195,7 +195,7 @@ foreach leaf $all_leaves {
     }
 }
 
-# Registers on nets that also drive clock buffers get delay cells of their own
+# Registers on nets that also drive clock buffers get a clock buffer and delay cells of their own
 foreach net $mixed {
     set pins {}
     foreach term [$net getITerms] {
@@ -204,8 +204,14 @@ foreach net $mixed {
         }
     }
     set amount [expr {$leaf_target - [leaf_arrival $net]}]
-    set count [pad_pins $pins "[$net getName]_registers" $amount]
-    puts [format "Clock: %d registers on the branch net %s padded by %.3f ns with %d cells" [llength $pins] [$net getName] $amount $count]
+    if {$amount < 0.18} {
+        continue
+    }
+    set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pins -location [pin_location [lindex $pins 0]] \
+        -buffer_name "clock_pad_[$net getName]_registers"]
+    set count [pad_pins [get_pins "[get_full_name $driver]/A"] "[$net getName]_registers" [expr {$amount - 0.32}]]
+    puts [format "Clock: %d registers on the branch net %s padded by %.3f ns with a clkbuf_4 and %d delay cells" \
+        [llength $pins] [$net getName] $amount $count]
 }
 puts [format "Clock: %d of %d leaves padded up to %.3f ns with %d delay cells" $padded [llength $all_leaves] $leaf_target $pad_cells]
 estimate_parasitics -placement

@@ -65,7 +65,10 @@ export IO_PLACER_V = met2
 # Placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's congestion model counts the macros' met1 to met4 as full, so
+# routability mode inflated cells over 14 rounds and left the wirelength 61%
+# up (run T6); the read-channel density cap keeps the channels routable.
+export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/padding.tcl
@@ -75,7 +78,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # top's root, then the SRAMs on the register tree and every group padded up to
 # the latest one
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring u_ring_node.shift_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
