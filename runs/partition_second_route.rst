@@ -70,8 +70,16 @@ Results
 The sign-off run of P7 (``signoff run signoff/tpg_partition.toml``) passed every check: design, size, structure,
 equivalence, gate simulation, RTL, bench, coverage, crossings, placement, grid, routing, antennas, DRC, LVS,
 parasitics, corners, slack, electrical, clocks, constraints, exceptions, power and IR drop. Its last line was
-``SIGNOFF FAIL`` only because the pending rows for slack and electrical had nothing left under them, and those rows are
-removed. Hold at ff is +0.002 ns, which leaves no margin for the 4 to 6 ps that flat timing is known to lose inside a
+``SIGNOFF FAIL`` only because the pending rows for slack and electrical had nothing left under them. With those rows
+removed, the same run with ``--record``, which wrote ``runs/signoff.csv``, ended:
+
+::
+
+   figures: ... cell_area_um2=2.5079e+05 ... power_mw=27.053 period_ns=12.475 setup_slack_ns=0.50545
+            hold_slack_ns=0.001997 timed_endpoints=19722 exceptions=7 excepted_endpoints=1608
+   SIGNOFF PASS tpg_partition: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The partition is signed off as P7. Hold at ff is +0.002 ns, which leaves no margin for the 4 to 6 ps that flat timing is known to lose inside a
 block.
 
 Clock latency of the partition

@@ -1,0 +1,16 @@
+name,figure,value
+tpg_partition,bench_readout_words_per_cycle,1
+tpg_partition,bench_tp_latency_cycles,11
+tpg_partition,cell_area_um2,250792
+tpg_partition,core_area_um2,440766
+tpg_partition,die_area_um2,456527
+tpg_partition,excepted_endpoints,1608
+tpg_partition,exceptions,7
+tpg_partition,hold_slack_ns,0.001997
+tpg_partition,max_delays_ns,12.475
+tpg_partition,period_ns,12.475
+tpg_partition,power_mw,27.0532
+tpg_partition,setup_slack_ns,0.505452
+tpg_partition,synth_cells,17875
+tpg_partition,timed_endpoints,19722
+tpg_partition,wire_length_um,682816
