@@ -3,7 +3,34 @@ Runs
 
 Every run of the flow that decided something is listed here, failed ones too, with a short record beside this page.
 Slack is in ns at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with ideal clocks before the clock tree, scan flops,
-clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell area with taps.
+clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell area with taps. Rows that say sign-off give
+the figures of the whole ``signoff run`` of that layout, with extracted parasitics and propagated clocks; a top's figures
+there see the partitions through their views, and flat timing over both levels is in its record.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of runs P7 and T7. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The outlines at freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (mm2)
+   * - ``tpg_partition``
+     - 993.14
+     - 459.68
+     - 0.4565
+   * - ``tpg_top``
+     - 3,200
+     - 2,000
+     - 6.4
+
+Table of runs
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +145,43 @@ clock gates, 5% derates and 0.37 ns setup uncertainty. Area is the placed cell a
      - 0 (router)
      - not read
      - partition first route
+   * - P6
+     - partition
+     - GDS, sign-off
+     - +0.49
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 250,390
+     - partition second route
+   * - P7
+     - partition
+     - GDS, sign-off PASS
+     - +0.51
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 250,792
+     - partition second route
+   * - T6
+     - top
+     - clock tree (stopped)
+     - -11.40
+     - -1,931
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - top first route
+   * - T7
+     - top
+     - GDS, sign-off
+     - +0.25
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 160,110 (top's own cells)
+     - top first route

@@ -20,9 +20,9 @@ verdict() {
 
 # Function: bench and mutants at both levels
 step partition-function verdict "$out/partition-function.verdict" \
-    signoff run signoff/tpg_partition.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff/partition-function"
+    signoff run signoff/tpg_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff/partition-function"
 step top-function verdict "$out/top-function.verdict" \
-    signoff run signoff/tpg_top.toml --only lock,design,bench,mutants -j 8 --out "$out/signoff/top-function"
+    signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff/top-function"
 
 # Flow: the partition through global placement, held to its logs and the floorplan
 step partition-flow make --no-print-directory ci-flow

@@ -5,44 +5,56 @@ Four hardened 16-strip partitions subtract pedestals, shape the samples, find hi
 per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
 keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
 
-<img src="runs/tpg_top_placed.png" width="480" alt="Top level after detailed placement, run T5">
+<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run T7">
 
-**Status: not signed off.** Both levels are placed on the designed floorplan (partition run P4, top run T5, with the
-partition views of P4). The partition has also been routed to GDS once (run P5), and its whole sign-off run passed
-everything but one hold path, three unbuffered scan ports and the record. The top has no clock tree, routing or GDS
-yet. `signoff/pending` lists every miss. The figures below come from the runs named beside them (see `runs/`): the partition sources and settings of P4 and P5 are those of commit f668083, and T5 is the top of commit 0372ad9.
+**Status: the partition is signed off; the top is not.** Both levels have been taken to GDS (partition run P7, top run
+T7, both built from commit 11b59f6). The partition's whole sign-off run gave SIGNOFF PASS. The top's whole run fails on
+the items in `signoff/pending`, and two of the project's own checks (clock skew and flat timing) fail on it. The RTL is
+frozen: from here on an RTL change needs a reason from a report, a review or a failing test. The figures below come
+from the runs named beside them (see `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sample-to-address latency | at most 12 cycles | 11 cycles | bench `workload` |
 | Readout rate within a response | at least 1.0 word per cycle | 1.0 | bench `workload` |
-| Setup, partition, placed (ss_100C_1v60, scan, 5% OCV, ideal clocks) | WNS no worse than -0.62 ns | +0.57 ns | P4 |
-| Setup, top's own paths, placed | WNS no worse than -0.62 ns | +1.74 ns | T5 |
-| Setup and hold with extracted parasitics, partition alone (sign-off) | met | setup +0.54 ns, hold -0.10 ns at `nbr_lo_out` | P5 |
-| Setup and hold flat over both levels | met | not measured: the top is not routed | |
-| Insertion delay, clock port to any flop or SRAM clock pin | at most 6.0 ns | partition alone 2.68 ns mean at ss; top not measured | P5 |
-| Skew over all of `clk_core`, macros included | at most 0.7 ns | partition alone 0.25 ns; over both levels not measured | P5 |
-| Hold buffers | under 8% of cell area | not measured: the own script is not written yet | |
-| Static IR drop, top / partition | 2.0% / 1.0% | top not measured / 0.011% | P5 |
-| Cells per partition (plan 14,000) | | 17,875 at a shaper window of 6 | P4 |
-| Top's own cells (plan 9,000) | | 12,092 after synthesis, 16,238 placed | T5 |
-| Top global-route overflow | 0 | 0 | T5 |
+| Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS; setup +0.505 ns, hold +0.002 ns | P7 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | fails: antennas (3 nets), clock slew, port and SRAM-pin slew and load, record; setup +0.254 ns, hold +0.026 ns | T7 |
+| Setup and hold flat over both levels (own script) | met at ss and ff | setup +0.638 ns; hold +0.177 ns at ss, -0.115 ns at ff; SRAM read with a 3 ns read -0.872 ns (estimate) | T7 with P7 |
+| Insertion delay, clock port to any flop or SRAM clock pin (own script) | at most 6.0 ns | 4.962 ns at ss, 2.049 ns at ff | T7 with P7 |
+| Skew over all of `clk_core`, partitions and SRAMs included (own script) | at most 0.7 ns | 0.951 ns at ss, 0.470 ns at ff | T7 with P7 |
+| Hold buffers (own script) | under 8% of cell area | top 0.47%, partition 2.26%, total 2.02% | T7, P7 |
+| Static IR drop, top / partition | 2.0% / 1.0% | 0.047% / 0.011% | T7, P7 |
+| Scan shift through every chain (own script) | every chain | 25 of 25 at the top, 5 of 5 in the partition | T7, P7 |
+| No unknown control output after reset (own script) | none | top 16 of 16, partition 20 of 20 items | T7, P7 |
+| Power on the workload (tt) | | top with partitions 203.9 mW; partition alone 27.1 mW | T7, P7 |
+| Partition outline | | 993.14 x 459.68 um (0.4565 mm2) | P7 |
+| Top outline | | 3,200 x 2,000 um (6.4 mm2) | T7 |
+| Cells per partition (plan 14,000) | | 17,875 after synthesis | P7 |
+| Top's own cells (plan 9,000) | | 12,092 after synthesis | T7 |
+
+The flat figures and the clock report read both levels' final netlists and extracted parasitics in OpenSTA (see the
+chapter Timing reports across the levels). Every SRAM figure rests on the kit's typical-only view, derated by 10%, and
+is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification and interface chapters, the reference model and the bench (six runs, all passing), mutants
-and coverage at the top and mutants at the partition within their bars, the partition placed with stitched scan chains
-and its floorplan check, the top floorplan with the SRAM channels of the design review and its floorplan check, both
-levels placed within the timing target, the top's global route without overflow, and a first routed partition whose
-gate simulation, equivalence, DRC, LVS, antenna, power, IR and clock checks pass.
+Closed: the specification and interface chapters, the reference model and the bench (with coverage of every line and
+branch at both levels), the partition from RTL to a signed-off GDS with scan, its clock tree, its views written one
+corner per session and its latency L_p (2.45 to 2.71 ns at ss, 0.94 to 1.04 ns at ff), the top floorplan, scan insertion
+at the top (five chains of its own, twenty through the partitions), the top's clock plan from a trunk to the partition
+pins and a padded register tree, the top routed to GDS with DRC, LVS, equivalence, gate simulation and setup with the
+partition views passing, and the own scripts: scan shift simulation, four-state reset simulation, clock report,
+hold-buffer share and flat timing, each shown failing on a bad input.
 
-Open: the partition's hold at `nbr_lo_out`, its unbuffered scan ports and its record; the top's clock tree, routing,
-GDS and whole sign-off; scan insertion at the top; the own scripts
-for flat timing, the clock report, the hold-buffer share, the scan shift simulation and the four-state reset run; the
-SRAM read-data capture registers, which the read-channel density cap of T5 moved away from the SRAM pins; four
-surviving mutants, each argued in `runs/mutants.rst`; the cell counts, which are above the plan at both levels; the
-tree arbiter's level-1 registers, which the placer puts in the logic channel but which no fence holds at mid-height.
-`signoff/pending` lists each miss.
+Open, each with its figure in `signoff/pending`: the top's clock skew (0.951 ns at ss) and the hold from the partitions
+into the top at ff (-0.115 ns), both because the tree was padded against placement parasitics; the half-cycle SRAM read
+with a 3 ns read (-0.872 ns) and the SRAM `dout1` loads, because the capture registers sit away from the pins; the slew of
+the pass-through `scan_out` ports; three antenna nets at SRAM pins; the clock slew of the ring node's gated registers;
+and the three reset synchronizers, now listed as crossings but not judged again. Fixes for all but the antennas went into
+the flow after these runs (port buffers and capture registers beside their pins, a stronger clock gate, and a
+balance stage after routing that is written but not yet part of the flow) and wait for the next top run. Also open: two
+surviving mutants per level, each argued in the mutants record under `runs/`; the cell counts, above the plan at both levels; and
+`make signoff`, which was started on a clean clone of commit 11b59f6 but whose end is not recorded here.
 
 ## Layout
 
@@ -68,8 +80,11 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its
-log and floorplan checks, the top's synthesis, and `signoff run --early` at both levels. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement
+with its log and floorplan checks, the top's synthesis, and `signoff run --early` at both levels.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (partition, its views, top), runs `signoff` on each and
+then the own checks. It takes about three hours and runs outside CI. Other targets:
 
 ```sh
 scripts/run_bench.sh                    # the bench runs one by one
@@ -77,6 +92,9 @@ make partition-place partition-views    # the partition through detailed placeme
 make top-synth top-place top-picture    # the top, with the partition views
 make top-check-floorplan                # the placed top against its floorplan
 make check-floorplan-fails check-logs-fails check-views-fails top-check-floorplan-fails   # own checks on bad inputs
+make partition-finish partition-views top-finish   # both levels to GDS, with the partition views one corner per session
+make scan-shift-top reset-four-state-top clock-report hold-share flat-timing   # own checks on the final layouts
+make scan-shift-fails reset-four-state-fails clock-report-fails hold-share-fails flat-timing-fails
 ```
 
 `build/` holds every output and is not committed.
