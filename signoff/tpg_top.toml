@@ -27,6 +27,28 @@ from = ["u_ring_node.shift_register"]
 to = ["u_ring_node.settings"]
 reason = "the shadow copy loads the shift register only on the synchronized request, while ring_busy stops shifting"
 
+# Asynchronous resets, each released through a two-flop synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.rst_n", "u_core_reset.stage1"]
+modes = ["func"]
+reason = "rst_core_n asserts at once and releases on the second clk_core edge through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.rst_n", "u_ring_reset.stage1"]
+modes = ["func"]
+reason = "rst_ring_n asserts at once and releases on the second clk_ring edge through u_ring_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_ring.stage1"]
+modes = ["func"]
+reason = "the ring domain learns of the core reset through the two-flop synchronizer u_core_reset_ring"
+
 # the run-time copy of the SRAM LEF, with antenna gate areas on its inputs,
 # which the layout is made with
 [[macro]]

@@ -129,6 +129,14 @@ foreach pin $::gate_clock_pins {
     $pin connect $upper
     puts [format "Clock: %s on %s, ahead of the leaf %s" [[$pin getInst] getName] [$upper getName] [$best getName]]
 }
+
+# Drive the gated registers with the strongest gate
+# The gate stands in for a leaf buffer, and sdlclkp_2 gave its eleven registers 216 ps of clock slew at tt (run T7).
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    }
+}
 estimate_parasitics -placement
 
 # Pad early leaves up to the latest leaf

@@ -1,5 +1,84 @@
 # After global placement
 
+# Place each SRAM read-data capture register at its dout1 pin
+# The read is a half cycle from the falling edge and must leave room for the 3 ns of the simulation model. The
+# placer put the scanners' capture registers up to several hundred um from the pins (run T7: -0.87 ns with a 3 ns
+# read), so each register and any buffer the placer's repair put ahead of it move 8 um into the read channel
+# beside the pin, and legalization takes them from there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc read_capture_cells {net depth} {
+    set cells {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            if {[[$term getMTerm] getName] eq "D"} {
+                lappend cells $inst
+            }
+        } elseif {$depth < 4 && [regexp {__(buf|clkbuf)_} [$master getName]]} {
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend cells $inst {*}[read_capture_cells [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $cells
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set pin [$inst findITerm "dout1\[$bit\]"]
+        if {[$pin getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$pin getAvgXY] found x y
+        if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+            set y [expr {[$box yMax] + 8 * $dbu}]
+        } else {
+            set y [expr {[$box yMin] - 8 * $dbu - 2720}]
+        }
+        foreach cell [read_capture_cells [$pin getNet] 0] {
+            $cell setLocation $x $y
+            incr moved
+        }
+    }
+}
+puts "Read capture: $moved registers and buffers moved to the dout1 pins"
+
+# Place each port buffer beside its pin
+# The repair never buffers a port's own net, so a port buffer that the placer leaves near a partition drives the
+# long wire to the east edge itself (run T7: scan_out[23] at 2.9 ns of slew). Beside its pin, the long wire is on
+# its inner net, which the repair buffers.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {__buf_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr port_buffers
+}
+puts "Port buffers: $port_buffers moved beside their pins"
+
 # Stitch the top's own chains: 0 to 3 on clk_core, 4 on clk_ring
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
