@@ -125,8 +125,13 @@ Diagnosis
 * Skew: the tree was padded against placement parasitics, which put the long trunk and spine wires about 0.75 ns later
   at ss than the routed wires, and the top's leaves about 0.6 ns later. The partitions came out as the earliest group
   instead of the middle one. The same skew makes the partitions launch early at ff, which is the -0.115 ns hold from
-  their outputs into ``u_fifo1_write.write_data``. A balance stage after routing, which extracts the routed wires and pads
-  the early drivers, is written (``flow/top/post_detail_route.tcl``) and was tried on the routed T7.
+  their outputs into ``u_fifo1_write.write_data``. Global-route parasitics are no better: read on T7 with the 5% late derate,
+  the top flops span 4.79 to 5.42 ns from placement, 4.64 to 5.49 ns from global routing and 4.32 to 5.18 ns routed, and
+  the partition flops 4.76 to 5.19, 4.62 to 5.09 and 4.47 to 4.91 ns. A balance stage after routing (extract, pad the
+  early drivers, route the changed nets again) was tried on the routed T7 in a session of its own. It padded 12 drivers
+  and then stopped in the router, which could not read back wires of its own routing at macro pins, ports and a few
+  cell pins (``[ERROR DRT-1010] Unsupported non-orthogonal wire``), even after the nets at macro pins had their wires
+  removed. The stage is not part of the flow.
 * Slew at ``scan_out``: the port buffers of the pass-through scan outputs sat near the partitions, so each drove the
   2 mm wire to the east edge itself, and the repair never buffers a port's own net. From T8 on every port buffer is moved
   beside its pin after global placement.

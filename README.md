@@ -51,8 +51,9 @@ into the top at ff (-0.115 ns), both because the tree was padded against placeme
 with a 3 ns read (-0.872 ns) and the SRAM `dout1` loads, because the capture registers sit away from the pins; the slew of
 the pass-through `scan_out` ports; three antenna nets at SRAM pins; the clock slew of the ring node's gated registers;
 and the three reset synchronizers, now listed as crossings but not judged again. Fixes for all but the antennas went into
-the flow after these runs (port buffers and capture registers beside their pins, a stronger clock gate, and a
-balance stage after routing that is written but not yet part of the flow) and wait for the next top run. Also open: two
+the flow after these runs (port buffers and capture registers beside their pins, a stronger clock gate) and wait for the next
+top run; the skew needs a balance stage after routing, which was tried on T7 and stopped where the router could not
+read back its own routed wires (DRT-1010). Also open: two
 surviving mutants per level, each argued in the mutants record under `runs/`; the cell counts, above the plan at both levels; and
 `make signoff`, which was started on a clean clone of commit 11b59f6 but whose end is not recorded here.
 
