@@ -258,6 +258,13 @@ off, because the placer's congestion model counts the macros' met1 to met4 as fu
 T6 it inflated cells over 14 rounds, the wirelength ended 61% up and the worst path at -11 ns after the tree. Without it,
 run T7 converged at an overflow of 0.10, setup was +0.82 ns after placement and global routing had no overflow.
 
+After global placement the flow moves two kinds of cells to fixed places before legalization. Every port buffer goes
+beside its pin, because the repair never buffers a port's own net, and a pass-through ``scan_out`` buffer left near its
+partition drove the 2 mm wire to the east edge itself (2.9 ns of slew in run T7). Every register that captures an SRAM
+``dout1`` bit, with any buffer ahead of it, goes 8 um into the read channel beside its pin, because the half-cycle read
+must also cover the 3 ns of the simulation model, and with the registers where the placer put them ``u_fifo3_bank0``
+missed that by 0.87 ns in run T7.
+
 Scan chains
 -----------
 
@@ -284,7 +291,8 @@ behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins a
 #. The tree builder makes the register tree below that root (``-clk_nets clk_core_top clk_ring
    u_ring_node.shift_clk``), so the trunk is not buffered again.
 #. Each SRAM clock pin goes on the nearest leaf of the register tree that has no SRAM yet, and the clock gate on the net
-   ahead of its nearest leaf buffer, so that the gated registers see about the leaf level.
+   ahead of its nearest leaf buffer, so that the gated registers see about the leaf level. The gate is an
+   ``sdlclkp_4``, since the ``sdlclkp_2`` of run T7 gave its eleven registers 216 ps of clock slew at tt.
 #. Every leaf earlier than the latest one gets clock delay cells ahead of its buffer, picked by their slow-corner delay,
    and registers on nets that also drive clock buffers get a ``clkbuf_4`` and delay cells of their own.
 #. The target arrival is the middle of the later of the partition flops and the top flops at ss, and every partition
@@ -312,7 +320,10 @@ The script prints every group before and after padding. After the tree of run T7
      -
      - 5.09
 
-The routed figures at both corners come from the own clock report (see the timing reports chapter).
+After routing the groups moved apart, because placement parasitics put the long trunk and spine wires later than the
+routed ones: the own clock report of run T7 read the partition flops at 4.01 to 4.44 ns, the top flops at 4.12 to
+4.93 ns and the SRAM pins at 4.29 to 4.96 ns at ss, a skew of 0.95 ns against the 0.7 ns target (0.47 ns at ff). The
+balance has to be done again on the routed wires.
 
 Running the flow
 ----------------
