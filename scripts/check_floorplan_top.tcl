@@ -1,24 +1,6 @@
 # Top floorplan check
 
-set failures 0
-
-proc pass {message} {
-    puts "PASS  $message"
-}
-
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL  $message"
-}
-
-proc check {condition message} {
-    if {[uplevel 1 [list expr $condition]]} {
-        pass $message
-    } else {
-        fail $message
-    }
-}
+source [file join [file dirname [info script]] check_procs.tcl]
 
 # Read the flow settings
 foreach name {FLOORPLAN_DB FLOW_CONFIG} {

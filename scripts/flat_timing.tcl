@@ -1,24 +1,11 @@
 # Flat timing over both levels
 
-set failures 0
+source [file join [file dirname [info script]] check_procs.tcl]
+
 set summary {}
 set started [clock seconds]
 if {![info exists verdict]} {
     set verdict "FLAT TIMING"
-}
-
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL  $message"
-}
-
-proc check {condition message} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS  $message"
-    } else {
-        fail $message
-    }
 }
 
 proc progress {message} {

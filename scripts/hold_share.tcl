@@ -1,21 +1,8 @@
 # Hold-buffer share of standard-cell area
 
-set failures 0
+source [file join [file dirname [info script]] check_procs.tcl]
+
 set limit_pct 8.0
-
-proc fail {message} {
-    global failures
-    incr failures
-    puts "FAIL  $message"
-}
-
-proc check {condition message} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "PASS  $message"
-    } else {
-        fail $message
-    }
-}
 
 proc finish {verdict} {
     global failures
