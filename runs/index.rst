@@ -185,3 +185,13 @@ Table of runs
      - 0
      - 160,110 (top's own cells)
      - top first route
+   * - T8
+     - top
+     - GDS, sign-off
+     - -0.58
+     - -1.62
+     - +0.074
+     - 0
+     - 0
+     - 155,050 (top's own cells)
+     - top first route

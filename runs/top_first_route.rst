@@ -4,10 +4,12 @@ Top first route
 .. image:: tpg_top_routed.png
    :width: 600
 
-Runs T6 and T7 took the top from synthesis to GDS with scan chains, the clock plan of the top floorplan chapter and the
-views of the routed partition (T6 with those of P6, T7 with those of P7, one corner per session). T7 reached GDS with the
+Runs T6, T7 and T8 took the top from synthesis to GDS with scan chains, the clock plan of the top floorplan chapter and the
+views of the routed partition, written one corner per session: T6 and T7 with those of P6, T8 with those of P7 (the
+two partitions share outline and pins, and T7's GDS and sign-off use P7). T7 reached GDS with the
 committed settings (``make top-finish``, four threads, 61 minutes of detailed routing) and was judged by a whole
-sign-off run and by the project's own checks. The picture is the flow's own final view of T7.
+sign-off run and by the project's own checks. T8 repeated it with the fixes that T7 called for. The picture is the
+flow's own final view of T8.
 
 T6: placement diverged
 ----------------------
@@ -143,3 +145,93 @@ Diagnosis
   ``sdlclkp_4``.
 * Antennas: three long nets into SRAM pins keep ratios over the limit after five rounds of diode repair.
 * Crossings: the three asynchronous reset synchronizers had no entry; they are listed now.
+
+T8: port buffers, read capture and clock gate
+---------------------------------------------
+
+T8 ran the flow of commit 2bdd507 (unchanged since) with the views of P7: every port buffer beside its pin and every
+``dout1`` capture register beside its pin after global placement, the ring node's clock gate as ``sdlclkp_4``, and the
+reset synchronizers listed as crossings. It placed with +1.06 ns, had no global-route overflow and needed 52 minutes
+of detailed routing.
+
+::
+
+   Read capture: 232 registers and buffers moved to the dout1 pins
+   Port buffers: 776 moved beside their pins
+   [INFO ANT-0002] Found 1 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T8
+   * - Sign-off setup WNS, TNS
+     - +0.254 ns, 0
+     - -0.584 ns, -1.617 ns
+   * - Sign-off hold WNS
+     - +0.026 ns
+     - +0.074 ns
+   * - Flat setup at ss, hold at ff
+     - +0.638 ns, -0.115 ns
+     - -0.241 ns, -0.030 ns
+   * - SRAM read with a 3 ns read, worst
+     - -0.872 ns
+     - +2.036 ns
+   * - ``clk_core`` skew at ss / ff
+     - 0.951 ns / 0.470 ns
+     - 1.235 ns / 0.554 ns
+   * - Antenna nets over the ratio
+     - 3
+     - 1
+   * - Signal slew over 1 ns at ss
+     - 293 pins (``scan_out`` ports, SRAM address pins)
+     - 815 pins (diode-loaded nets)
+   * - Clock slew at tt, worst
+     - 216 ps
+     - 493 ps
+   * - Crossings, SRAM ``dout1`` load
+     - 3 reset crossings unlisted, 20 pins over
+     - pass, pass
+   * - Scan chains, reset items, hold share
+     - 25 of 25, 16 of 16, 2.02%
+     - 25 of 25, 16 of 16, 2.00%
+
+The read capture fixed the 3 ns read and the ``dout1`` loads, and the port buffers fixed the ``scan_out`` slew, but three
+things got worse. Setup misses from the partitions' ``hit_data`` through 6 ns of FIFO write logic
+(``u_part1/hit_data[3]`` to ``u_fifo1_write.write_bank[0]``); the T7 flow rebuilt with P7's views in the clean
+``make signoff`` run missed there by 0.558 ns as well, so the miss follows the partition views and the skew, not the
+changes of T8. The capture registers now sit
+in the read channels away from the register tree's leaves, and their clock pins see 493 ps of slew at tt, while the top
+flops spread from 3.98 to 5.22 ns. Antenna repair after timing repair loaded some high-fanout nets with diodes (a
+``buf_12`` net of 93 pins, and the ``clk_ring`` tree), so their slew breaks the 1 ns limit; the sign-off notes call for
+a slew margin of 50% at a top for that. The next run needs the clock balance on routed wires, the capture registers
+inside the tree's clusters, a slew margin for the diodes and a faster FIFO write path or a later budget for
+``hit_data``.
+
+``make signoff`` on a clean clone
+---------------------------------
+
+``make signoff`` ran once on a clean clone of commit 11b59f6, which holds the flows of P7 and T7, from an empty build
+folder. It took 3 h 10 min and ended ``signoff: 10 passed, 4 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition layout, views, top layout
+     - passed (35 min, 31 s, 68 min)
+   * - partition sign-off
+     - every figure equal to P7's (setup +0.50545 ns, hold +0.001997 ns, 27.053 mW); failed only on the record, since
+       ``runs/signoff.csv`` was committed after 11b59f6
+   * - top sign-off
+     - failed as T7 did, with setup -0.558 ns and hold +0.057 ns; this top was built with P7's views, where T7 had P6's
+   * - scan shift, reset, hold share, clock report of the partition
+     - passed
+   * - clock report of the top
+     - failed: skew 1.325 ns at ss, 0.582 ns at ff; insertion delay 5.411 ns at ss
+   * - flat timing
+     - failed: setup -0.210 ns at ss and the SRAM read with a 3 ns read at -1.328 ns; hold +0.007 ns at ff
+
+The partition therefore rebuilds exactly from committed files, and the top rebuilds to the same classes of miss.
