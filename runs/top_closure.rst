@@ -301,3 +301,55 @@ slew at tt comes from the 250 um on each side of the buffer. The padding pads ev
 a late group of new leaves moves the whole tree; a next attempt needs the split leaves to hang where they arrive with
 the others (one level higher in the tree), or keeps one leaf a SRAM and lowers the line's resistance (a wider rule on
 upper metal) or drives it from both ends; the congestion map of T14 is to be read before it runs.
+
+Where R4's clock slew came from
+-------------------------------
+
+R4's routed database, read in OpenSTA with its tt parasitics from sign-off: each read leaf carried 0.166 to 0.171 pF
+(0.113 pF of wire, 0.055 pF of pins) on one ``clkbuf_16``, whose output slew at that load is 0.163 to 0.186 ns at the
+driver pin already; the capture pins then saw 0.174 to 0.240 ns. The line's resistance adds little: the load is the
+cause, and halving it per buffer brings the driver to about 0.10 ns. The leaf also carried the branch to the SRAM's own
+``clk1`` buffer, 160 to 330 um past the last register. The two read leaves of ``u_fifo2_bank1`` and ``u_fifo3_bank1``
+hung on ``clknet_4_6_0_clk_core_top``, a tree net driven from (1559, 1025) um to leaves at x 2212 to 2495 um, y 1464
+to 1508 um (0.33 pF of wire, 0.44 ns of slew at its far end at tt).
+
+T15: read leaves split in two halves
+------------------------------------
+
+T15 took R4's placement and reran the clock tree step and global route with the flow of commit 426d389: each SRAM's
+read capture registers sorted along their spread and split into two halves of 15 and 14, each on a ``clkbuf_16`` at its
+half's centroid, both halves on the net that R4's single leaf hung on, and ``clk1`` on the half nearest to it. Its
+first global route stopped like T14's, in the antenna repair, and the congestion report named one gcell, the same one
+as in T14:
+
+::
+
+  violation type: Horizontal congestion
+        srcs: net:u_tree.u_south.upper_strip\[14\] net:u_tree.u_south.upper_strip\[15\] net:clk_ring_part_low
+        comment: capacity:2 usage:3 overflow:1
+        bbox = (1021.2000, 786.6000) - (1028.1000, 793.5000) on Layer -
+
+T14's stop was therefore not caused by its split leaves. With ``repair_antennas -allow_congestion`` global route ended
+with setup +0.93 ns, hold +0.11 ns and a ``clk_core`` spread of 0.728 ns on global-route parasitics (R4: +0.98, +0.10,
+0.704). Detailed routing ended with no violation (eight threads, 1,831 s). On the routed
+database:
+
+* ``signoff run --only clocks``: pass, worst clock slew 141.73 ps at tt, at ``u_ring_node.settings[9]`` (0 of 1,971
+  pins over 150 ps; R4 190.69 ps, 232 over). The split closes the read-leaf slew.
+* own clock report: skew 0.789 ns at ss (limit 0.7; R4 0.612), insertion 5.566 ns; at ff 0.466 ns and 2.355 ns. The
+  latest sinks are the read capture registers of ``u_fifo2_bank1`` and ``u_fifo3_bank1`` (up to 5.566 ns, against
+  4.776 ns for the earliest top flop).
+* whole ``signoff run`` with ``--record`` in a scratch checkout: SIGNOFF FAIL on electrical alone: 26 pins over the
+  slew limit at ss, worst ``u_fifo2_bank1.u_macro/addr0[7]`` at 3.811 ns (limit 1 ns). Every other check passed, clocks
+  included (setup +1.123 ns, hold +0.098 ns, 203.37 mW).
+* flat timing over both levels: pass (setup +1.112 ns at ss, hold +0.024 ns at ff).
+
+Both misses have one cause, read off the routed DEF: nets in the fifo2 SRAMs' area took detours on met1 and met2. The
+address net of ``addr0[7]`` of ``u_fifo2_bank1`` ran 1,355 um of met1 and 1,799 um of met2 up to y 1,933 um (0.545 pF,
+4.0 kohm; 0.152 pF and 0.63 kohm in R4), and ``clknet_4_6_0_clk_core_top`` ran 523 um of met1 and 549 um of met2 (1.77
+kohm, against 0.53 kohm on met3 and met4 in R4), which put 0.49 ns of wire delay ahead of its eleven leaves (0.07 ns in
+R4). The halves of the two read leaves on that net had also been padded at the clock tree step, on placement
+parasitics, with delay cells of 0.45 and 0.58 ns. The overflow that ``-allow_congestion`` let through the antenna
+repair is the likely cause of the detours: no global route of R4 ended with overflow.
+
+Not landed as a result; the flow keeps the split and takes the next step in T16.

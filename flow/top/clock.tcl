@@ -26,9 +26,9 @@ foreach net $mixed {
 }
 puts "Clock: $moved registers moved from mixed nets onto their nearest leaf"
 
-# Give each SRAM's read port and its read capture registers leaves of their own
+# Give each SRAM's read port and its read capture registers a leaf of their own
 # The capture registers sit beside the dout1 pins, away from the leaves the tree builder made (run T8: 493 ps of
-# clock slew at tt). The new leaf buffers go between them and hang on the net ahead of the nearest leaf.
+# clock slew at tt). The new leaf buffer goes between them and hangs on the net ahead of the nearest leaf.
 set register_leaves $leaves
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -49,76 +49,34 @@ foreach inst [$block getInsts] {
     if {![llength $registers]} {
         utl::error FLW 955 "No read capture registers found at [$inst getName]"
     }
-    # Split the registers along their spread into halves, each on a clkbuf_16 of its own
-    # One clkbuf_16 for all 29 registers and the read pin drove a 500 um line of 0.17 pF from its middle, and its
-    # pins saw up to 190.7 ps of clock slew at tt (run R4, limit 150 ps, 232 pins over). Both halves hang on the net
-    # that the single leaf hung on: three groups, each on the net ahead of its own nearest leaf, loaded an upper net
-    # that already ran 0.9 mm, and came out 0.3 ns after the other leaves (run T14).
     set sum_x 0
     set sum_y 0
-    set xs {}
-    set ys {}
     foreach register $registers {
         lassign [$register getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        lappend xs $x
-        lappend ys $y
     }
-    set upper [net_ahead_of [lindex [nearest_leaf $register_leaves [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]] 0]]
-    set index 0
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
-        set index 1
-    }
-    set keyed {}
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set name "clock_read_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    # The net takes a name of its own: a net and a cell of one name broke the netlist's and the SPEF's reading (run T12)
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
     foreach register $registers {
-        lappend keyed [list [lindex [$register getLocation] $index] $register]
-    }
-    set keyed [lsort -integer -index 0 $keyed]
-    set size [expr {([llength $keyed] + 1) / 2}]
-    lassign [[$inst findITerm clk1] getAvgXY] found pin_x pin_y
-    set read_leaf ""
-    set read_distance 0
-    foreach half {0 1} {
-        set members {}
-        foreach entry [lrange $keyed [expr {$half * $size}] [expr {($half + 1) * $size - 1}]] {
-            lappend members [lindex $entry 1]
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach register $members {
-            lassign [$register getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set x [expr {$sum_x / [llength $members]}]
-        set y [expr {$sum_y / [llength $members]}]
-        set name "clock_read_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$half"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        # The net takes a name of its own: a net and a cell of one name broke the netlist's and the SPEF's reading (run T12)
-        set net [odb::dbNet_create $block "${name}_clock"]
-        $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
-        foreach register $members {
-            set term [$register findITerm CLK]
-            $term disconnect
-            $term connect $net
-        }
-        [$buffer findITerm A] connect $upper
-        lappend leaves [list $net $x $y]
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$read_leaf eq "" || $distance < $read_distance} {
-            set read_leaf $net
-            set read_distance $distance
-        }
-        puts [format "Clock: %d read capture registers of %s on %s" [llength $members] [$inst getName] [$net getName]]
+        set term [$register findITerm CLK]
+        $term disconnect
+        $term connect $net
     }
     set read_clock [$inst findITerm clk1]
-    $read_clock connect $read_leaf
+    $read_clock connect $net
     set ::sram_clock_pins [lsearch -all -inline -not -exact $::sram_clock_pins $read_clock]
-    puts [format "Clock: %s/clk1 on %s, both halves on %s" [$inst getName] [$read_leaf getName] [$upper getName]]
+    [$buffer findITerm A] connect [net_ahead_of [lindex [nearest_leaf $register_leaves $x $y] 0]]
+    lappend leaves [list $net $x $y]
+    puts [format "Clock: %s/clk1 and %d read capture registers on %s" [$inst getName] [llength $registers] $name]
 }
 global_connect
 

@@ -94,3 +94,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# Finish: split each SRAM's read leaf in two on the routed database, ahead of the final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/read_leaf_eco.tcl
+# The final report's session no longer carries FILL_CELLS
+export TPG_FILL_CELLS = $(FILL_CELLS)

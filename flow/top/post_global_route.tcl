@@ -125,11 +125,7 @@ reroute
 # Repair antennas with diodes while the routes are still global
 # No repair can follow in this session: after the antenna repair the resizer stops with EST-0104. The long-wire
 # split above keeps the diodes off nets long enough to break the slew limit, as the 1.7 mm nets of run T8 did.
-# The repair's own incremental routes stopped runs T14 and T15 with GRT-0232 after the first round of diodes (829 and
-# 954), both times on an overflow of one track in the same gcell (1021, 787 um, at the edge of the west partition
-# column: capacity 2, usage 3, the nets u_tree.u_south.upper_strip[14], [15] and clk_ring_part_low).
-# With -allow_congestion such a remainder goes on to the detailed router, whose result routing and drc judge.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

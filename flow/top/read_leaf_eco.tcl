@@ -1,0 +1,164 @@
+# Split each SRAM's read leaf in two on the routed database, ahead of the final report
+#
+# The clock tree step hangs each SRAM's read capture registers and its read pin on one clkbuf_16 in the middle of the
+# SRAM's dout1 edge. In run R4 each such leaf carried 0.17 pF (0.11 pF of wire along a 500 um line, 0.06 pF of pins),
+# and the capture pins saw up to 190.7 ps of clock slew at tt (limit 150 ps); the buffer's own output slew at that
+# load was 0.16 to 0.19 ns. Splitting the leaves at the clock tree step (runs T14, T15) moved the whole tree and the
+# routes around the SRAMs. This stage splits them on the routed database instead: a second clkbuf_16 on the same
+# upper net takes the half of the registers away from the read pin's branch, each buffer stands at its half's
+# centroid, and only the nets whose pins changed are routed again. Every other wire and cell stays where the routed
+# flow put it.
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+set moved {}
+set split 0
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
+    set buffer [$block findInst "clock_read_$tag"]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 970 "No read leaf buffer clock_read_$tag"
+    }
+    set leaf [[$buffer findITerm X] getNet]
+    set upper [[$buffer findITerm A] getNet]
+    set registers {}
+    set others {}
+    foreach term [$leaf getITerms] {
+        set inst [$term getInst]
+        if {$inst eq $buffer} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential] && [[$term getMTerm] getName] eq "CLK"} {
+            lappend registers $inst
+        } else {
+            lappend others $term
+        }
+    }
+    if {[llength $registers] < 2} {
+        utl::error FLW 971 "Read leaf [$leaf getName] has [llength $registers] registers"
+    }
+
+    # Halves along the registers' longer spread
+    set xs {}
+    set ys {}
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set index 0
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set index 1
+    }
+    set keyed {}
+    foreach register $registers {
+        lappend keyed [list [lindex [$register getLocation] $index] $register]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set size [expr {([llength $keyed] + 1) / 2}]
+    set halves [list [lrange $keyed 0 [expr {$size - 1}]] [lrange $keyed $size end]]
+    set centres {}
+    foreach half $halves {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $half {
+            lassign [[lindex $entry 1] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]]
+    }
+
+    # The old buffer keeps the half nearer to the other loads (the read pin's own buffer), the new one takes the rest
+    set keep 0
+    if {[llength $others]} {
+        set sum 0
+        foreach term $others {
+            lassign [$term getAvgXY] found x y
+            set sum [expr {$sum + [lindex [list $x $y] $index]}]
+        }
+        set other [expr {$sum / [llength $others]}]
+        if {abs([lindex $centres 1 $index] - $other) < abs([lindex $centres 0 $index] - $other)} {
+            set keep 1
+        }
+    }
+    set give [expr {1 - $keep}]
+    $buffer setLocation {*}[lindex $centres $keep]
+    $buffer setPlacementStatus PLACED
+    set name "clock_read_${tag}_split"
+    set new [odb::dbInst_create $block $buffer_master $name]
+    $new setLocation {*}[lindex $centres $give]
+    $new setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$new findITerm X] connect $net
+    [$new findITerm A] connect $upper
+    foreach entry [lindex $halves $give] {
+        set term [[lindex $entry 1] findITerm CLK]
+        $term disconnect
+        $term connect $net
+    }
+    lappend moved $buffer $new
+    lappend touched $leaf $net $upper
+    incr split
+    puts [format "Read leaf ECO: %s keeps %d registers at (%.1f, %.1f) um, %s takes %d at (%.1f, %.1f) um, both on %s" \
+        [$buffer getName] [llength [lindex $halves $keep]] {*}[lmap v [lindex $centres $keep] {expr {$v / 1000.0}}] \
+        $name [llength [lindex $halves $give]] {*}[lmap v [lindex $centres $give] {expr {$v / 1000.0}}] [$upper getName]]
+}
+if {$split != 8} {
+    utl::error FLW 972 "Split $split read leaves, expected 8"
+}
+global_connect
+
+# Legalize the two buffers of each leaf alone: every other cell is locked in place meanwhile
+set statuses {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] >= 0} {
+        continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+        lappend statuses $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $statuses {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again the nets whose pins changed or moved
+foreach inst $moved {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+        }
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Read leaf ECO: [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+filler_placement $::env(TPG_FILL_CELLS)
+global_connect
+check_placement -verbose

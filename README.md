@@ -13,9 +13,9 @@ clock slew at the SRAM read-capture registers (190.69 ps at tt, limit 150 ps). E
 passed, and so did the project's own checks, clock skew and flat timing over both levels among them. The release run
 of the partition (`signoff run --release`) passed on the same build; the top has no release. Every figure below comes
 from R4 unless the table names another run (see `runs/`). The RTL and constraints are unchanged since b5f45f4; the
-top's flow has changed since: each SRAM's read capture registers now hang on two leaves instead of one, and the antenna
-repair passes a one-track overflow on to the detailed router (run T15 in the top closure record). No whole run of that
-flow has ended at this commit, so the clock slew row below is still R4's.
+top's flow has one stage more since: the final report stage splits each SRAM's read leaf in two on the routed database
+(runs T15 to T17 in the top closure record). No whole run of that flow has ended at this commit, so the clock slew row
+below is still R4's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,8 +57,8 @@ simulation, four-state reset simulation, clock report, hold-buffer share, flat t
 and partition budgets, each shown failing on a bad input.
 
 Open: clock slew at the top's read capture registers (190.69 ps at tt in R4), because each SRAM's 29 capture registers
-hung on one leaf that spans the SRAM's pin edge; the flow now splits that leaf in two, and no whole run has judged it
-yet. In `signoff/pending`: the top's row in `runs/signoff.csv`, which waits for a whole passing run. Also open: three partition port groups for which the routed
+hung on one leaf that spans the SRAM's pin edge; the flow now splits that leaf in two on the routed database, and no
+whole run has judged it yet. In `signoff/pending`: the top's row in `runs/signoff.csv`, which waits for a whole passing run. Also open: three partition port groups for which the routed
 top uses more than the partition's budget (hit words by 1.664 ns, `sample_bcr` and `scan_en` by 0.294 ns, the ring
 chain's `scan_in[4]` by 0.973 ns, all met flat; see the integration guide); a partition hold margin of +0.002 ns in its
 sign-off run, -0.003 ns in the views' own extraction at ff; three surviving mutants, each argued in the mutants record
