@@ -352,4 +352,44 @@ R4). The halves of the two read leaves on that net had also been padded at the c
 parasitics, with delay cells of 0.45 and 0.58 ns. The overflow that ``-allow_congestion`` let through the antenna
 repair is the likely cause of the detours: no global route of R4 ended with overflow.
 
-Not landed as a result; the flow keeps the split and takes the next step in T16.
+Not landed as a result.
+
+T16: T15 with the read leaves unpadded at the clock tree step
+-------------------------------------------------------------
+
+T16 took T15's flow with two changes: no delay cell ahead of the read leaves at the clock tree step, and a full global
+route after the antenna repair. At global route the leaves spread from 4.7 to 5.8 ns before the leaf padding; the
+padding's coarse steps then raised its target from 5.646 to 5.988 ns in two rounds, and the spread over all sinks
+reached 1.35 ns. Stopped at global route; nothing from it is in the flow.
+
+T17: the read leaves split on the routed database
+-------------------------------------------------
+
+T15 and T16 show that any change at the clock tree step moves the whole tree and the routes around the SRAMs. T17 keeps
+R4's flow up to the routed database and adds one hook, ``flow/top/read_leaf_eco.tcl``, at the start of the final
+report stage (``PRE_FINAL_REPORT_TCL``): for each SRAM it sorts the read leaf's registers along their spread, gives the
+half away from the read pin's own buffer a second ``clkbuf_16``, puts each buffer at its half's centroid, copies the
+delay cells that padded the leaf for the new buffer and moves the old ones with the old buffer, legalizes only these
+cells, and routes again only the nets whose pins changed (global route incremental, then detailed route). T17 ran it
+on R4's routed database, three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Change
+     - Result at ss (own clock report) and in sign-off
+   * - 1
+     - both buffers on the leaf's input net
+     - electrical fails: a ``clkbuf_1`` or ``clkdlybuf4s50_1`` pad cell drove both buffers over 180 um, 1.254 ns of
+       slew at ss (limit 1 ns); skew 1.639 ns, insertion 6.251 ns
+   * - 2
+     - the pad cell upsized to twice its drive, then the pad chain copied for the new buffer
+     - electrical and clocks pass; skew 1.027 ns, then 1.089 ns: the old buffer, moved 90 um from its chain's last
+       ``clkbuf_1``, saw 0.61 ns of input slew and came 0.42 ns late
+   * - 3
+     - the old chain moves with the old buffer
+     - clocks, electrical and antenna pass; skew 0.598 ns at ss and 0.260 ns at ff, insertion 5.205 and 2.091 ns
+
+The third form is the one in the flow. It took 170 s inside the final report stage (46 nets routed again, one antenna
+repaired, no router violation). The whole sign-off of T17's database follows below.

@@ -91,6 +91,34 @@ foreach sram [$block getInsts] {
         }
     }
     set give [expr {1 - $keep}]
+
+    # The delay cells that padded the leaf, each driving only the next, are copied for the new buffer, so that each
+    # half sees the same chain. In the first try of this stage both buffers shared the chain's last cell, which then
+    # drove them over 180 um: 1.25 ns of slew at ss (limit 1 ns) and the halves up to 1 ns late; twice its drive still
+    # left the read pins 0.3 ns late.
+    set chain {}
+    set feed $upper
+    while {1} {
+        set driver ""
+        foreach term [$feed getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_pad_* [$driver getName]] || [llength [$feed getITerms]] != 2} {
+            break
+        }
+        set chain [linsert $chain 0 $driver]
+        set feed [[$driver findITerm A] getNet]
+    }
+    lappend touched $feed
+
+    # The old buffer and its chain move to the kept half's centroid together: moved alone, 90 um from the chain's last
+    # clkbuf_1, it saw 0.61 ns of slew at its input and came 0.42 ns late at ss (second try of this stage)
+    foreach cell $chain {
+        $cell setLocation {*}[lindex $centres $keep]
+        lappend moved $cell
+    }
     $buffer setLocation {*}[lindex $centres $keep]
     $buffer setPlacementStatus PLACED
     set name "clock_read_${tag}_split"
@@ -100,7 +128,21 @@ foreach sram [$block getInsts] {
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$new findITerm X] connect $net
-    [$new findITerm A] connect $upper
+    set count 0
+    foreach cell $chain {
+        set copy [odb::dbInst_create $block [$cell getMaster] "${name}_pad_$count"]
+        $copy setLocation {*}[lindex $centres $give]
+        $copy setPlacementStatus PLACED
+        set out [odb::dbNet_create $block "${name}_pad_${count}_clock"]
+        $out setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $out
+        lappend moved $copy
+        lappend touched $out
+        set feed $out
+        incr count
+    }
+    [$new findITerm A] connect $feed
     foreach entry [lindex $halves $give] {
         set term [[lindex $entry 1] findITerm CLK]
         $term disconnect
@@ -108,10 +150,11 @@ foreach sram [$block getInsts] {
     }
     lappend moved $buffer $new
     lappend touched $leaf $net $upper
+
     incr split
-    puts [format "Read leaf ECO: %s keeps %d registers at (%.1f, %.1f) um, %s takes %d at (%.1f, %.1f) um, both on %s" \
+    puts [format "Read leaf ECO: %s keeps %d registers at (%.1f, %.1f) um, %s takes %d at (%.1f, %.1f) um behind %d copied delay cells" \
         [$buffer getName] [llength [lindex $halves $keep]] {*}[lmap v [lindex $centres $keep] {expr {$v / 1000.0}}] \
-        $name [llength [lindex $halves $give]] {*}[lmap v [lindex $centres $give] {expr {$v / 1000.0}}] [$upper getName]]
+        $name [llength [lindex $halves $give]] {*}[lmap v [lindex $centres $give] {expr {$v / 1000.0}}] [llength $chain]]
 }
 if {$split != 8} {
     utl::error FLW 972 "Split $split read leaves, expected 8"
