@@ -15,3 +15,19 @@ tpg_partition,setup_slack_ns,0.505452
 tpg_partition,synth_cells,17875
 tpg_partition,timed_endpoints,19722
 tpg_partition,wire_length_um,682816
+tpg_top,bench_l0_header_wait_cycles,1084
+tpg_top,bench_readout_words_per_cycle,1
+tpg_top,bench_tp_latency_cycles,11
+tpg_top,cell_area_um2,172886
+tpg_top,core_area_um2,6.28731e+06
+tpg_top,die_area_um2,6.4e+06
+tpg_top,excepted_endpoints,72
+tpg_top,exceptions,10
+tpg_top,hold_slack_ns,0.072214
+tpg_top,max_delays_ns,18.475
+tpg_top,period_ns,12.475
+tpg_top,power_mw,203.211
+tpg_top,setup_slack_ns,1.23474
+tpg_top,synth_cells,12270
+tpg_top,timed_endpoints,10308
+tpg_top,wire_length_um,1.54187e+06

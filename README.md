@@ -7,15 +7,13 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 
 <img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run R4">
 
-**Status: the partition is signed off; the top is not.** Run R4, one `make signoff` on a clean clone of commit b5f45f4,
-built both levels to GDS and gave SIGNOFF PASS at `tpg_partition` and SIGNOFF FAIL at `tpg_top`, on one check alone:
-clock slew at the SRAM read-capture registers (190.69 ps at tt, limit 150 ps). Every other sign-off check of the top
-passed, and so did the project's own checks, clock skew and flat timing over both levels among them. The release run
-of the partition (`signoff run --release`) passed on the same build; the top has no release. Every figure below comes
-from R4 unless the table names another run (see `runs/`). The RTL and constraints are unchanged since b5f45f4; the
-top's flow has one stage more since: the final report stage splits each SRAM's read leaf in two on the routed database
-(runs T15 to T17 in the top closure record). No whole run of that flow has ended at this commit, so the clock slew row
-below is still R4's.
+**Status: the partition is signed off; the top passes sign-off on the database of run T17, and no `make signoff` of
+this flow has ended yet.** Run R4, one `make signoff` on a clean clone of commit b5f45f4, built both levels to GDS and
+gave SIGNOFF PASS at `tpg_partition` and SIGNOFF FAIL at `tpg_top` on clock slew alone (190.69 ps at tt at the SRAM
+read-capture registers, limit 150 ps). The flow now has one stage more: the final report stage splits each SRAM's read
+leaf in two on the routed database. Run T17 applied that stage to R4's routed top, and its whole `signoff run` gave
+SIGNOFF PASS (clock slew within the limit, skew 0.598 ns at ss in the own clock report); the top's row in
+`runs/signoff.csv` comes from that run. Figures below come from R4 unless the table names T17 (see `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -23,12 +21,12 @@ below is still R4's.
 | Readout rate within a response | at least 1.0 word per cycle | 1.0 | bench `workload` |
 | Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | bench, R4 |
 | Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS; setup +0.505 ns, hold +0.002 ns | R4 |
-| Top sign-off, partitions through their views | SIGNOFF PASS | SIGNOFF FAIL on clock slew alone; setup +1.235 ns, hold +0.080 ns | R4 |
-| Clock slew at tt | at most 150 ps | top 190.69 ps at 232 read capture registers; partition passes | R4 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | SIGNOFF PASS; setup +1.235 ns, hold +0.072 ns | T17 (R4: FAIL on clock slew alone) |
+| Clock slew at tt | at most 150 ps | top within the limit (R4: 190.69 ps at 232 read capture registers); partition passes | T17 |
 | Setup and hold flat over both levels (own script) | met at ss and ff | setup +1.267 ns at ss, hold +0.061 ns at ff | R4 |
 | Half-cycle SRAM read with a 3 ns read (own script, estimate) | met | +2.309 ns at worst | R4 |
 | Insertion delay, clock port to any flop or SRAM clock pin (own script) | at most 6.0 ns | 5.263 ns at ss, 2.134 ns at ff | R4 |
-| Skew over all of `clk_core`, partitions and SRAMs included (own script) | at most 0.7 ns | 0.612 ns at ss, 0.303 ns at ff | R4 |
+| Skew over all of `clk_core`, partitions and SRAMs included (own script) | at most 0.7 ns | 0.598 ns at ss, 0.260 ns at ff | T17 (R4: 0.612, 0.303) |
 | Hold buffers (own script) | under 8% of cell area | top 0.42%, partition 2.26%, total 2.00% | R4 |
 | Static IR drop per rail, top | 2.0% | `VDD` 0.847 mV (0.047%), `VSS` 0.847 mV (0.047%) | R4 |
 | Static IR drop per rail, partition | 1.0% | `VDD` 0.192 mV (0.011%), `VSS` 0.178 mV (0.010%) | P7; R4 rebuilt it with every figure equal |
@@ -56,9 +54,8 @@ passing, the top's clock skew and flat timing over both levels, the named crossi
 simulation, four-state reset simulation, clock report, hold-buffer share, flat timing, crossing exceptions, view check
 and partition budgets, each shown failing on a bad input.
 
-Open: clock slew at the top's read capture registers (190.69 ps at tt in R4), because each SRAM's 29 capture registers
-hung on one leaf that spans the SRAM's pin edge; the flow now splits that leaf in two on the routed database, and no
-whole run has judged it yet. In `signoff/pending`: the top's row in `runs/signoff.csv`, which waits for a whole passing run. Also open: three partition port groups for which the routed
+Open: a whole `make signoff` of the flow with the read-leaf split, from a clean checkout. `signoff/pending` is empty.
+Also open: three partition port groups for which the routed
 top uses more than the partition's budget (hit words by 1.664 ns, `sample_bcr` and `scan_en` by 0.294 ns, the ring
 chain's `scan_in[4]` by 0.973 ns, all met flat; see the integration guide); a partition hold margin of +0.002 ns in its
 sign-off run, -0.003 ns in the views' own extraction at ff; three surviving mutants, each argued in the mutants record
