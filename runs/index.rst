@@ -275,3 +275,33 @@ Table of runs
      - not routed
      - not read
      - top closure
+   * - T15
+     - top
+     - GDS, sign-off: FAIL (electrical); own skew 0.789 ns
+     - +1.12
+     - 0
+     - +0.098
+     - allowed through the antenna repair
+     - 0
+     - 173,085 (top's own cells)
+     - top closure
+   * - T16
+     - top
+     - global route (stopped: spread 1.35 ns)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - top closure
+   * - T17
+     - top
+     - R4's routed top with the read-leaf split: sign-off PASS
+     - +1.23
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 172,886 (top's own cells)
+     - top closure

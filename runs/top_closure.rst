@@ -393,3 +393,20 @@ on R4's routed database, three times:
 
 The third form is the one in the flow. It took 170 s inside the final report stage (46 nets routed again, one antenna
 repaired, no router violation). The whole sign-off of T17's database follows below.
+
+The whole ``signoff run`` of T17's database, with ``--record``, in a scratch checkout of commit b90539e whose pending
+list was empty:
+
+::
+
+  PASS  clocks       16 of 16 items passed, 612 s
+  PASS  electrical   19 of 19 items passed, 556 s
+  PASS  drc          3 of 3 items passed, 948 s
+  SIGNOFF PASS tpg_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+with setup +1.2347 ns at ss, hold +0.0722 ns at ff, 203.2 mW at tt, clock slew 141.58 ps at tt (worst
+``u_ring_node.settings[8]``, the ring node's gated registers; 0 of 1,971 pins over), IR drop 0.847 mV on each rail.
+Its figures are the top's rows of ``runs/signoff.csv``. The own checks on the same database: clock report skew 0.598
+ns at ss and 0.260 ns at ff, insertion 5.205 and 2.091 ns; flat timing setup +1.270 ns at ss, hold +0.048 ns at ff;
+hold-buffer share 1.99%. T17 is an ECO on R4's database, not a clean build: the release build R5 makes the same layout
+from a clean checkout with ``make signoff``.
