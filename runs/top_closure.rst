@@ -394,7 +394,7 @@ on R4's routed database, three times:
 The third form is the one in the flow. It took 170 s inside the final report stage (46 nets routed again, one antenna
 repaired, no router violation). The whole sign-off of T17's database follows below.
 
-The whole ``signoff run`` of T17's database, with ``--record``, in a scratch checkout of commit b90539e whose pending
+The whole ``signoff run`` of T17's database, with ``--record``, in a scratch checkout of commit 17c0337 (the hook itself as committed in b90539e) whose pending
 list was empty:
 
 ::
