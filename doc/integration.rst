@@ -6,8 +6,8 @@ met5 and contains four instances of the hardened partition ``tpg_partition`` (``
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function at the ports is specified in the chapter Cukai-TPG interface.
 This guide gives what you need to place it, connect its clocks, resets, test and supplies, and time it in the chip.
 
-Every figure here comes from run R4, one ``make signoff`` on a clean clone of commit b5f45f4 that built both levels,
-the databases from which the hand-off views were written. What is still open is listed under Open items, and figures
+Every figure here comes from run R5, one ``make signoff`` on a clean clone of commit 863ab5c that built both levels,
+the databases from which the hand-off views of release 1.0 were written. What is still open is listed under Open items, and figures
 that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Placing the block
@@ -88,16 +88,16 @@ Clocks
 
 ``clk_core`` runs at 12.475 ns (80.16 MHz) and ``clk_ring`` at 50 ns, asynchronous to it. In ``shift`` both run at 50
 ns. The constraints take 0.37 ns of setup and 0.05 ns of hold uncertainty on both. Drive both clock pins from your clock
-tree. In the timing model the ``clk_core`` pin loads 9.6 fF, because the block's own root buffer sits behind it, and the
-``clk_ring`` pin 135.8 fF.
+tree. In the timing model the ``clk_core`` pin loads 9.6 fF and the ``clk_ring`` pin 9.5 fF, because the block's own
+root buffer sits behind each.
 
 Inside the block the clock plan balances ``clk_core`` over the top's own flops, the 16 SRAM clock pins and the
 partitions' flops (Top floorplan, section Clock tree). The table gives the arrival of the rising edge at each sink
-group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R4,
+group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R5,
 which reads the netlists of both levels with parasitics extracted at each corner and gives nominal delays without
 derates. SRAM clock pin figures rest on the typical view's pin loads and are estimates.
 
-.. list-table:: Clock arrival by sink group, run R4
+.. list-table:: Clock arrival by sink group, run R5
    :header-rows: 1
 
    * - Group
@@ -106,40 +106,40 @@ derates. SRAM clock pin figures rest on the typical view's pin loads and are est
      - ff (ns)
    * - ``clk_core``, top flops
      - 1,953
-     - 4.779 to 5.325
-     - 1.799 to 1.975
+     - 4.771 to 5.321
+     - 1.801 to 1.975
    * - ``clk_core``, SRAM clock pins (estimate)
      - 16
-     - 4.993 to 5.422
-     - 1.867 to 2.024
+     - 4.930 to 5.280
+     - 1.835 to 1.983
    * - ``clk_core``, partition flops
      - 17,952
      - 4.837 to 5.094
      - 1.787 to 1.884
    * - ``clk_core``, insertion delay over all sinks
      - 19,921
-     - 5.422
-     - 2.024
+     - 5.321
+     - 1.983
    * - ``clk_core``, skew over all sinks
      - 
-     - 0.644
-     - 0.237
+     - 0.551
+     - 0.196
    * - ``clk_ring``, all sinks
      - 1,630
-     - 2.594 to 4.115
-     - 0.967 to 1.554
+     - 2.595 to 4.115
+     - 0.968 to 1.554
 
-The insertion delay and the skew meet the specification's 6.0 ns and 0.7 ns at both corners. The latest sink at ss is
-the read clock pin of ``u_fifo1_bank1`` (5.422 ns, an estimate), the latest flops are three FIFO write-data registers
-that sit beside the SRAM data pins, each with a clock buffer of its own (up to 5.325 ns), and the earliest are read
-capture registers (4.779 ns). The regions, each SRAM pin and the clock gates are in the run record Clock report by sink
-group, and in ``reports/clock`` of the views. The README's 0.612 ns at ss comes from the same databases with the flow's
+The insertion delay and the skew meet the specification's 6.0 ns and 0.7 ns at both corners. The latest sinks at ss are
+three FIFO write-data registers that sit beside the SRAM data pins, each with a clock buffer of its own (up to 5.321
+ns), the latest SRAM pin is the read clock pin of ``u_fifo1_bank1`` (5.280 ns, an estimate), and the earliest sinks are
+read capture registers (4.771 ns). The regions, each SRAM pin and the clock gates are in the run record Clock report by sink
+group, and in ``reports/clock`` of the views. The README's 0.598 ns at ss comes from the same databases with the flow's
 single extraction.
 
 For the chip's clock tree, take the latency from the timing model. Its largest ``clk_core`` clock tree path of the
-rising edge is 5.351 ns at ss, 3.047 ns at tt and 1.998 ns at ff, with the 5% derate of the constraints. Its smallest
+rising edge is 5.250 ns at ss, 2.975 ns at tt and 1.958 ns at ff, with the 5% derate of the constraints. Its smallest
 counts the partitions' clock pins as sinks (2.603 ns at ss), so take the earliest flop from the table above. The model's
-``clk_ring`` paths are not usable, because write_timing_model gave a minimum above the maximum (2.523 and 1.566 ns at
+``clk_ring`` paths are not usable, because write_timing_model gave a minimum above the maximum (2.524 and 1.566 ns at
 ss), so take ``clk_ring`` from the table above too.
 
 Resets
@@ -216,7 +216,7 @@ workload at tt, in which each SRAM counts with 9.45 mW. That is the 4.45 mW of i
 with the specification's estimate of 5 mW per macro added to it. The drop figures are therefore estimates. The drop of
 your own grid up to the block's pins comes on top of them.
 
-.. list-table:: Static IR drop by rail, run R4
+.. list-table:: Static IR drop by rail, run R5
    :header-rows: 1
 
    * - Level
@@ -250,10 +250,10 @@ your own grid up to the block's pins comes on top of them.
      - 1.0%
      - ``clkbuf_5_23__f_clk_core_regs`` (907.58, 168.64)
 
-The whole block drew 203.0 mW at tt on that workload (R4). Of that, 183.8 mW is in the macros: each partition counts
+The whole block drew 203.2 mW at tt on that workload (R5). Of that, 183.8 mW is in the macros: each partition counts
 with the 27.05 mW of its own sign-off run, and each SRAM with 9.45 mW, the 4.45 mW of its typical view plus the 5 mW
-estimate, so the SRAM share is an estimate. The top's own cells draw the remaining 19.3 mW. The partition's drop above
-comes from its own run, whose figures R4 repeated.
+estimate, so the SRAM share is an estimate. The top's own cells draw the remaining 19.4 mW. The partition's drop above
+comes from its own run, whose figures R5 repeated.
 
 Partition budgets
 -----------------
@@ -262,13 +262,13 @@ Each partition was signed off against port budgets derived from the top floorpla
 contexts (Partition floorplan, section Port budgets). They stand in ``constraints/tpg_partition.sdc``, which the views
 keep as ``partition/tpg_partition.sdc``, and the same figures in the partition's sign-off configuration. The table
 compares them with what the routed top asks of each port group, measured by ``make partition-budgets`` in OpenSTA on the
-flat netlists of both levels with their ss parasitics, in ``func`` with the 5% derates, on the hand-off views of R4. For an input the figure is the latest arrival at the cells behind the partition pin, less the clock arrival at the
+flat netlists of both levels with their ss parasitics, in ``func`` with the 5% derates, on the hand-off views of R5. For an input the figure is the latest arrival at the cells behind the partition pin, less the clock arrival at the
 partition's reference register. For an output it is the period, plus that clock arrival, less the setup uncertainty and
 the required time at the last cell inside the partition on the worst path out. Each is the worst over the four
 partitions, and because it is taken at the cell behind the pin it counts the partition's own wire to the pin against the
 top.
 
-.. list-table:: Partition budgets against the top at ss, run R4
+.. list-table:: Partition budgets against the top at ss, run R5
    :header-rows: 1
 
    * - Ports
@@ -304,18 +304,18 @@ top.
    * - ``rst_core_n`` in
      - ``clk_core``
      - 2.5
-     - 2.298
-     - +0.202
+     - 2.304
+     - +0.196
    * - ``cand_*``, ``hit_*`` out
      - ``clk_core``
      - 8.0
-     - 9.664
-     - -1.664
+     - 9.659
+     - -1.659
    * - ``scan_out[3:0]`` out
      - ``clk_core``
      - 9.5
-     - 8.771
-     - +0.729
+     - 8.777
+     - +0.723
    * - ``scan_out[4]`` out
      - ``clk_ring``
      - 9.5
@@ -324,8 +324,8 @@ top.
    * - ``ring_in``, ``rst_ring_n`` in
      - ``clk_ring``
      - 25.0
-     - 3.669
-     - +21.331
+     - 3.668
+     - +21.332
    * - ``ring_shift``, ``ring_update`` in
      - ``clk_ring``
      - 29.0
@@ -339,11 +339,11 @@ top.
    * - ``ring_busy`` out
      - ``clk_ring``
      - 29.5
-     - 29.407
-     - +0.093
+     - 29.397
+     - +0.103
 
 A negative margin means that the top uses more than it left to the partition, and the path then rests on the partition's
-own slack, which flat timing covers. Three groups miss. The hit words miss by 1.664 ns, because the top's path from the
+own slack, which flat timing covers. Three groups miss. The hit words miss by 1.659 ns, because the top's path from the
 partition pin to the FIFO write registers is longer than the 8.0 ns that the budget left it; the partition keeps 3.1 ns
 of slack on that path, and flat setup over both levels is +1.267 ns at ss. The ring chain's scan ports run on
 ``clk_ring`` at 50 ns and ``scan_in[4]`` is timed in ``shift`` only, so that path keeps over 40 ns. ``scan_en`` is
@@ -362,7 +362,7 @@ running the flow again, and reads every view once before it ends. It takes about
 .. code-block:: sh
 
    make signoff
-   make views RUN_NAME=R4
+   make views RUN_NAME=R5
 
 .. list-table::
    :header-rows: 1
@@ -397,11 +397,11 @@ Every text view begins with a header comment that names its run, the commit that
 the commit at which it was written, with the caveats of that view. The run names come from ``RUN_NAME`` and
 ``PARTITION_RUN_NAME``, the commits from ``git rev-parse`` of ``SOURCE_COMMIT`` and ``PARTITION_SOURCE_COMMIT``
 (``HEAD`` unless you set them), and the constraints are taken from the repository as committed at those commits. The
-views of R4 were written in the clean clone of commit b5f45f4 that ``make signoff`` had built, with:
+views of R5 were written in the clean clone of commit 863ab5c that ``make signoff`` had built, with:
 
 .. code-block:: sh
 
-   make views RUN_NAME=R4
+   make views RUN_NAME=R5
 
 Every input is a make variable: ``TOP_WORK`` and ``PARTITION_WORK`` (or ``VIEWS_TOP_RESULTS``,
 ``VIEWS_PARTITION_RESULTS`` and ``VIEWS_PARTITION_VIEWS`` for other folders), each database and GDS on its own
@@ -415,9 +415,9 @@ in ``shift``. It then reads the level's own timing model and holds its pins to t
 paths to values above zero. KLayout reads both GDS and both LEF: one top cell each, four partitions and eight SRAMs in
 the top, neither of them empty, the merged partition equal to the partition's own GDS, and every netlist port and both
 supplies as LEF pins. The manifest is held to the files and their checksums. ``make views-check-fails`` shows the check
-failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R4 every
-session passed. The worst setup slack read from the views was +1.234 ns at ss for the top and +0.506 ns for the
-partition (+0.505 ns in its sign-off run); the worst hold slack at ff was +0.081 ns for the top and -0.003 ns for the
+failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R5 every
+session passed. The worst setup slack read from the views was +1.235 ns at ss for the top and +0.506 ns for the
+partition (+0.505 ns in its sign-off run); the worst hold slack at ff was +0.073 ns for the top and -0.003 ns for the
 partition alone, where its sign-off run, with its own extraction, reads +0.002 ns (see Open items).
 
 These limits of the views stand:
@@ -440,28 +440,14 @@ These limits of the views stand:
 Open items
 ----------
 
-The partition is signed off; the block is not. Each item below stands in ``signoff/pending`` with its figure from run
-R4, and this table follows that list. When a row there changes or goes, change or remove it here.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State in run R4
-     - What it means for you
-   * - Clock slew
-     - 190.69 ps at tt at the 232 read capture registers (limit 150 ps); every other clock pin passes
-     - the registers that take the SRAMs' read data see a slower clock edge than the specification allows; their
-       setup and hold pass at every corner with it
-   * - Run record
-     - the top's whole sign-off run has no row in ``runs/signoff.csv``, since it still fails
-     - 
-
-These are not in that list, and stand as found:
+Both levels are signed off in R5, and ``signoff/pending`` is empty. These stand as found, outside that list:
 
 * The partition budgets that the top misses, listed under Partition budgets: met flat over both levels.
 * The partition's hold margin: +0.002 ns at ff in its sign-off run, -0.003 ns at ff in the views' own check, which
   reads the partition alone with the kit's per-corner extraction and its written ``func`` constraints. Flat over both
-  levels, in the top's context, hold is +0.061 ns at ff at worst.
+  levels, in the top's context, hold is +0.048 ns at ff at worst.
+* Clock slew at tt: 141.58 ps at worst against the 150 ps limit, at the ring node's gated registers
+  (``u_ring_node.settings[8]``); the read capture registers, 190.69 ps in R4, are below it since their leaves were
+  split in two.
 * The top's timing models: their smallest ``clk_core`` clock tree path is the partitions' clock pin, and their
   ``clk_ring`` paths have a minimum above the maximum (see Clocks).

@@ -305,3 +305,13 @@ Table of runs
      - 0
      - 172,886 (top's own cells)
      - top closure
+   * - R5
+     - both
+     - GDS, sign-off: partition PASS, top PASS; release bars PASS at both
+     - +0.51 / +1.23
+     - 0
+     - +0.002 / +0.072
+     - 0
+     - 0
+     - 250,792 / 172,886 (top's own cells)
+     - top closure, release

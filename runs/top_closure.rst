@@ -410,3 +410,33 @@ Its figures are the top's rows of ``runs/signoff.csv``. The own checks on the sa
 ns at ss and 0.260 ns at ff, insertion 5.205 and 2.091 ns; flat timing setup +1.270 ns at ss, hold +0.048 ns at ff;
 hold-buffer share 1.99%. T17 is an ECO on R4's database, not a clean build: the release build R5 makes the same layout
 from a clean checkout with ``make signoff``.
+
+R5: ``make signoff`` on a clean clone of 863ab5c, the release build
+-------------------------------------------------------------------
+
+R5 ran ``make signoff`` once, to the end, on a clean clone of commit 863ab5c (R4's flow with the read-leaf split of the
+final report stage, the top's rows of ``runs/signoff.csv`` from T17, ``signoff/pending`` empty) from an empty build
+folder, with four threads for the partition and eight for the top. It took 2 h 5 min (partition to GDS 2,186 s, its
+views 37 s, top to GDS 3,016 s, the two sign-off runs 695 and 867 s, the own checks 727 s):
+
+::
+
+  signoff: failed steps: none
+  signoff: 15 passed, 0 failed
+  SIGNOFF PASS tpg_partition: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS tpg_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The partition's databases are byte for byte those of R4 (``5_route.odb`` and ``6_final.def`` have the same SHA-1), and
+the top's placement, clock tree and global route logs give R4's figures line for line; the final report stage then
+split the eight read leaves as in T17 (the same 54 nets routed again, the same routed shapes read off the DEF), and the
+record check held all 18 figures of the top to T17's rows. Figures: partition setup +0.50545 ns, hold +0.001997 ns,
+27.053 mW, clock slew 99.951 ps; top setup +1.2347 ns, hold +0.072214 ns, 203.21 mW, clock slew 141.58 ps at
+``u_ring_node.settings[8]``, IR drop 0.847 mV on each rail. Own checks: clock report skew 0.598 ns at ss and 0.260 ns at
+ff, insertion 5.205 and 2.091 ns (partition L_p 2.705 and 1.037 ns); flat timing setup +1.270 ns at ss, hold +0.048 ns
+at ff, SRAM read with a 3 ns read +2.167 ns (estimate); hold share top 0.42%, partition 2.26%, total 1.99%; scan shift
+25 of 25 and 5 of 5 chains; four-state reset 16 of 16 and 20 of 20; crossing exceptions pass in ``flow``, ``func`` and
+``shift``.
+
+``signoff run --release`` on R5's build, each in its own output folder: SIGNOFF PASS at ``tpg_partition``, and at
+``tpg_top`` SIGNOFF PASS (30 checks passed, the record among them). ``make views RUN_NAME=R5`` in the same clone: every view read once, every session passed,
+with the same clock and budget reports as the views of T17.
