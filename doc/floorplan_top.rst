@@ -331,6 +331,16 @@ routed ones: the own clock report of run T7 read the partition flops at 4.01 to 
 4.93 ns and the SRAM pins at 4.29 to 4.96 ns at ss, a skew of 0.95 ns against the 0.7 ns target (0.47 ns at ff). The
 balance has to be done again on the routed wires.
 
+The flow now does so in three more places, each described with its runs in the top closure record. At global route
+(``flow/top/post_global_route.tcl``) it gives a clock buffer of its own to every register more than 250 um from its
+leaf buffer, pads the early leaves and gates on global-route parasitics in two rounds, and brings the partition and
+SRAM pins to the register tree, the partitions aimed 0.30 ns early for their smaller routed offset. Each SRAM's read
+port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. In the final report
+stage (``flow/top/read_leaf_eco.tcl``) each such leaf is split in two on the routed database: a second ``clkbuf_16``
+on the same upper net, with a copy of the leaf's delay cells, takes the half of the registers away from the read pin's
+buffer, and only the nets whose pins changed are routed again. One ``clkbuf_16`` for the whole leaf saw up to 190.69
+ps of clock slew at tt in run R4, against the 150 ps limit.
+
 Running the flow
 ----------------
 
