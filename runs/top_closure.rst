@@ -438,5 +438,8 @@ at ff, SRAM read with a 3 ns read +2.167 ns (estimate); hold share top 0.42%, pa
 ``shift``.
 
 ``signoff run --release`` on R5's build, each in its own output folder: SIGNOFF PASS at ``tpg_partition``, and at
-``tpg_top`` SIGNOFF PASS (30 checks passed, the record among them). ``make views RUN_NAME=R5`` in the same clone: every view read once, every session passed,
-with the same clock and budget reports as the views of T17.
+``tpg_top`` SIGNOFF PASS (30 checks passed, the record among them). ``make views RUN_NAME=R5`` in the same clone
+wrote the views and read each once: OpenSTA linked each level's netlist with the Liberty views of ss, tt and ff, read
+the SPEF of that corner and the SDC of each mode, and read each level's own timing models; KLayout read both GDS and
+both LEF. Every session passed, with the same clock and budget reports as the views of T17. Not read by any tool: the
+netlists with supply pins (``*_pg.v``), which are written for an LVS run that this project did not make on the views.
