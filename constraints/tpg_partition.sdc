@@ -46,56 +46,59 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
-# West edge: samples and scan inputs from the top ports beside them
+# West edge: samples and core scan inputs from the top ports beside them
+# The flow times the scan inputs at the core period with scan_en free, sign-off in shift only.
 set west_inputs [get_ports {sample_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -max 5.5 $west_inputs
-set_input_delay {*}$core -min 0.0 $west_inputs
+set_input_delay {*}$core -max 7.5 $west_inputs
+set_input_delay {*}$core -min -0.15 $west_inputs
 
-# West edge: bunch crossing and scan enable from the top's west ports at the clock trunk
-set west_controls [get_ports {sample_bcr scan_en}]
-set_input_delay {*}$core -max 6.1 $west_controls
-set_input_delay {*}$core -min 0.0 $west_controls
+# West edge: bunch crossing from the top's west port at the clock trunk
+set_input_delay {*}$core -max 8.2 [get_ports sample_bcr]
+set_input_delay {*}$core -min 0.0 [get_ports sample_bcr]
 
-# West edge: ring chain scan input
-set_input_delay {*}$ring -max 5.5 [get_ports {scan_in[4]}]
+# West edge: ring chain scan input, half the ring period
+set_input_delay {*}$ring -max 25.0 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
 
-# The flow times scan_en, which switches only between shift and capture while the clocks stand still.
-# Bound it to half the 50 ns shift period into both clocks' registers, leaving the other half to the top.
+# West edge: scan enable, half the 50 ns shift period
+# Sign-off holds scan_en constant in both modes. The flow times it, and it switches only between shift and capture
+# while the clocks stand still, so a bound of the whole shift period from the top's port replaces its clock relation.
+set_input_delay {*}$core -max 25.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 if {$mode eq "flow"} {
-    set_max_delay 25.0 -from [get_ports scan_en]
+    set_max_delay 50.0 -from [get_ports scan_en]
 }
 
-# Neighbor flags: register to register across the channel, with 0.7 ns of skew shared out
-# between the two partitions as 0.35 ns of hold margin on each side
+# Neighbor flags: register to register across the channel
 set_input_delay {*}$core -max 3.1 [get_ports {nbr_lo_in nbr_hi_in}]
 set_input_delay {*}$core -min -0.35 [get_ports {nbr_lo_in nbr_hi_in}]
 set_output_delay {*}$core -max 10.0 [get_ports {nbr_lo_out nbr_hi_out}]
-set_output_delay {*}$core -min -0.35 [get_ports {nbr_lo_out nbr_hi_out}]
+set_output_delay {*}$core -min 0.1 [get_ports {nbr_lo_out nbr_hi_out}]
 
 # Core reset from the top synchronizer
-set_input_delay {*}$core -max 2.5 [get_ports rst_core_n]
+set_input_delay {*}$core -max 3.7 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
 
 # East edge: candidates and hit words to top registers
 set east_outputs [get_ports {cand_valid[*] cand_strip[*] hit_valid hit_data[*]}]
 set_output_delay {*}$core -max 8.0 $east_outputs
-set_output_delay {*}$core -min 0.0 $east_outputs
+set_output_delay {*}$core -min -0.35 $east_outputs
 
 # Scan outputs across the die to the top's east ports
 set_output_delay {*}$core -max 9.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$ring -max 9.5 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -max 25.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
 
-# Register ring: half the ring period from the node before, more where the top's own ports are half a period away
+# Register ring
 set_input_delay {*}$ring -max 25.0 [get_ports {ring_in rst_ring_n}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in rst_ring_n}]
+set_input_delay {*}$ring -min -0.35 [get_ports {ring_in rst_ring_n}]
 set_input_delay {*}$ring -max 29.0 [get_ports {ring_shift ring_update}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_shift ring_update}]
 set_output_delay {*}$ring -max 29.0 [get_ports ring_out]
-set_output_delay {*}$ring -max 29.5 [get_ports ring_busy]
-set_output_delay {*}$ring -min 0.0 [get_ports {ring_out ring_busy}]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
+set_output_delay {*}$ring -max 38.4 [get_ports ring_busy]
+set_output_delay {*}$ring -min -0.2 [get_ports ring_busy]
 
 # Crossings between clk_ring and clk_core in the ring node
 set crossing_bound 12.475

@@ -32,9 +32,15 @@ proc loads_through_buffers {net} {
 
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    # Leave the spare flops off the chains
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     if {[$inst findITerm SCD] eq "NULL"} {
@@ -44,6 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 check {[llength $plain_flops] == 0} "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
+puts "      $spare_flops spare flops left off the chains"
 check {[dict size $scan_flops] > 0} "[dict size $scan_flops] scan flops"
 
 set stitched 0

@@ -24,8 +24,8 @@ set channel [open $budget_sdc]
 set text [read $channel]
 close $channel
 set uncertainty {}
-foreach {match value clock} [regexp -all -inline -line {^set_clock_uncertainty -setup ([-0-9.]+) (\S+)$} $text] {
-    dict set uncertainty $clock $value
+foreach {match side value clock} [regexp -all -inline -line {^set_clock_uncertainty -(setup|hold) ([-0-9.]+) (\S+)$} $text] {
+    dict set uncertainty $side $clock $value
 }
 set budgets {}
 set unread 0
@@ -34,7 +34,7 @@ foreach line [split $text \n] {
         continue
     }
     if {![regexp {^set_\w+ ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
-              $line -> value clock side reference port]} {
+              $line -> value clock limit reference port]} {
         fail "unparsed budget line: $line"
         incr unread
         continue
@@ -42,21 +42,31 @@ foreach line [split $text \n] {
     dict set budgets $port direction $direction
     dict set budgets $port clock $clock
     dict set budgets $port reference $reference
-    dict set budgets $port $side $value
+    dict set budgets $port $limit $value
 }
 if {$unread || ![dict size $budgets]} {
     fail "[dict size $budgets] ports with budgets read from $budget_sdc"
     finish
 }
 
-# Group the ports that share a direction, clock and budget
+# Setup at the slow corner against the maximum budgets, hold at the fast corner against the minimum ones
+set side [dict get {ss setup ff hold} $corner]
+set limit [dict get {setup max hold min} $side]
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+    if {![dict exists $uncertainty $side $clock]} {
+        fail "$budget_sdc sets no $side uncertainty on $clock"
+        finish
+    }
+}
+
+# Group the ports that share a direction, a clock and both budgets
 set groups {}
 dict for {port budget} $budgets {
-    if {![dict exists $budget max]} {
-        fail "$port has no maximum budget"
+    if {![dict exists $budget max] || ![dict exists $budget min]} {
+        fail "$port lacks a [expr {[dict exists $budget max] ? "minimum" : "maximum"}] budget"
         continue
     }
-    set key [list [dict get $budget direction] [dict get $budget clock] [dict get $budget max]]
+    set key [list [dict get $budget direction] [dict get $budget clock] [dict get $budget max] [dict get $budget min]]
     dict lappend groups $key $port
 }
 
@@ -93,40 +103,51 @@ proc group_name {ports} {
     return [join $names " "]
 }
 
-proc late {pin} {
+# Latest or earliest arrival at a pin over both edges
+proc arrival {pin side} {
+    set late [expr {$side eq "setup"}]
+    set properties [expr {$late ? {arrival_max_rise arrival_max_fall} : {arrival_min_rise arrival_min_fall}}]
     set values {}
-    foreach property {arrival_max_rise arrival_max_fall} {
+    foreach property $properties {
         set value [get_property $pin $property]
         if {$value ne "" && abs($value) < 1e6} {
             lappend values $value
         }
     }
-    return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {$late ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
 }
 
-# Find the latest arrival at the cells behind a partition input pin
-proc input_arrival {pin_name} {
+# Latest (setup) or earliest (hold) arrival at the cells behind a partition input pin
+proc input_arrival {pin_name side} {
     set net [get_nets -quiet $pin_name]
     if {$net eq ""} {
         return ""
     }
-    set arrival ""
+    set worst ""
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
             continue
         }
-        set value [late $pin]
-        if {$value ne "" && ($arrival eq "" || $value > $arrival)} {
-            set arrival $value
+        set value [arrival $pin $side]
+        if {$value eq ""} {
+            continue
+        }
+        if {$worst eq "" || ($side eq "setup" ? $value > $worst : $value < $worst)} {
+            set worst $value
         }
     }
-    return $arrival
+    return $worst
 }
 
-# Find the required time at the last cell inside the partition on the worst path out of a pin
-proc output_required {instance pin_name} {
+# Required time at the last cell inside the partition on the worst path out of a pin: the latest for setup,
+# the earliest that the top's hold check allows for hold
+proc output_required {instance pin_name side} {
+    set delay [expr {$side eq "setup" ? "max" : "min"}]
     sta::redirect_string_begin
-    set code [catch {report_checks -through [get_pins $pin_name] -path_delay max -format json} message]
+    set code [catch {report_checks -through [get_pins $pin_name] -path_delay $delay -format json} message]
     set json [sta::redirect_string_end]
     if {$code} {
         fail "$pin_name: $message"
@@ -144,13 +165,20 @@ proc output_required {instance pin_name} {
     if {$arrival eq ""} {
         return ""
     }
-    return [expr {($arrival + $slack) * 1e9}]
+    if {$side eq "setup"} {
+        return [expr {($arrival + $slack) * 1e9}]
+    }
+    return [expr {($arrival - $slack) * 1e9}]
 }
 
-# Measure every group, taking the worst instance and bit
+# Measure one group on this session's side, taking the worst instance and bit.
+# Setup: what the top uses of the period, against the maximum budget (budget - measured).
+# Hold: the smallest minimum delay that the top's context gives (input) or allows (output), against the minimum
+# budget (measured - budget). A group with no path in this mode is written as not timed here.
 proc measure {key ports} {
-    global partitions uncertainty figures rows
-    lassign $key direction clock budget
+    global partitions uncertainty figures rows side mode
+    lassign $key direction clock budget_max budget_min
+    set budget [expr {$side eq "setup" ? $budget_max : $budget_min}]
     set period [get_property [get_clocks $clock] period]
     set worst ""
     set worst_pin ""
@@ -163,20 +191,27 @@ proc measure {key ports} {
                 fail "$instance has no reference pin [dict get $::budgets $port reference]"
                 continue
             }
-            set clock_arrival [get_property $reference arrival_max_rise]
+            set clock_arrival [get_property $reference [expr {$side eq "setup" ? "arrival_max_rise" : "arrival_min_rise"}]]
             if {$direction eq "input"} {
-                set arrival [input_arrival $instance/$port]
+                set arrival [input_arrival $instance/$port $side]
                 set value [expr {$arrival eq "" ? "" : $arrival - $clock_arrival}]
             } else {
-                set required [output_required $instance $instance/$port]
-                set value [expr {$required eq "" ? "" : $period + $clock_arrival - [dict get $uncertainty $clock] - $required}]
+                set required [output_required $instance $instance/$port $side]
+                set margin_clock [dict get $uncertainty $side $clock]
+                if {$required eq ""} {
+                    set value ""
+                } elseif {$side eq "setup"} {
+                    set value [expr {$period + $clock_arrival - $margin_clock - $required}]
+                } else {
+                    set value [expr {$clock_arrival + $margin_clock - $required}]
+                }
             }
             if {$value eq ""} {
                 lappend skipped $instance/$port
                 continue
             }
             incr measured
-            if {$worst eq "" || $value > $worst} {
+            if {$worst eq "" || ($side eq "setup" ? $value > $worst : $value < $worst)} {
                 set worst $value
                 set worst_pin $instance/$port
             }
@@ -184,30 +219,36 @@ proc measure {key ports} {
     }
     set name [group_name $ports]
     if {$worst eq ""} {
-        fail "$name: no path reaches any of its [llength $ports] ports in [llength $partitions] partitions"
+        puts [format "BUDGET  %-6s %-8s %-44s %-5s budget %6.3f  not timed in %s" $direction $clock $name $side $budget $mode]
+        puts $figures [format "%s,%s,%s,%s,%s,%.3f,,,not timed,0,%d" $name $direction $clock $mode $side $budget [llength $skipped]]
         return
     }
-    set margin [expr {$budget - $worst}]
-    puts [format "BUDGET  %-6s %-8s %-44s budget %6.3f  measured %6.3f  margin %+7.3f  at %s" \
-              $direction $clock $name $budget $worst $margin $worst_pin]
+    set margin [expr {$side eq "setup" ? $budget - $worst : $worst - $budget}]
+    puts [format "BUDGET  %-6s %-8s %-44s %-5s budget %6.3f  measured %6.3f  margin %+7.3f  at %s" \
+              $direction $clock $name $side $budget $worst $margin $worst_pin]
     if {[llength $skipped]} {
         puts "        [llength $skipped] pins with no path: [lrange $skipped 0 5]"
     }
-    check {$margin >= 0} [format "%s %s budget %.3f ns, top %.3f ns, margin %+.3f ns" $name $direction $budget $worst $margin]
-    puts $figures [format "%s,%s,%s,%.3f,%.4f,%.4f,%s,%d,%d" $name $direction $clock $budget $worst $margin \
+    check {$margin >= 0} [format "%s %s %s budget %.3f ns, top %.3f ns, margin %+.3f ns" $name $direction $side $budget $worst $margin]
+    puts $figures [format "%s,%s,%s,%s,%s,%.3f,%.4f,%.4f,%s,%d,%d" $name $direction $clock $mode $side $budget $worst $margin \
                        $worst_pin $measured [llength $skipped]]
     lappend rows $margin
 }
 
-set figures_file $out/partition_budgets_${corner}.csv
+set figures_file $out/partition_budgets_${mode}_${corner}.csv
 set figures [open $figures_file w]
-puts $figures "ports,direction,clock,budget_ns,measured_ns,margin_ns,worst_pin,pins_measured,pins_without_path"
+puts $figures "ports,direction,clock,mode,side,budget_ns,measured_ns,margin_ns,worst_pin,pins_measured,pins_without_path"
 set rows {}
 
 # Search every path once, since a pin's arrival is not complete before that
-worst_slack -max
+if {$side eq "setup"} {
+    worst_slack -max
+} else {
+    worst_slack -min
+}
 
-# Measure the groups that the mode times, then scan_en once its case analysis is lifted
+# Measure the groups that the mode times, then scan_en once its case analysis is lifted: it is held in both modes
+# and switches only while the clocks stand still, and its budget is the flow's bound on it
 set held {}
 foreach key [lsort -index 2 -real [dict keys $groups]] {
     set ports [dict get $groups $key]
@@ -221,13 +262,19 @@ foreach key [lsort -index 2 -real [dict keys $groups]] {
 if {$held ne ""} {
     progress "Lifting the case analysis on scan_en to measure [group_name [dict get $groups $held]]"
     unset_case_analysis [get_ports scan_en]
-    worst_slack -max
+    if {$side eq "setup"} {
+        worst_slack -max
+    } else {
+        worst_slack -min
+    }
     measure $held [dict get $groups $held]
 }
 
 close $figures
 if {[llength $rows]} {
-    lappend summary [format "%d port groups, smallest margin %+.3f ns" [llength $rows] [tcl::mathfunc::min {*}$rows]]
+    lappend summary [format "%d port groups timed, smallest %s margin %+.3f ns" [llength $rows] $side [tcl::mathfunc::min {*}$rows]]
+} else {
+    fail "no port group is timed in $mode at $corner"
 }
 progress "Figures in $figures_file"
 finish

@@ -221,20 +221,24 @@ if {$model ne ""} {
              missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
     }
 
-    # Find the clock tree latency of each clock port in the model
-    set channel [open $model]
-    set text [read $channel]
-    close $channel
-    foreach clock [all_clocks] {
-        set port [get_full_name [lindex [get_property $clock sources] 0]]
-        set latency ""
-        if {[regexp "pin\\(\"$port\"\\) \\{(.*?)\\n    \\}" $text -> body]
-            && [regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $body -> value]} {
-            set latency $value
+    # Measure the clock tree paths of the top's model in a session of its own, because the driving cells
+    # of the clock ports that the model leaves out cannot be removed from this one
+    if {$design eq "tpg_top"} {
+        set script [file join [file dirname [info script]] views_clock_tree.tcl]
+        progress "Running $script"
+        set channel [open |[list [info nameofexecutable] -no_init -no_splash -threads 4 -exit $script 2>@1]]
+        set verdict ""
+        while {[gets $channel line] >= 0} {
+            puts $line
+            if {[regexp {^FAIL} $line]} {
+                incr failures
+            }
+            regexp {^CLOCK TREE PATHS (?:PASS|FAIL) [^:]*: (.*)$} $line -> verdict
         }
-        check {$latency ne "" && $latency > 0} "$port clock tree latency in the model [expr {$latency eq "" ? "missing" : "$latency ns"}]"
-        if {$latency ne ""} {
-            lappend summary "$port tree $latency ns"
+        set code [catch {close $channel}]
+        check {$verdict ne "" && !$code} "clock tree paths of the model, [expr {$verdict eq "" ? "no verdict" : $verdict}]"
+        if {$verdict ne ""} {
+            lappend summary "clock tree paths $verdict"
         }
     }
 }

@@ -29,7 +29,7 @@ def views(args):
     root = pathlib.Path(args.root)
     top = ("top", args.top_run, args.top_commit)
     partition = ("partition", args.partition_run, args.partition_commit)
-    sram_note = "SRAM timing from the kit's typical view, derated 10% by the constraints: an estimate at this corner"
+    sram_note = "SRAM timing from the kit's typical view, without the 10% derate of the constraints: an estimate at this corner"
     entries = [
         ("top/tpg_top.gds", top, args.top_gds, ["GDS of the top, merged by the flow with the partition GDS "
                                                 "and the kit's SRAM GDS"]),
@@ -53,7 +53,7 @@ def views(args):
              [f"parasitics at {name}, OpenRCX with the kit's {rules}"]),
             (f"top/tpg_top_{corner}.lib", top, args.top_odb,
              [f"timing model, mode func, {name}, with the parasitics of tpg_top_{corner}.spef and the clock ports "
-              f"driven ideally", "the 5% derates of the constraints are in its arcs", sram_note]),
+              f"driven ideally", "no derates, since write_timing_model leaves out the 5% derates of the constraints", sram_note]),
             (f"partition/tpg_partition_{corner}.spef", partition, args.partition_odb,
              [f"parasitics at {name}, OpenRCX with the kit's {rules}"]),
             (f"partition/tpg_partition_{corner}.lib", partition,

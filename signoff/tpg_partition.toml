@@ -49,7 +49,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops by scan flops and stitches the chains after synthesis"
 
-# Partition port budgets, derived in the floorplan chapter for the worst of the four placed contexts
+# Partition port budgets, derived in the floorplan chapter from the routed top and the partition's own slack
 [[timing.port]]
 name = ["nbr_lo_in", "nbr_hi_in"]
 input_ns = [-0.35, 3.1]
@@ -57,17 +57,22 @@ driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["nbr_lo_out", "nbr_hi_out"]
-output_ns = [-0.35, 10.0]
+output_ns = [0.1, 10.0]
 load_ff = 20.0
 
 [[timing.port]]
 name = ["rst_core_n"]
-input_ns = [0.0, 2.5]
+input_ns = [0.0, 3.7]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = ["cand_*", "hit_*"]
-output_ns = [0.0, 8.0]
+output_ns = [-0.35, 8.0]
+load_ff = 20.0
+
+[[timing.port]]
+name = ["scan_out[4]"]
+output_ns = [0.0, 25.0]
 load_ff = 20.0
 
 [[timing.port]]
@@ -77,7 +82,7 @@ load_ff = 20.0
 
 [[timing.port]]
 name = ["ring_in", "rst_ring_n"]
-input_ns = [0.0, 25.0]
+input_ns = [-0.35, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
@@ -92,12 +97,27 @@ load_ff = 20.0
 
 [[timing.port]]
 name = ["ring_busy"]
-output_ns = [0.0, 29.5]
+output_ns = [-0.2, 38.4]
 load_ff = 20.0
 
 [[timing.port]]
-name = ["sample_bcr", "scan_en"]
-input_ns = [0.0, 6.1]
+name = ["sample_data*", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+input_ns = [-0.15, 7.5]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = ["sample_bcr"]
+input_ns = [0.0, 8.2]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 25.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = ["scan_in[4]"]
+input_ns = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]

@@ -147,14 +147,20 @@ views-reports:
 		grep '^CLOCK REPORT \(PASS\|FAIL\)' $$log && test -s $(VIEWS_OUT)/reports/clock/$${level}_$$corner.csv \
 			|| { tail -n 20 $$log; echo "FAIL  no clock report $$level $$corner"; exit 1; }; \
 	done; done
-	@cd $(VIEWS_SOURCE)/top && log=$(VIEWS_OUT)/reports/budgets/partition_budgets_ss.log; \
-		echo "views: partition budgets ss"; \
-		env $(VIEWS_REPORT_INPUTS) REPORT_LEVEL=top REPORT_CORNER=ss REPORT_LIBERTY=$(VIEWS_LIBERTY_ss) \
-			REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_ss.spef REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_ss.spef \
-			REPORT_BUDGET_SDC=$(VIEWS_PARTITION)/tpg_partition_func.sdc REPORT_OUT=$(VIEWS_OUT)/reports/budgets \
+	@cd $(VIEWS_SOURCE)/top && for mode in func shift; do for corner in ss ff; do \
+		log=$(VIEWS_OUT)/reports/budgets/partition_budgets_$${mode}_$$corner.log; \
+		case $$corner in ss) liberty=$(VIEWS_LIBERTY_ss);; ff) liberty=$(VIEWS_LIBERTY_ff);; esac; \
+		echo "views: partition budgets $$mode $$corner"; \
+		env $(VIEWS_REPORT_INPUTS) REPORT_MODE=$$mode REPORT_LEVEL=top REPORT_CORNER=$$corner REPORT_LIBERTY=$$liberty \
+			REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_$$corner.spef REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_$$corner.spef \
+			REPORT_BUDGET_SDC=$(VIEWS_PARTITION)/tpg_partition_$$mode.sdc REPORT_OUT=$(VIEWS_OUT)/reports/budgets \
 			$(VIEWS_STA) $(VIEWS_ROOT)/scripts/partition_budgets.tcl > $$log 2>&1; \
-		grep '^BUDGET\|^PARTITION BUDGETS \(PASS\|FAIL\)' $$log && test -s $(VIEWS_OUT)/reports/budgets/partition_budgets_ss.csv \
-			|| { tail -n 20 $$log; echo "FAIL  no budget report"; exit 1; }
+		grep '^PARTITION BUDGETS \(PASS\|FAIL\)' $$log && test -s $(VIEWS_OUT)/reports/budgets/partition_budgets_$${mode}_$$corner.csv \
+			|| { tail -n 20 $$log; echo "FAIL  no budget report $$mode $$corner"; exit 1; }; \
+	done; done
+	python3 $(VIEWS_ROOT)/scripts/budget_table.py $(VIEWS_OUT)/reports/budgets > $(VIEWS_OUT)/reports/budgets/partition_budgets.log; \
+		status=$$?; cat $(VIEWS_OUT)/reports/budgets/partition_budgets.log; \
+		grep -q '^PARTITION BUDGET TABLE \(PASS\|FAIL\)' $(VIEWS_OUT)/reports/budgets/partition_budgets.log && test $$status -le 1
 
 # Head each text view with its run and commit, and list every file with its checksum
 views-manifest:
@@ -192,8 +198,8 @@ views-check:
 	python3 $(VIEWS_ROOT)/scripts/views_manifest.py check --views $(VIEWS_CHECK) || status=1; \
 	test $$status = 0 && echo "Views check passed on $(VIEWS_CHECK)" || { echo "Views check FAILED on $(VIEWS_CHECK)"; exit 1; }
 
-# Show the check failing on a copy of the views with a truncated SPEF, a missing Liberty view and
-# a truncated GDS
+# Show the check failing on a copy of the views with a truncated SPEF, a missing Liberty view, a truncated GDS and a
+# tripled clock tree path in a timing model
 VIEWS_FAULTY = $(VIEWS_WORK)/faulty
 views-check-fails:
 	rm -rf $(VIEWS_FAULTY)
@@ -203,6 +209,11 @@ views-check-fails:
 	head -c $$(( $$(stat -c %s $(VIEWS_OUT)/top/tpg_top_ss.spef) / 2 )) $(VIEWS_OUT)/top/tpg_top_ss.spef \
 		> $(VIEWS_FAULTY)/views/top/tpg_top_ss.spef
 	head -c 1000000 $(VIEWS_OUT)/top/tpg_top.gds > $(VIEWS_FAULTY)/views/top/tpg_top.gds
+	rm $(VIEWS_FAULTY)/views/top/tpg_top_tt.lib
+	awk '/pin\("clk_core"\)/ {pin = 1} pin && /max_clock_tree_path/ {tree = 1} tree && /cell_rise/ {rise = 1} \
+		rise && /values/ {match($$0, /[0-9.]+/); value = substr($$0, RSTART, RLENGTH); \
+		sub(value, sprintf("%.5f", value * 3)); pin = tree = rise = 0} {print}' \
+		$(VIEWS_OUT)/top/tpg_top_tt.lib > $(VIEWS_FAULTY)/views/top/tpg_top_tt.lib
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK=$(VIEWS_FAULTY)/views VIEWS_CHECK_LOGS=$(VIEWS_FAULTY)/check \
 		> $(VIEWS_FAULTY)/check.log 2>&1; status=$$?; cat $(VIEWS_FAULTY)/check.log; test $$status -ne 0
 	grep -q '^VIEWS CHECK FAIL tpg_top func ss' $(VIEWS_FAULTY)/check.log
@@ -210,38 +221,52 @@ views-check-fails:
 	grep -q '^FAIL  .*/top/tpg_top.gds does not read' $(VIEWS_FAULTY)/check.log
 	grep -q '^FAIL  top/tpg_top_ss.spef does not match its checksum' $(VIEWS_FAULTY)/check.log
 	grep -q '^FAIL  top/tpg_top_ff.lib is missing' $(VIEWS_FAULTY)/check.log
+	grep -q '^FAIL  clk_core max rise model .* (+200.0%)' $(VIEWS_FAULTY)/check.log
+	grep -q '^VIEWS CHECK FAIL tpg_top func tt' $(VIEWS_FAULTY)/check.log
 	grep -q '^VIEWS CHECK PASS tpg_partition func ss' $(VIEWS_FAULTY)/check.log
-	@echo "Views check failed on the truncated SPEF and GDS and the missing Liberty view as it must"
+	@echo "Views check failed on the truncated SPEF and GDS, the missing Liberty view and the tripled clock tree path as it must"
 
-# Measure the top's arrival at each partition port group against the partition's budgets, at ss
+# Measure the top's use of each partition port group against the partition's budgets: setup at ss, hold at ff, in
+# both modes, then one table over the four sessions
 VIEWS_BUDGETS = $(VIEWS_WORK)/budgets
+VIEWS_BUDGET_SESSION = cd $(VIEWS_SOURCE)/top && env $(VIEWS_REPORT_INPUTS) REPORT_LEVEL=top \
+	REPORT_LIBERTY=$(if $(filter ss,$(1)),$(VIEWS_LIBERTY_ss),$(VIEWS_LIBERTY_ff)) REPORT_CORNER=$(1) REPORT_MODE=$(2) \
+	REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_$(1).spef REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_$(1).spef \
+	REPORT_BUDGET_SDC=$(3) REPORT_OUT=$(4) $(VIEWS_STA) $(VIEWS_ROOT)/scripts/partition_budgets.tcl
 partition-budgets:
 	mkdir -p $(VIEWS_BUDGETS)
-	cd $(VIEWS_SOURCE)/top && env $(VIEWS_REPORT_INPUTS) REPORT_LEVEL=top REPORT_CORNER=ss \
-		REPORT_LIBERTY=$(VIEWS_LIBERTY_ss) REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_ss.spef \
-		REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_ss.spef \
-		REPORT_BUDGET_SDC=$(VIEWS_PARTITION)/tpg_partition_func.sdc REPORT_OUT=$(VIEWS_BUDGETS) \
-		$(VIEWS_STA) $(VIEWS_ROOT)/scripts/partition_budgets.tcl
+	for mode in func shift; do for corner in ss ff; do \
+		$(call VIEWS_BUDGET_SESSION,$$corner,$$mode,$(VIEWS_PARTITION)/tpg_partition_$$mode.sdc,$(VIEWS_BUDGETS)) \
+			> $(VIEWS_BUDGETS)/partition_budgets_$${mode}_$$corner.log 2>&1; \
+		grep '^BUDGET\|^PARTITION BUDGETS' $(VIEWS_BUDGETS)/partition_budgets_$${mode}_$$corner.log; \
+	done; done
+	python3 $(VIEWS_ROOT)/scripts/budget_table.py $(VIEWS_BUDGETS)
 
-# Show the budgets failing on a sample budget cut to 1 ns, and on a missing budget file
+# Show the budgets failing on a sample budget cut to 1 ns, on a minimum budget raised to 2 ns, on a missing budget
+# file, and the table failing on a missing session
 partition-budgets-fails:
 	mkdir -p $(VIEWS_BUDGETS)/faulty
-	sed 's/^set_input_delay 5\.5000 \(-clock .* -max .*sample_data\[17\]}\]\)$$/set_input_delay 1.0000 \1/' \
+	sed -e 's/^set_input_delay 7\.5000 \(-clock .* -max .*sample_data\[17\]}\]\)$$/set_input_delay 1.0000 \1/' \
+		-e 's/^set_input_delay -0\.1500 \(-clock .* -min .*sample_data\[17\]}\]\)$$/set_input_delay 2.0000 \1/' \
 		$(VIEWS_PARTITION)/tpg_partition_func.sdc > $(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc
-	grep -q '^set_input_delay 1.0000 .*sample_data\[17\]' $(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc
-	cd $(VIEWS_SOURCE)/top && env $(VIEWS_REPORT_INPUTS) REPORT_LEVEL=top REPORT_CORNER=ss \
-		REPORT_LIBERTY=$(VIEWS_LIBERTY_ss) REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_ss.spef \
-		REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_ss.spef \
-		REPORT_BUDGET_SDC=$(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc REPORT_OUT=$(VIEWS_BUDGETS)/faulty \
-		$(VIEWS_STA) $(VIEWS_ROOT)/scripts/partition_budgets.tcl > $(VIEWS_BUDGETS)/faulty/budgets.log 2>&1; \
-		status=$$?; cat $(VIEWS_BUDGETS)/faulty/budgets.log; test $$status -ne 0
-	grep -q '^FAIL  sample_data\[17\] input budget 1.000 ns' $(VIEWS_BUDGETS)/faulty/budgets.log
-	grep -q '^PARTITION BUDGETS FAIL top func ss' $(VIEWS_BUDGETS)/faulty/budgets.log
-	cd $(VIEWS_SOURCE)/top && env $(VIEWS_REPORT_INPUTS) REPORT_LEVEL=top REPORT_CORNER=ss \
-		REPORT_LIBERTY=$(VIEWS_LIBERTY_ss) REPORT_TOP_SPEF=$(VIEWS_TOP)/tpg_top_ss.spef \
-		REPORT_PARTITION_SPEF=$(VIEWS_PARTITION)/tpg_partition_ss.spef \
-		REPORT_BUDGET_SDC=$(VIEWS_BUDGETS)/faulty/missing.sdc REPORT_OUT=$(VIEWS_BUDGETS)/faulty \
-		$(VIEWS_STA) $(VIEWS_ROOT)/scripts/partition_budgets.tcl > $(VIEWS_BUDGETS)/faulty/missing.log 2>&1; \
+	grep -q '^set_input_delay 1.0000 .*-max .*sample_data\[17\]' $(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc
+	grep -q '^set_input_delay 2.0000 .*-min .*sample_data\[17\]' $(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc
+	for corner in ss ff; do \
+		$(call VIEWS_BUDGET_SESSION,$$corner,func,$(VIEWS_BUDGETS)/faulty/tpg_partition_func.sdc,$(VIEWS_BUDGETS)/faulty) \
+			> $(VIEWS_BUDGETS)/faulty/budgets_$$corner.log 2>&1; \
+		status=$$?; grep '^FAIL\|^PARTITION BUDGETS' $(VIEWS_BUDGETS)/faulty/budgets_$$corner.log; test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL  sample_data\[17\] input setup budget 1.000 ns' $(VIEWS_BUDGETS)/faulty/budgets_ss.log
+	grep -q '^FAIL  sample_data\[17\] input hold budget 2.000 ns' $(VIEWS_BUDGETS)/faulty/budgets_ff.log
+	grep -q '^PARTITION BUDGETS FAIL top func ff' $(VIEWS_BUDGETS)/faulty/budgets_ff.log
+	$(call VIEWS_BUDGET_SESSION,ss,func,$(VIEWS_BUDGETS)/faulty/missing.sdc,$(VIEWS_BUDGETS)/faulty) \
+		> $(VIEWS_BUDGETS)/faulty/missing.log 2>&1; \
 		status=$$?; cat $(VIEWS_BUDGETS)/faulty/missing.log; test $$status -ne 0
 	grep -q '^FAIL  REPORT_BUDGET_SDC names no file' $(VIEWS_BUDGETS)/faulty/missing.log
-	@echo "Partition budgets failed on the cut budget and the missing budget file as it must"
+	mkdir -p $(VIEWS_BUDGETS)/faulty/table
+	cp $(VIEWS_BUDGETS)/partition_budgets_*_*.csv $(VIEWS_BUDGETS)/partition_budgets_*_*.log $(VIEWS_BUDGETS)/faulty/table/
+	rm $(VIEWS_BUDGETS)/faulty/table/partition_budgets_shift_ff.csv
+	python3 $(VIEWS_ROOT)/scripts/budget_table.py $(VIEWS_BUDGETS)/faulty/table > $(VIEWS_BUDGETS)/faulty/table.log; \
+		status=$$?; cat $(VIEWS_BUDGETS)/faulty/table.log; test $$status -ne 0
+	grep -q '^FAIL  partition_budgets_shift_ff.csv is missing' $(VIEWS_BUDGETS)/faulty/table.log
+	@echo "Partition budgets failed on the cut setup and hold budgets, the missing budget file and the missing session as they must"

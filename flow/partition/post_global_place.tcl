@@ -1,5 +1,9 @@
 # After global placement
 
+# Add spare clusters for metal fixes, about 2% of the 19,600 placed cells, ahead of the scan stitch
+source [file join [file dirname [info script]] .. common spares.tcl]
+insert_spares 40 clk_core
+
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # Buffer the scan ports, which the stitch joined after port buffering

@@ -154,7 +154,7 @@ class Design:
         return result
 
     def flops(self, module_name, prefix=""):
-        """Scan flops and plain flops of a module and everything below it, by path"""
+        """Scan flops and plain flops of a module and everything below it, by path, spare flops left out"""
         scan = []
         plain = []
         for instance in self.modules[module_name].instances:
@@ -164,7 +164,7 @@ class Design:
                 plain += inner_plain
             elif is_scan_flop(self.cells[instance.master]):
                 scan.append(prefix + instance.name)
-            elif PLAIN_FLOP.match(instance.master):
+            elif PLAIN_FLOP.match(instance.master) and not instance.name.startswith("spare_"):
                 plain.append(prefix + instance.name)
         return scan, plain
 
