@@ -421,9 +421,10 @@ delivered, and every hit word of that response that is not yet on the port at th
 Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits and
 all four lost bits set. A request accepted later is served from the FIFOs. In each FIFO, a crossing up to the next marker
 written after the flush is flagged as lost, even one that had no hits, because the FIFO cannot tell. A group written after
-the flush is served normally. The FIFO write control takes a partition's ``hit_data`` at every edge: a group whose marker
-it takes at the flush edge or earlier is skipped or cut off, and a group whose marker it takes at a later edge is written
-whole, because every FIFO has all its room again from the edge after the flush edge.
+the flush is served normally. The FIFO write control takes each word of a partition at the edge after the one that put it
+on that partition's ``hit_data``, through a register beside the partition: a group whose marker it takes at the flush edge
+or earlier is skipped or cut off, and a group whose marker it takes at a later edge is written whole, because every FIFO
+has all its room again from the edge after the flush edge.
 
 Register ring
 -------------
@@ -552,7 +553,8 @@ shadow copies load the shifted contents.
 Scan
 ----
 
-Every flop is on a scan chain, and every chain stays within one clock domain and one level.
+Every flop is on a scan chain, and every chain stays within one clock domain and one level. The spare flops that the
+layout adds for metal-only changes are the exception.
 
 .. list-table::
    :header-rows: 1

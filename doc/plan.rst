@@ -202,9 +202,9 @@ Completion bound D
 
 Take a crossing whose phase-0 sample was at the port in cycle ``c``. Its phase-1 hits start by ``c+8`` and close by
 ``c+16``, and the crossing enters the group queue in cycle ``c+17``. At most 18 markers and 16 hit words are written
-before its last word, which is therefore on ``hit_data`` by cycle ``c+51``. The FIFO write control registers it in cycle
-``c+52`` and the word is in the SRAM after cycle ``c+53``, 27 crossings after the crossing began. D is set to 32 crossings,
-which leaves 10 cycles of margin. A crossing that is D or more crossings old is complete in every FIFO: it has been written
+before its last word, which is therefore on ``hit_data`` by cycle ``c+51``. The top registers it beside the partition in
+cycle ``c+52``, the FIFO write control registers it in cycle ``c+53``, and the word is in the SRAM after cycle ``c+54``,
+less than 28 crossings after the crossing began. D is set to 32 crossings, which leaves 9 cycles of margin. A crossing that is D or more crossings old is complete in every FIFO: it has been written
 whole, or it has been dropped and flagged.
 
 Word formats
@@ -337,6 +337,10 @@ FIFO ``k`` holds the words of partition ``k`` in 1,024 words, made of ``u_fifo{k
 address is taken at a rising edge, the macro drives its data after the following falling edge, and a register at the
 ``dout1`` pins captures it at the next rising edge. A word is read at the earliest in the cycle after it was written, so a
 word is never read in the cycle it is written.
+
+The top registers each partition's ``hit_valid`` and ``hit_data`` beside the partition, and the FIFO write control takes
+the registered word, one edge after the partition put it out. The room check shares the read pointer with the scanners in
+the east strip, so the register keeps the crossing of the SRAM block out of the partition's output budget.
 
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
 
@@ -605,7 +609,7 @@ contents, and the order is free. Update the ring after such a reset.
 Test
 ----
 
-Every flop is on a scan chain. Each partition has four ``clk_core`` chains and one ``clk_ring`` chain on ``scan_in[4:0]``
+Every flop of the RTL is on a scan chain; the spare flops of the layout are not. Each partition has four ``clk_core`` chains and one ``clk_ring`` chain on ``scan_in[4:0]``
 and ``scan_out[4:0]`` (chains 0 to 3 on ``clk_core``, chain 4 on ``clk_ring``). The top has the same five chains of its
 own on ``scan_in[4:0]``; ``scan_in[5k+9:5k+5]`` and ``scan_out[5k+9:5k+5]`` carry the chains of partition ``k``. No chain
 ends on a synchronizer's first stage. ``scan_en`` selects shift mode and is the test enable of every clock gate, which is a

@@ -285,14 +285,32 @@ module tpg_top (
         .tp_valid        (tp_valid)
     );
 
+    // Register the hit words beside the partitions
+    // The room check shares its pointers with the scanners in the east strip, so a hit word taken straight from the
+    // partition pin crossed the SRAM block within its cycle.
+    logic [3:0]  hit_valid_pin;
+    logic [31:0] hit_data_pin [4];
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            hit_valid_pin <= 4'd0;
+        end else begin
+            hit_valid_pin <= hit_valid;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        hit_data_pin <= hit_data;
+    end
+
     // Hit FIFO 0
     hit_fifo_write #(
         .PARTITION (2'd0)
     ) u_fifo0_write (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
-        .hit_valid       (hit_valid[0]),
-        .hit_data        (hit_data[0]),
+        .hit_valid       (hit_valid_pin[0]),
+        .hit_data        (hit_data_pin[0]),
         .free_pointer    (free_pointer[0]),
         .flush           (flush),
         .write_pointer   (write_pointer[0]),
@@ -354,8 +372,8 @@ module tpg_top (
     ) u_fifo1_write (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
-        .hit_valid       (hit_valid[1]),
-        .hit_data        (hit_data[1]),
+        .hit_valid       (hit_valid_pin[1]),
+        .hit_data        (hit_data_pin[1]),
         .free_pointer    (free_pointer[1]),
         .flush           (flush),
         .write_pointer   (write_pointer[1]),
@@ -417,8 +435,8 @@ module tpg_top (
     ) u_fifo2_write (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
-        .hit_valid       (hit_valid[2]),
-        .hit_data        (hit_data[2]),
+        .hit_valid       (hit_valid_pin[2]),
+        .hit_data        (hit_data_pin[2]),
         .free_pointer    (free_pointer[2]),
         .flush           (flush),
         .write_pointer   (write_pointer[2]),
@@ -480,8 +498,8 @@ module tpg_top (
     ) u_fifo3_write (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
-        .hit_valid       (hit_valid[3]),
-        .hit_data        (hit_data[3]),
+        .hit_valid       (hit_valid_pin[3]),
+        .hit_data        (hit_data_pin[3]),
         .free_pointer    (free_pointer[3]),
         .flush           (flush),
         .write_pointer   (write_pointer[3]),
