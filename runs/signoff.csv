@@ -2,32 +2,32 @@ name,figure,value
 tpg_partition,bench_l0_header_wait_cycles,1084
 tpg_partition,bench_readout_words_per_cycle,1
 tpg_partition,bench_tp_latency_cycles,11
-tpg_partition,cell_area_um2,250792
+tpg_partition,cell_area_um2,255003
 tpg_partition,core_area_um2,440766
 tpg_partition,die_area_um2,456527
 tpg_partition,excepted_endpoints,1608
 tpg_partition,exceptions,7
-tpg_partition,hold_slack_ns,0.001997
+tpg_partition,hold_slack_ns,0.108134
 tpg_partition,max_delays_ns,12.475
 tpg_partition,period_ns,12.475
-tpg_partition,power_mw,27.0532
-tpg_partition,setup_slack_ns,0.505452
+tpg_partition,power_mw,27.4938
+tpg_partition,setup_slack_ns,0.38269
 tpg_partition,synth_cells,17875
 tpg_partition,timed_endpoints,19722
-tpg_partition,wire_length_um,682816
+tpg_partition,wire_length_um,689274
 tpg_top,bench_l0_header_wait_cycles,1084
 tpg_top,bench_readout_words_per_cycle,1
 tpg_top,bench_tp_latency_cycles,11
-tpg_top,cell_area_um2,172886
+tpg_top,cell_area_um2,180363
 tpg_top,core_area_um2,6.28731e+06
 tpg_top,die_area_um2,6.4e+06
 tpg_top,excepted_endpoints,72
 tpg_top,exceptions,10
-tpg_top,hold_slack_ns,0.072214
+tpg_top,hold_slack_ns,0.021275
 tpg_top,max_delays_ns,18.475
 tpg_top,period_ns,12.475
-tpg_top,power_mw,203.211
-tpg_top,setup_slack_ns,1.23474
-tpg_top,synth_cells,12270
-tpg_top,timed_endpoints,10308
-tpg_top,wire_length_um,1.54187e+06
+tpg_top,power_mw,206.607
+tpg_top,setup_slack_ns,0.641945
+tpg_top,synth_cells,12384
+tpg_top,timed_endpoints,10820
+tpg_top,wire_length_um,1.57694e+06

@@ -93,6 +93,13 @@ foreach pin $::sram_clock_pins {
     puts [format "Clock: %s/%s on %s" [[$pin getInst] getName] [[$pin getMTerm] getName] [[lindex $leaf 0] getName]]
 }
 
+# Hang each spare flop on the nearest leaf
+foreach pin $::spare_clock_pins {
+    lassign [[$pin getInst] getLocation] x y
+    $pin connect [lindex [nearest_leaf $register_leaves $x $y] 0]
+}
+puts "Clock: [llength $::spare_clock_pins] spare flops on their nearest leaf"
+
 # Hang each clock gate on the net ahead of the nearest leaf buffer
 # The gate then stands in for a leaf buffer, and its registers are padded like a leaf below.
 foreach pin $::gate_clock_pins {
@@ -110,6 +117,46 @@ foreach inst [$block getInsts] {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     }
 }
+
+# Drive each gate's registers through a clock buffer placed among them
+# Even sdlclkp_4 left the ring node's eleven shadow registers at 141.6 ps of clock slew at tt (run R5), within 6% of
+# the 150 ps limit. The buffer takes their load and wire, and the gate then drives one short net.
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set registers {}
+    foreach term [$gated getITerms] {
+        if {[is_register_clock $term]} {
+            lappend registers $term
+        }
+    }
+    if {[llength $registers] < 2} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach term $registers {
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set name "clock_gated_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach term $registers {
+        $term disconnect
+        $term connect $net
+    }
+    [$buffer findITerm A] connect $gated
+    puts [format "Clock: %d registers of %s behind %s" [llength $registers] [$inst getName] $name]
+}
+global_connect
 estimate_parasitics -placement
 
 # Pad early leaves and gates up to the latest leaf

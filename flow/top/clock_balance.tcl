@@ -181,7 +181,7 @@ proc pad_pin {pin name amount} {
     return $count
 }
 
-# Registers behind each clk_core clock gate, by the gate's clock pin
+# Registers behind each clk_core clock gate and its buffer, by the gate's clock pin
 proc gate_groups {} {
     set groups {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -192,7 +192,12 @@ proc gate_groups {} {
         if {![on_clk_core $clock]} {
             continue
         }
-        dict set groups [$inst getName] [list $clock [[$inst findITerm GCLK] getNet]]
+        set net [[$inst findITerm GCLK] getNet]
+        set buffer [[ord::get_db_block] findInst "clock_gated_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"]
+        if {$buffer ne "NULL"} {
+            set net [[$buffer findITerm X] getNet]
+        }
+        dict set groups [$inst getName] [list $clock $net]
     }
     return $groups
 }
@@ -348,6 +353,41 @@ proc print_leaves {title leaves} {
 
 # Put a clock buffer beside every register more than limit um (Manhattan) from its leaf buffer
 # The buffer's load counts as a register of its leaf, so that the leaf is still padded as one.
+# Give every clk_ring register far from its leaf buffer a clock buffer of its own
+# The ring tree is small, and in run T21 one of its leaf buffers beside the ring reset synchronizer at the west edge
+# also drove u_core_reset_ring.stage1 in the logic channel, 740 um away: 260.79 ps of clock slew at tt.
+proc buffer_far_ring_registers {limit} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match *clk_ring_top* [$net getName]]} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach term [$net getITerms] {
+            if {![is_register_clock $term]} {
+                continue
+            }
+            lassign [[$term getInst] getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+            if {$distance <= $limit} {
+                continue
+            }
+            set pin [get_pins "[[$term getInst] getName]/CLK"]
+            incr count
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin -location [pin_location $pin] \
+                -buffer_name "clock_ring_far_buffer_$count" -net_name "clock_ring_far_$count"
+            puts [format "Clock: %s %.0f um from its ring leaf buffer on %s, given clock_ring_far_buffer_%d" \
+                [[$term getInst] getName] $distance [$net getName] $count]
+        }
+    }
+    puts "Clock: $count clk_ring registers given a clock buffer of their own"
+}
+
 proc buffer_far_registers {limit} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0

@@ -84,7 +84,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Routed setup came out up to 0.9 ns below the global-route estimate on the FIFO write paths (run T8)
 export SETUP_SLACK_MARGIN = 0.3
-export SLEW_MARGIN = 30
+# The antenna repair's diodes after the last repair left 17 pins above the 1.0 ns slew limit at ss with a margin of 30
+# (run T21)
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # Routing

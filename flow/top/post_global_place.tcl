@@ -1,13 +1,18 @@
 # After global placement
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Register each hit word beside its partition pin
+source [file join [file dirname [info script]] write_control.tcl]
+place_hit_registers $block
+
 # Place each SRAM read-data capture register at its dout1 pin
 # The read is a half cycle from the falling edge and must leave room for the 3 ns of the simulation model. The
 # placer put the scanners' capture registers up to several hundred um from the pins (run T7: -0.87 ns with a 3 ns
 # read), so each register and any buffer the placer's repair put ahead of it move 8 um into the read channel
 # beside the pin, and legalization takes them from there.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-source [file join [file dirname [info script]] clock_balance.tcl]
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -55,6 +60,13 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "Port buffers: $port_buffers moved beside their pins"
+
+# Add spare clusters for metal fixes, about 2% of the top's own 17,000 placed cells, ahead of the scan stitch
+# The spare flops go on clk_core, and the clock hooks hang them on the register tree's leaves once it is built, so each
+# cluster stands within about 100 to 200 um of a register. Clusters far from every register got clock wires of up to
+# 709 um and arrived 0.6 ns after the other leaves (run T20).
+source [file join [file dirname [info script]] .. common spares.tcl]
+insert_spares 34 clk_core 100
 
 # Stitch the top's own chains: 0 to 3 on clk_core, 4 on clk_ring
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]

@@ -34,6 +34,7 @@ print_groups "at global route" [clock_groups]
 # in an SRAM, and came out 0.6 ns late.
 global_route -start_incremental
 buffer_far_registers 250
+buffer_far_ring_registers 250
 mark_clock_nets
 detailed_placement
 global_route -end_incremental

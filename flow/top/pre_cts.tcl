@@ -37,7 +37,18 @@ foreach term [[$block findNet clk_core] getITerms] {
         lappend ::gate_clock_pins $term
     }
 }
-puts "Clock: [llength $::sram_clock_pins] SRAM clock pins and [llength $::gate_clock_pins] clock gates off clk_core until the register tree is built"
+# Take the spare flops off too
+# Spread over the free rows, the 34 spare flops made the tree builder add about 20 leaves of their own, and the tree
+# came out up to 1.2 ns later at global route (runs T18c and T19). Each goes on its nearest leaf after the tree is built.
+set ::spare_clock_pins {}
+foreach term [[$block findNet clk_core] getITerms] {
+    if {[string match spare_*_flop [[$term getInst] getName]]} {
+        $term disconnect
+        lappend ::spare_clock_pins $term
+    }
+}
+puts "Clock: [llength $::sram_clock_pins] SRAM clock pins, [llength $::gate_clock_pins] clock gates and\
+    [llength $::spare_clock_pins] spare flops off clk_core until the register tree is built"
 
 # Clock trunk and spine
 # A buffer at the clk_core port drives the trunk east through the channel between u_part1 and u_part2 to a hub

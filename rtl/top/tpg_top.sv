@@ -300,7 +300,9 @@ module tpg_top (
     end
 
     always_ff @(posedge clk_core) begin
-        hit_data_pin <= hit_data;
+        for (int k = 0; k < 4; k++) begin
+            hit_data_pin[k] <= hit_data[k];
+        end
     end
 
     // Hit FIFO 0
