@@ -173,108 +173,160 @@ clock plan balances both to one target arrival, so the two means differ by at mo
 ``clk_core``. A budget for a path from or to a top register therefore carries 0.7 ns of skew. A path from or to a top port
 carries the top's port delay instead (5.0 in and 5.6 out, 25.0 for the ring ports).
 
-The budgets are taken from the top floorplan for the worst of the four placed contexts. The top's die is 3,200 x 2,000.
-The partitions are stacked at x = 34.96 with their east edges at x = 1,028.10, ``u_part0`` from y = 35.36 to 495.04 and
-``u_part3`` from y = 1,504.16 to 1,963.84. The logic channel (tree arbiter level 1 at mid-height, FIFO write control
-beside each partition and the clock spine) runs from x = 1,028.10 to 1,277.88. The clock trunk enters from the west in the
-channel between ``u_part1`` and ``u_part2`` (y = 999.60), together with ``sample_bcr``, ``scan_en`` and the resets. The
-ring controls enter on the west edge south of ``u_part0``, and ``ring_out``, ``ring_busy`` and ``scan_out`` leave on the
-east edge (x = 3,200) between y = 1,300 and 1,600. Distances are Manhattan, and delays across the top are taken at about
-1 ns per mm of repeated wire at the slow corner, and a buffer or gate at 0.2 to 0.3 ns.
+The first budgets were estimated from the top floorplan, at about 1 ns per mm of repeated wire. Release 1.1 derives them
+from the routed top instead. For every port group the budget is the line between two measured figures, both taken for the
+worst of the four placed contexts in run R5:
 
-.. list-table::
+* the top's use, measured by ``make partition-budgets`` on R5's hand-off views over both levels (integration guide,
+  section Partition budgets): at ss the latest arrival behind an input pin or the time from an output pin to the top's
+  capturing register, at ff the earliest arrival or the latest time the top's hold check allows;
+* the partition's own slack at the port, from the partition alone with its R5 parasitics and constraints, at ss for setup
+  and at ff for hold.
+
+Their sum, the surplus, does not depend on where the line is drawn. A budget stays where it already leaves both sides at
+least 0.5 ns of setup margin and 0.1 ns of hold margin. Otherwise it moves so that the surplus is shared about evenly,
+rounded to 0.1 ns (0.05 ns for hold). A minimum budget whose top margin was negative takes -0.35 ns instead, the half of
+the 0.7 ns skew limit that the neighbor flags already carry, and the partition's hold repair restores its own side. The
+scan ports of the ring chain and ``scan_en`` are timed at 50 ns only, so they take half of that period, as the ring ports
+do. The surplus of a clocked port always fits the period: the partition's part, the top's use and the uncertainty add up
+to the period less the surplus.
+
+.. list-table:: Port budgets and their basis in run R5 (ns)
    :header-rows: 1
 
    * - Ports
      - Clock
      - Max
+     - Top ss
+     - Partition ss
      - Min
-     - Derivation
-   * - ``sample_data``, ``scan_in[3:0]``
+     - Top ff
+     - Partition ff
+   * - ``sample_data``, ``scan_in[3:0]`` in
      - ``clk_core``
-     - 5.5 in
-     - 0 in
-     - the top's input delay of 5.0 and its port buffer and wire to the partition's west edge (0.5), alike in every
-       context, because each of these top ports faces its partition pin
-   * - ``sample_bcr``, ``scan_en``
+     - 7.5 (was 5.5)
+     - 5.309
+     - 4.215
+     - -0.15 (was 0)
+     - 0.056
+     - 0.193
+   * - ``sample_bcr`` in
      - ``clk_core``
-     - 6.1 in
-     - 0 in
-     - the top's input delay of 5.0, its port buffer (0.3) and 0.76 mm of wire from the trunk channel to the pins of
-       ``u_part0`` or ``u_part3`` at 230 above their lower edge (0.8)
-   * - ``scan_in[4]``
+     - 8.2 (was 6.1)
+     - 5.903
+     - 4.450
+     - 0
+     - 0.122
+     - 0.140
+   * - ``scan_en`` in
+     - ``clk_core``
+     - 25.0 (was 6.1)
+     - 6.394
+     - not timed
+     - 0
+     - 0.122
+     - not timed
+   * - ``scan_in[4]`` in
      - ``clk_ring``
-     - 5.5 in
-     - 0 in
-     - as ``scan_in[3:0]``, for the ring chain
-   * - ``nbr_lo_in``, ``nbr_hi_in``
+     - 25.0 (was 5.5)
+     - 6.473
+     - 42.708
+     - 0
+     - 0.398
+     - 0.162
+   * - ``nbr_lo_in``, ``nbr_hi_in`` in
      - ``clk_core``
-     - 3.1 in
-     - -0.35 in
-     - the other partition's register to pin (2.1, the budget its output delay leaves), the channel of 29.92 (0.3) and
-       the skew (0.7). The hold side takes half of the skew and ``nbr_*_out`` the other half. The interior hops are the
-       worst contexts, because ``u_part0.nbr_lo_in`` and ``u_part3.nbr_hi_in`` are tied
-   * - ``nbr_lo_out``, ``nbr_hi_out``
+     - 3.1
+     - 1.577
+     - 5.364
+     - -0.35
+     - 0.381
+     - 0.226
+   * - ``nbr_lo_out``, ``nbr_hi_out`` out
      - ``clk_core``
-     - 10.0 out
-     - -0.35 out
-     - leaves 12.475 - 10.0 - 0.37 = 2.1 from register to pin, and the hold side makes the path at least 0.4 long
-   * - ``rst_core_n``
+     - 10.0
+     - 3.799
+     - 0.506
+     - 0.1 (was -0.35)
+     - 0.552
+     - -0.003
+   * - ``rst_core_n`` in
      - ``clk_core``
-     - 2.5 in
-     - 0 in
-     - clock to output of the top's reset synchronizer in the logic channel at mid-height (0.5), 0.85 mm of repeated
-       wire to the pin of ``u_part0`` or ``u_part3`` (1.1), and the skew (0.7), 2.3 in all
-   * - ``cand_valid``, ``cand_strip``
+     - 3.7 (was 2.5)
+     - 2.304
+     - 2.637
+     - 0
+     - 0.370
+     - 0.481
+   * - ``cand_*``, ``hit_*`` out
      - ``clk_core``
-     - 8.0 out
-     - 0 out
-     - the level-1 register at mid-height needs 4.3 after the pin of ``u_part0`` or ``u_part3``, for 0.8 mm of wire
-       (0.9), the merge of eight candidates (2.5), setup (0.2) and skew (0.7). 8.0 leaves the partition 4.1 from its
-       output register
-   * - ``hit_valid``, ``hit_data``
+     - 8.0
+     - 9.659
+     - 2.526
+     - -0.35 (was 0)
+     - -0.104
+     - 0.235
+   * - ``scan_out[3:0]`` out
      - ``clk_core``
-     - 8.0 out
-     - 0 out
-     - the FIFO write control beside the partition registers the word and needs 1.5 for wire, setup and skew. The
-       port is held to the same 8.0 as the candidates
-   * - ``scan_out[3:0]``
-     - ``clk_core``
-     - 9.5 out
-     - 0 out
-     - the top's output delay of 5.6 at its east edge, 3.15 mm of wire from the east edge of ``u_part0`` (3.2) and skew
-       (0.7)
-   * - ``scan_out[4]``
+     - 9.5
+     - 8.777
+     - 38.261
+     - 0
+     - 0.611
+     - 0.342
+   * - ``scan_out[4]`` out
      - ``clk_ring``
-     - 9.5 out
-     - 0 out
-     - as above, for the ring chain
-   * - ``ring_in``, ``rst_ring_n``
+     - 25.0 (was 9.5)
+     - 9.246
+     - 38.416
+     - 0
+     - 0.928
+     - 0.457
+   * - ``ring_in``, ``rst_ring_n`` in
      - ``clk_ring``
-     - 25.0 in
-     - 0 in
-     - half the ring period from the node before (the top node or the partition below) or from the top's ring reset
-       synchronizer. The node before has at most 20.6 from register to pin, and the channel and skew add 1.0
-   * - ``ring_shift``, ``ring_update``
+     - 25.0
+     - 3.668
+     - 22.186
+     - -0.35 (was 0)
+     - -0.118
+     - 0.322
+   * - ``ring_shift``, ``ring_update`` in
      - ``clk_ring``
-     - 29.0 in
-     - 0 in
-     - the top's input delay of 25.0 at its west ports south of ``u_part0``, gating at the top node (0.3), 2.8 mm of wire
-       to the pins of ``u_part3`` (2.8) and skew (0.7)
-   * - ``ring_out``
+     - 29.0
+     - 28.434
+     - 17.584
+     - 0
+     - 0.123
+     - 0.428
+   * - ``ring_out`` out
      - ``clk_ring``
-     - 29.0 out
-     - 0 out
-     - ``u_part3.ring_out`` goes to the top's east port with its output delay of 25.0, 3.0 mm away (3.0), and skew (0.7)
-   * - ``ring_busy``
+     - 29.0
+     - 27.555
+     - 19.492
+     - 0
+     - 0.379
+     - 0.250
+   * - ``ring_busy`` out
      - ``clk_ring``
-     - 29.5 out
-     - 0 out
-     - the top's OR of the nodes (0.5), 3.2 mm of wire from ``u_part0`` to the east port (3.2), its output delay of
-       25.0 and skew (0.7)
+     - 38.4 (was 29.5)
+     - 29.397
+     - 18.023
+     - -0.2 (was 0)
+     - 0.009
+     - 0.409
 
-In ``shift`` both clocks run at 50 ns and the same delays apply. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and
-outputs carry 20 fF.
+The top's figures at ff are minimum delays, so its hold margin is the figure less the minimum budget, and its setup
+margin is the maximum budget less its figure at ss. The partition's figures are its slack against the old budgets. The
+scan ports and ``scan_en`` are timed in ``shift`` only, at 50 ns, so their partition slack is read there; ``scan_en`` is
+held constant in both sign-off modes and is timed only in the flow, whose bound is described under Timing modes.
+
+The hit words are the one group that the routed top missed by more than its surplus: in R5 the top used 9.659 ns against
+the 8.0 ns budget, with only 2.526 ns of partition slack behind it. No budget could hold that path with a margin on both
+sides, and its cause lay in the top (Top floorplan, section Hit words). The top now registers each hit word beside the
+partition, so its use of these ports is a short wire and a register's setup, and the budget stays. The minimum budget
+takes the skew share, because the top's hold check needed 0.104 ns more than the old budget of 0 allowed.
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs carry 20 fF.
 
 Timing modes
 ------------
@@ -283,8 +335,9 @@ The constraints have three modes, chosen by ``SIGNOFF_MODE``. Sign-off runs ``fu
 ``scan_en`` at 0 and 1 by case analysis. The flow sets ``flow`` (an unset variable also gives it), which is ``func`` with
 ``scan_en`` left free. Repair then buffers the ``scan_en`` net, and the shift paths from each flop to the scan input of the
 next are timed at the core period and get hold repair. Because ``scan_en`` changes only while the clocks stand still
-between shift and capture, the flow bounds it with ``set_max_delay`` of 25.0, half the shift period, into the registers of
-both clocks.
+between shift and capture, the flow bounds it with ``set_max_delay`` of 50.0 ns, one shift period, into the registers of
+both clocks. OpenSTA counts the port's input delay of 25.0 ns into that path, so the partition keeps the other half of
+the period for its ``scan_en`` tree.
 
 Crossings
 ---------
@@ -331,6 +384,48 @@ ends on a first stage. Each ``scan_out`` is moved from its tie cell in the RTL t
    * - 4
      - ``clk_ring``
      - 403
+
+Spare cells
+-----------
+
+Spare cells let a later metal-only change add or alter logic without new base layers. ``flow/common/spares.tcl`` places
+40 clusters after global placement, on an even grid of 10 columns by 4 rows about 100 um apart, each on a single row
+segment clear of blockages. A cluster has ten cells side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connections
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - ``LO`` ties every input of the cluster
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - input tied, output open
+   * - ``sky130_fd_sc_hd__nand2_1``
+     - 2
+     - inputs tied, output open
+   * - ``sky130_fd_sc_hd__nor2_1``
+     - 2
+     - inputs tied, output open
+   * - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+     - inputs and select tied, output open
+   * - ``sky130_fd_sc_hd__buf_4``
+     - 1
+     - input tied, output open
+   * - ``sky130_fd_sc_hd__dfxtp_1``
+     - 1
+     - ``D`` tied, ``CLK`` on ``clk_core``, ``Q`` open
+
+That is 400 cells, about 2% of the partition's placed cells. They are named ``spare_<cluster>_<kind>`` (for example
+``spare_17_nand_0``). Every spare but the flops is set dont_touch after the supplies are connected, so that repair,
+buffering and removal leave them alone. The flops stay free, because the clock tree builder stops on a dont_touch flop,
+and they join the ``clk_core`` tree like any register. The spare flop has no scan input, so the scan stitch passes it by,
+and the scan checks of the project leave flops named ``spare_*`` out of their count. A spare flop's ``D`` is constant, so
+it starts and ends no timed path.
 
 Timing views
 ------------

@@ -143,6 +143,29 @@ port-0 pins. The east column's port-1 pins face the east strip, where the scanne
 The write channel (y = 966.80 to 1,033.26) lines up with the trunk channel between ``u_part1`` and ``u_part2``, so the
 clock trunk can run on from the logic channel across the SRAM block to the east strip at mid-height.
 
+Hit words
+---------
+
+Each FIFO's write control checks the room for a group at its marker. The room is counted from the read pointer that
+the FIFO's scanner keeps, and the scanner reads the write pointer back, so the placer puts the room check, the
+pointers and the write address in the east strip beside the scanners. A hit word leaves its partition on the east edge
+of the partition column, 1.7 to 1.9 mm west of the check, and the word bits that take the check's result (loss marker,
+hit count and dropped flag, ``write_data[6:0]``) must also reach the SRAM data pins of both banks.
+
+In release 1.0 (run R5) the hit word went from the partition pin east to the room check and back west to word registers
+that the placer had left beside the partition, 8.72 ns of wire and gates within one cycle. Holding the whole write
+control in the logic channel instead moved the crossing to the pointer paths into the scanners and overflowed the
+write channel (runs T18 and T18b, run record Release 1.1 closure), and moving only the seven word registers to the
+check still left a single crossing plus the check and the pointer increment, about 9.9 ns of the cycle (run T18c).
+
+The top therefore registers each partition's ``hit_valid`` and ``hit_data`` beside the partition pins (``hit_valid_pin``
+and ``hit_data_pin`` in ``tpg_top.sv``), and the write control works on the registered word one cycle later. After
+global placement ``flow/top/write_control.tcl`` moves these registers, with the reset gate ahead of ``hit_valid_pin``,
+10 um east of their pins. The path from a partition pin is then a wire of about 10 um into a register. The hit word
+still crosses the SRAM block to the room check and back to the word registers, but in the next cycle and from a top
+register, so it is a path of the top's own logic with a whole cycle. The extra register adds one cycle between a partition and its FIFO, which the completion bound D of 32
+crossings absorbs (9 cycles of margin), and changes neither the trigger-primitive latency nor the readout.
+
 Keep-outs
 ---------
 
@@ -264,8 +287,8 @@ off, because the placer's congestion model counts the macros' met1 to met4 as fu
 T6 it inflated cells over 14 rounds, the wirelength ended 61% up and the worst path at -11 ns after the tree. Without it,
 run T7 converged at an overflow of 0.10, setup was +0.82 ns after placement and global routing had no overflow.
 
-After global placement the flow moves two kinds of cells to fixed places before legalization. Every port buffer goes
-beside its pin, because the repair never buffers a port's own net, and a pass-through ``scan_out`` buffer left near its
+After global placement the flow moves three kinds of cells to fixed places before legalization. The hit word registers
+go beside their partition pins (section Hit words). Every port buffer goes beside its pin, because the repair never buffers a port's own net, and a pass-through ``scan_out`` buffer left near its
 partition drove the 2 mm wire to the east edge itself (2.9 ns of slew in run T7). Every register that captures an SRAM
 ``dout1`` bit, with any buffer ahead of it, goes 8 um into the read channel beside its pin, because the half-cycle read
 must also cover the 3 ns of the simulation model, and with the registers where the placer put them ``u_fifo3_bank0``
@@ -274,13 +297,29 @@ missed that by 0.87 ns in run T7.
 Scan chains
 -----------
 
-The top's own 1,972 flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
+The top's own 2,100 flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
 twin after the floorplan and stitches the chains by location after global placement (``flow/common``). Chains 0 to 3 hold
 the ``clk_core`` flops, 488 to 490 each, and chain 4 the 18 ``clk_ring`` flops of the top's ring node and reset
 synchronizers. The two stages of every synchronizer stay next to each other, so chain 4 ends on the second stage of the
 ring node's acknowledge synchronizer. Chains 5 to 24 run through the partitions only, from ``scan_in[5k+5+i]`` to
 ``u_part{k}`` chain i and out to ``scan_out[5k+5+i]``. Every scan port of the top's own chains gets a buffer of its
 own beside its pin after the stitch, with the port kept on its own net.
+
+Spare cells
+-----------
+
+The top carries 34 spare clusters of the same ten cells as the partition's (Partition floorplan, section Spare cells), 340
+cells or about 2% of the top's own placed cells. ``flow/common/spares.tcl`` places them after global placement on an
+even grid over the rows that are free of macros, partitions and blockages, keeping only grid points within a 100 um bin
+of a register of the top. On the release layout that gave a pitch of 187 um, with 16 clusters in the logic channel and
+18 in the east strip, where the hit registers, the tree arbiter, the write control, the scanners and the matcher are.
+The channels between the SRAM rows and between the partitions are narrower than the grid and get none.
+
+The spare flops are taken off ``clk_core`` before the tree is built, like the SRAM clock pins, and each is hung on its
+nearest leaf of the register tree afterwards. Left on ``clk_core``, they made the tree builder add about 20 leaves of
+their own, and the tree came out up to 1.2 ns later at global route (runs T18c and T19). Clusters far from every
+register needed clock wires of up to 709 um and arrived 0.6 ns after the other leaves (run T20), which is why the grid
+keeps to places near registers.
 
 Clock tree
 ----------

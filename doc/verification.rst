@@ -93,8 +93,8 @@ These checks run in every run, from the first edge after the core reset has acte
 * Room after a flush: a group may be lost for lack of room only when the words that FIFO ``k`` can hold at its marker,
   counted as under Flush window, plus its hit words plus two exceed 1,024, and a crossing behind it may then be flagged
   lost. Any other lost bit after a flush fails, except the ones the flush itself sets. The largest count that a requested
-  group reached is printed at the end of each run with a flush (1,020 words in ``backpressure``, 884 in ``l0_edges``), so
-  no loss for lack of room is accepted after a flush in these runs.
+  group reached is printed at the end of each run with a flush (1,018 words in ``backpressure``, 884 in ``l0_edges``, in
+  the runs of ``scripts/run_bench.sh``), so no loss for lack of room is accepted after a flush in these runs.
 * Outputs held in reset: ``tp_valid``, ``rd_valid`` and ``l0_ready`` low from the cycle after E0 up to E3, and
   ``l0_ready`` high in the cycle after E3.
 * The ring: every bit that leaves on ``ring_out`` while shifting is compared with the bit shifted in earlier, so each
@@ -107,8 +107,9 @@ Flush window
 
 The matcher sets its flush register at the flush edge F, the last of the ``2 * max_latency + 1`` stalled edges, and the
 register acts at edge F+1. At that edge every read pointer moves to its write pointer, which counts the words written up
-to edge F, and every scanner enters a loss range. The FIFO write control takes ``hit_data`` at every edge, so a group of
-partition ``k`` fares as follows by the edge ``m`` that takes its marker.
+to edge F, and every scanner enters a loss range. The FIFO write control takes each word at the edge after the one that
+put it on the partition's ``hit_data``, since the top registers the word beside the partition first, so a group of
+partition ``k`` fares as follows by the edge ``m`` at which the write control takes its marker.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,9 @@ markers were taken at edges F+1 to ``m-1``, less the groups older than any serve
 ``rd_data`` before cycle ``m-1``, because the scanner has passed them. The room register lags the read pointer by one
 cycle.
 
-The flush in the cycles of four partition markers in ``backpressure`` has markers at F-4 to F+2. Its three requests came
-out as the rule demands.
+In ``backpressure``, the write controls take the markers of the flush in the cycles of four partition markers at edges
+F-3 to F+3, because the phase of that run moves crossing c0 from F-18 to F-17. The run prints these edges, and with
+``+trace_readout`` it also prints the three headers below. The three requests came out as the rule demands.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +155,26 @@ out as the rule demands.
    * - c0-4
      - lost (older group)
      - lost (older group)
-     - lost, marker at F-4
+     - lost, marker taken at F-3
      - lost (older group)
      - ``a5400f02``, lost 1111, flushed
    * - c0-2
      - lost (older group)
-     - lost, marker at F-2
-     - lost, marker at F-1
-     - lost, marker at F-2
+     - lost, marker taken at F-1
+     - lost, marker taken at F
+     - lost, marker taken at F-1
      - ``a5480f00``, lost 1111
    * - c0
-     - lost, marker at F
-     - served, marker at F+1
+     - served, marker taken at F+1
+     - served, marker taken at F+2
      - lost (group of c0-2)
-     - served, marker at F+2
-     - ``a5502500``, lost 0101, 2 hit words
+     - served, marker taken at F+3
+     - ``a5503400``, lost 0100, 3 hit words
 
-``BENCH_RTL_PATCH=tests/cases/bench_marker_after_flush_dropped.patch``, which drops a marker taken at edge F+1, fails
-``backpressure`` on the request for c0 (FIFO 1 flagged lost where it cannot have lost). The bench before this change
-accepted that request and caught the copy only on a later request.
+``BENCH_RTL_PATCH=tests/cases/bench_marker_after_flush_dropped.patch``, which drops a marker taken at edge F+1, still
+applies to this RTL. It fails ``backpressure`` on the request for c0, crossing 1194, because FIFO 0 flags it lost where
+it cannot have lost, and on a later request, crossing 1243, for the same reason. The bench before this change accepted
+that request and caught the copy only on a later request.
 
 Header wait
 ~~~~~~~~~~~
@@ -413,10 +416,19 @@ Coverage
 --------
 
 ``signoff run signoff/tpg_partition.toml --only coverage`` and the same for the top measure line and branch coverage of
-the RTL over the eight runs of the top bench. Both levels reach 100% of lines and branches. The one branch that the runs
-had missed at the top, the room of a FIFO reloaded at a flush in a cycle with a write, needs a marker on ``hit_data`` in
-the cycle after the flush edge; the flush in the cycles of four partition markers in ``backpressure`` reaches it. The
-coverage run record gives the figures before and after.
+the RTL over the runs of the top bench. The partition reaches every line and branch. The top reaches every line and 263
+of its 264 branches with the release 1.1 RTL. The branch not taken is the floor of the retirement latency in the request
+queue (``request_queue.sv``, line 268, ``RETIRE_MINIMUM`` taken when the maximum latency is below it). It cannot be
+reached from the top's ports, because ``tpg_top`` already raises a configured maximum latency below D to D before it
+reaches the queue: ``low_latency`` configures 10 crossings, and the queue sees 32. The run checks requests at ages 10, 11,
+20, D and D+1 and, with the model taking the larger of the setting and D, the retirement of groups behind a header. A
+copy of the RTL without the top's floor fails ``low_latency`` (16 errors, the first a request of age 11 flagged
+retired), as do copies that retire 8 crossings late (header after 95 cycles against a bound of 82) or early (hit count 0
+where 4 were expected); a copy without the queue's own floor passes, as it must. The sign-off's bar is 90% of branches,
+so the check passes, and the unreachable branch is listed as open. The branch that the runs had missed at the top before, the room of a FIFO reloaded at a flush in a cycle with a write, needs a marker that the write
+control takes at the edge after the flush edge, which is a marker on the partition's ``hit_data`` in the cycle that ends
+at the flush edge. The flush in the cycles of four partition markers in ``backpressure`` reaches it. The coverage run
+record gives the figures before and after.
 
 Mutants
 -------
@@ -445,7 +457,7 @@ The expected chains are taken from the netlist itself. ``scripts/sim/scan_shift.
 through buffers, inverters and the ``SCD`` pin of each scan flop, and at the top through the scan pins of each partition
 instance into the partition's netlist, until it reaches an input port. A chain is traced when that port is
 ``scan_in[i]``, and the number of flops on the way is its length. Every scan flop must sit on exactly one chain, and no
-flop may lack scan.
+flop may lack scan except the spare flops (``spare_*``), which are left off the chains on purpose.
 
 The testbench ``tb/scan/scan_shift_tb.sv`` then holds ``scan_en`` high, both resets released and every other input low,
 drives both clocks at 50 ns in phase, and shifts a pseudo-random pattern into all traced chains at once. Every flop

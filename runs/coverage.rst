@@ -18,8 +18,10 @@ The first pass missed one branch at the top:
    rtl/top/hit_fifo_write.sv:96  hit_fifo_write  cond_then  room <= write_word ? 11'd1023 : 11'd1024;
 
 The branch reloads a FIFO's room at a flush in a cycle in which the write control also takes a word. Only a marker can
-be written then, because a flush cuts off the hit words of the group in progress, so the branch needs a partition
-marker in the cycle after the flush edge. No run placed one there: the flushes came with light or no traffic.
+be written then, because a flush cuts off the hit words of the group in progress, so the branch needs a marker that
+the write control takes at the edge after the flush edge. The top registers each hit word beside its partition, so that
+marker is on the partition's ``hit_data`` in the cycle that ends at the flush edge. No run placed one there: the flushes
+came with light or no traffic.
 
 ``backpressure`` now stalls a response up to a flush that the bench predicts to the edge, and steps single strips in all
 four partitions so that their markers reach ``hit_data`` from one cycle before the flush edge to two cycles after it.
@@ -46,6 +48,19 @@ flagged lost, and the ones after it were read out whole.
      - 259 of 260
      - 626 of 626
      - 260 of 260
+
+With the release 1.1 RTL (hit word registers beside the partitions) and the bench of that release, the top's run
+gave 633 of 633 lines and 263 of 264 branches. The branch not reached is the retirement latency's floor:
+
+.. code-block:: text
+
+   rtl/top/request_queue.sv:268  request_queue  cond_then  assign retire_latency = (max_latency < RETIRE_MINIMUM) ? RETIRE_MINIMUM : max_latency;
+
+It came in with the latency floor after the runs above. It cannot be reached from the top's ports: ``tpg_top`` raises a
+configured maximum latency below D to D before the request queue sees it, so the queue's own floor at 31 never acts.
+``low_latency``, which configures 10 crossings, now also checks requests at ages 10 and 11 and the retirement of groups
+behind a header, and fails on copies of the RTL without the top's floor or with retirement 8 crossings late or early
+(verification chapter, section Coverage). The branch is listed as open.
 
 Bench changes in the same round
 -------------------------------

@@ -315,3 +315,53 @@ Table of runs
      - 0
      - 250,792 / 172,886 (top's own cells)
      - top closure, release
+   * - T18
+     - top
+     - global route (stopped: 9,320 congestion violations after 20 extra iterations)
+     - not read
+     - not read
+     - not read
+     - overflow
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - T18b
+     - top
+     - global route (stopped: GRT-0183, then GRT-0232 after the antenna repair)
+     - -1.88
+     - not read
+     - not read
+     - 0 before the repair
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - T18c
+     - top
+     - global route
+     - +0.35
+     - 0
+     - +0.42
+     - 0
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - P9
+     - partition
+     - detailed routing (stopped, replaced by P10)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - P10
+     - partition
+     - GDS, sign-off: every check but ``sdc`` (port names), which passed on its own afterwards
+     - +0.38
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 255,003
+     - release 1.1 closure

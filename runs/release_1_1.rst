@@ -1,0 +1,145 @@
+Release 1.1 closure
+===================
+
+Release 1.0 signed both levels off, but in its build (run R5) the routed top used more of three partition port groups
+than the partition was signed off against, and hold budgets were not compared. These runs find the cause of each miss,
+re-derive the budgets from the routed top (Partition floorplan, section Port budgets), and rebuild both levels with the
+spare cells of release 1.1.
+
+Hit words in R5
+---------------
+
+R5's worst hit word ran from ``u_part1/hit_data[4]`` to ``u_fifo1_write.write_data[6]``, with 1.319 ns of top slack at
+ss. The partition's own part, from its clock pin to the pin, was 1.133 ns; the top's part was 8.72 ns, which is 9.659 ns
+of the period once setup, skew and uncertainty are counted, against the budget of 8.0 ns. The path went east across the
+SRAM block to the room check and back west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Delay (ns)
+   * - pin to the count comparison, three buffers
+     - 1,028 to 2,006
+     - 1.22
+   * - comparison (nand2, xor2)
+     - 2,006
+     - 0.94
+   * - wire to the room check, four buffers
+     - 2,006 to 2,843
+     - 1.56
+   * - room check and ``loss_marker`` (or2 to nor2, fanout 11)
+     - 2,843 to 2,933
+     - 2.92
+   * - wire back to the word registers, an inverter and four buffers
+     - 2,933 to 1,144
+     - 1.65
+   * - last gates and the register
+     - 1,144 to 1,174
+     - 0.44
+
+The room registers, the in-loss and accept registers, the pointers and the write address sat at x = 2,700 to 2,900 um,
+beside the scanners that read the pointers, while 28 of the 32 word registers stayed beside the partition. The bank-1
+macros played no part.
+
+T18: the write control moved into the logic channel after global placement
+---------------------------------------------------------------------------
+
+T18 took R5's floorplan and placed every register of each write control but the visible pointer (67 per FIFO) and the
+183 gates that feed them alone into a box of the logic channel beside its partition, after global placement. The
+repair then buffered 942 nets with 1,663 buffers, against 598 and 831 in R5, because the write control's neighbors
+stayed where the placer had put them for the old places. Global routing did not converge:
+
+.. code-block:: text
+
+   congestion-5.rpt    14,569 violations      (R5: 171)
+   congestion-20.rpt    9,320 violations      (R5: converged after 14 extra iterations)
+
+T18 was stopped at the 25th extra iteration.
+
+T18b: the write control held in the logic channel through global placement
+--------------------------------------------------------------------------
+
+T18b held the same cells in the box while the placer placed everything else around them. The repair then stayed at R5's
+level (868 buffers in 611 nets), but global routing overflowed along the write channel, where the root wire of
+``clk_core_top`` runs with its non-default rule, and stopped with ``GRT-0183`` (heap underflow) on ``clk_ring_top``.
+With the rule taken off the two root nets it converged, but the pointers that the scanners read now crossed the SRAM
+block, and the repair ended at -1.876 ns on ``u_fifo2_scanner.loss_range``. The antenna repair's diodes then stopped
+global routing with ``GRT-0232``. The room check cannot leave the pointers, and the pointers cannot leave the scanners.
+
+T18c: the word registers moved to the room check
+------------------------------------------------
+
+T18c left the write control where the placer put it and moved ``write_data[6:0]`` of each FIFO, the bits that take the
+room check's result, with the 12 gates that feed them alone, to the room check after global placement. Global routing
+converged with no overflow, and the flow's own timing at global route was +0.35 ns setup and +0.42 ns hold. The worst
+hit word then ended at ``u_fifo1_write.write_pointer[10]``, through the count comparison and the pointer increment, with
+1.12 ns of slack. That still uses about 9.9 ns of the period, because the word must cross the SRAM block to the room
+check within its cycle. No placement keeps both the room check with the pointers and the hit word short, so the top
+registers the hit word beside the partition (Top floorplan, section Hit words).
+
+P10: the partition on the new budgets
+-------------------------------------
+
+P10 built the partition with the budgets re-derived from R5, the hold delay gates ahead of output port buffers up to
+the flow's hold margin, and 40 spare clusters. P9, the same without the spares, was stopped in detailed routing.
+Its sign-off run passed every check but ``sdc``, whose port-budget entries named scan ports with ``?`` for the
+brackets; sign-off takes ``*`` as its only wildcard, and ``--only sdc`` passed with the names written out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5
+     - P10
+   * - setup slack (ns)
+     - +0.505
+     - +0.383
+   * - hold slack (ns)
+     - +0.002
+     - +0.108
+   * - hold buffers at the clock tree step
+     - 550
+     - 692
+   * - cell area (um2)
+     - 250,792
+     - 255,003
+   * - power (mW)
+     - 27.05
+     - 27.49
+   * - clock slew at tt (ps)
+     - 99.95
+     - 94.29
+
+T19: the hit word registered beside the partition
+-------------------------------------------------
+
+T19 ran the top from synthesis with the RTL change that T18c called for: each partition's ``hit_valid`` and
+``hit_data`` are registered beside the partition pins (``hit_valid_pin``, ``hit_data_pin``), 128 registers in all, and
+the write control takes the registered word one edge later. The bench was brought to the new timing, kept every figure
+(11 cycles, 1.0 word per cycle, 1,084 and 815 cycles to the header), and fails on the RTL without the register. T19 also
+kept T18c's word registers at the room check, P10's views and the top's spare clusters.
+
+Global routing converged (congestion-5 had 1,368 violations, congestion-10 51), but the clock tree came out late. At the
+clock tree step the sinks spread from 4.29 to 4.79 ns; at global route the top's flops reached 6.74 ns and the SRAM pins
+of bank 1 in rows 2 and 3 6.49 ns, so the leaf padding lifted every leaf to 6.19 and then 6.71 ns, and global route ended
+at 6.23 to 7.42 ns, well past the 6.0 ns insertion limit. The tree builder had made 193 leaves against R5's 154, about
+20 of them for the spare flops spread over the free rows, and the upper levels of the tree in the write channel were
+0.2 to 0.3 ns slower each. T18c, with the same spares on R5's RTL, had shown the same drift (leaves padded to 5.65 ns
+against R5's 5.29, and 5.35 to 6.88 ns at the end of global route). T19 was stopped in detailed routing.
+
+T20: the spare flops hung on the tree after it is built
+-------------------------------------------------------
+
+T20 dropped T18c's move of the word registers, which the register stage made unnecessary, and took the top's spare flops
+off ``clk_core`` before the clock tree step, like the SRAM clock pins, to hang each on its nearest leaf afterwards. The
+tree then came out with 183 leaves, the sinks at the clock tree step spread from 4.29 to 4.69 ns, and global route found
+no setup violation after repair and no hold violation left. But 13 spare flops stood 258 to 709 um from their nearest
+leaf buffer, in clusters far from every register, and each got a clock buffer of its own at global route
+(``clock_far_*``). Those leaves arrived at 6.16 to 6.33 ns, 0.6 ns after the padded leaves at 5.72 ns, so the
+sinks spread 1.0 ns at the end of global route. T20 was stopped in detailed routing.
+
+The spare clusters of the top therefore keep to places within about 100 to 200 um of a register: the grid of cluster
+sites is kept only where a 100 um bin around the site holds a register of the top. On T20's placement that gave 34 sites
+at a pitch of 187 um, 16 in the logic channel and 18 in the east strip.
