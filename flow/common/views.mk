@@ -264,7 +264,8 @@ partition-budgets-fails:
 		status=$$?; cat $(VIEWS_BUDGETS)/faulty/missing.log; test $$status -ne 0
 	grep -q '^FAIL  REPORT_BUDGET_SDC names no file' $(VIEWS_BUDGETS)/faulty/missing.log
 	mkdir -p $(VIEWS_BUDGETS)/faulty/table
-	cp $(VIEWS_BUDGETS)/partition_budgets_*_*.csv $(VIEWS_BUDGETS)/partition_budgets_*_*.log $(VIEWS_BUDGETS)/faulty/table/
+	cp $(VIEWS_OUT)/reports/budgets/partition_budgets_*_*.csv $(VIEWS_OUT)/reports/budgets/partition_budgets_*_*.log \
+		$(VIEWS_BUDGETS)/faulty/table/
 	rm $(VIEWS_BUDGETS)/faulty/table/partition_budgets_shift_ff.csv
 	python3 $(VIEWS_ROOT)/scripts/budget_table.py $(VIEWS_BUDGETS)/faulty/table > $(VIEWS_BUDGETS)/faulty/table.log; \
 		status=$$?; cat $(VIEWS_BUDGETS)/faulty/table.log; test $$status -ne 0
