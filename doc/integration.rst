@@ -7,8 +7,9 @@ met5 and contains four instances of the hardened partition ``tpg_partition`` (``
 This guide gives what you need to place it, connect its clocks, resets, test and supplies, and time it in the chip.
 
 Every figure here comes from run R5, one ``make signoff`` on a clean clone of commit 863ab5c that built both levels,
-the databases from which the hand-off views of release 1.0 were written. What is still open is listed under Open items, and figures
-that rest on the SRAM's typical-only Liberty view are marked as estimates.
+the databases from which the hand-off views of release 1.0 were written, except the section Partition budgets, whose
+figures come from run R6 (the present design, see Open items). What is still open is listed under Open items, and
+figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Placing the block
 -----------------
@@ -136,11 +137,17 @@ read capture registers (4.771 ns). The regions, each SRAM pin and the clock gate
 group, and in ``reports/clock`` of the views. The README's 0.598 ns at ss comes from the same databases with the flow's
 single extraction.
 
-For the chip's clock tree, take the latency from the timing model. Its largest ``clk_core`` clock tree path of the
-rising edge is 5.250 ns at ss, 2.975 ns at tt and 1.958 ns at ff, with the 5% derate of the constraints. Its smallest
-counts the partitions' clock pins as sinks (2.603 ns at ss), so take the earliest flop from the table above. The model's
-``clk_ring`` paths are not usable, because write_timing_model gave a minimum above the maximum (2.524 and 1.566 ns at
-ss), so take ``clk_ring`` from the table above too.
+For the chip's clock tree, take the latency from the table above, not from the timing models. The models' clock tree
+paths are wrong wherever a partition pin is the earliest or latest sink of a clock, and this is listed as open with the
+reason "tool: write_timing_model drops a macro sink's own clock tree path". The model writer picks the earliest and the
+latest sink of each clock pin by their whole latency, the partition's internal tree (its model's clock tree path)
+included, but writes only the delay up to that sink. In R5's models the ``clk_ring`` maximum of the rising edge is 1.566
+ns at ss, the arrival at ``u_part1/clk_ring``, while the partition's flops behind it arrive at 3.874 ns, and the
+``clk_core`` paths of the falling edge are inverted alike at every corner. The views check stands in for the models'
+tree paths: for every top model and clock pin it measures the earliest and latest arrival over the top's register and
+macro clock pins under the conditions the model is written in, with a partition pin's own tree path added, passes a
+value within 10% of the measure, reports the values that the defect explains as ``LISTED`` with that reason, and fails
+any other deviation. The models carry no derates (see Views).
 
 Resets
 ------
@@ -169,7 +176,8 @@ every port around each reset are given in Cukai-TPG interface, section Resets.
 Scan and test mode
 ------------------
 
-Every flop is on one of 25 scan chains, each within one clock and one level. Raise ``scan_en`` to shift, run both clocks
+Every functional flop is on one of 25 scan chains, each within one clock and one level. The spare flops
+(``spare_*``) are not. Raise ``scan_en`` to shift, run both clocks
 at 50 ns and use the ``shift`` constraints. ``scan_en`` is also the test enable of every clock gate, so the gated banks
 shift with it. Hold ``scan_en`` low in functional operation.
 
@@ -258,100 +266,155 @@ comes from its own run, whose figures R5 repeated.
 Partition budgets
 -----------------
 
-Each partition was signed off against port budgets derived from the top floorplan for the worst of its four placed
-contexts (Partition floorplan, section Port budgets). They stand in ``constraints/tpg_partition.sdc``, which the views
-keep as ``partition/tpg_partition.sdc``, and the same figures in the partition's sign-off configuration. The table
-compares them with what the routed top asks of each port group, measured by ``make partition-budgets`` in OpenSTA on the
-flat netlists of both levels with their ss parasitics, in ``func`` with the 5% derates, on the hand-off views of R5. For an input the figure is the latest arrival at the cells behind the partition pin, less the clock arrival at the
-partition's reference register. For an output it is the period, plus that clock arrival, less the setup uncertainty and
-the required time at the last cell inside the partition on the worst path out. Each is the worst over the four
-partitions, and because it is taken at the cell behind the pin it counts the partition's own wire to the pin against the
-top.
+Each partition is signed off against port budgets for the worst of its four placed contexts, derived from the routed
+top of release 1.0 and the partition's own slack (Partition floorplan, section Port budgets). They stand in
+``constraints/tpg_partition.sdc``, which the views keep as ``partition/tpg_partition.sdc``, and the same figures in the
+partition's sign-off configuration. The table compares them with what the routed top asks of each port group, measured
+by ``make partition-budgets`` in OpenSTA on the flat netlists of both levels with the parasitics of each corner and the
+5% derates, on the hand-off views of run R6, in ``func`` and in ``shift``. Each figure is the worst over the four
+partitions and both modes.
 
-.. list-table:: Partition budgets against the top at ss, run R5
+For setup, at ss, an input's figure is the latest arrival at the cells behind the partition pin, less the clock
+arrival at the partition's reference register, and an output's is the period, plus that clock arrival, less the setup
+uncertainty and the required time at the last cell inside the partition on the worst path out. The margin is the
+maximum budget less the figure. For hold, at ff, an input's figure is the earliest arrival behind the pin less the
+earliest clock arrival at the reference register, and an output's is that clock arrival, plus the hold uncertainty, less
+the earliest time at which the top's hold check lets the last cell inside the partition change. The margin is the
+figure less the minimum budget. Because each figure is taken at the cell behind the pin, it counts the partition's own
+wire to the pin against the top.
+
+.. list-table:: Partition budgets against the routed top, run R6 (generated by scripts/budget_table.py)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget (ns)
-     - Top (ns)
+     - Max (ns)
+     - Top, ss (ns)
      - Margin (ns)
-   * - ``sample_data``, ``scan_in[3:0]`` in
+     - Min (ns)
+     - Top, ff (ns)
+     - Margin (ns)
+   * - ``nbr_hi_in`` ``nbr_lo_in`` in
      - ``clk_core``
-     - 5.5
-     - 5.309
-     - +0.191
-   * - ``sample_bcr``, ``scan_en`` in
-     - ``clk_core``
-     - 6.1
-     - 6.394
-     - -0.294
-   * - ``scan_in[4]`` in
-     - ``clk_ring``
-     - 5.5
-     - 6.473
-     - -0.973
-   * - ``nbr_lo_in``, ``nbr_hi_in`` in
-     - ``clk_core``
-     - 3.1
-     - 1.577
-     - +1.523
-   * - ``nbr_lo_out``, ``nbr_hi_out`` out
-     - ``clk_core``
-     - 10.0
-     - 3.799
-     - +6.201
+     - 3.10
+     - 1.734
+     - +1.366
+     - -0.35
+     - 0.324
+     - +0.674
    * - ``rst_core_n`` in
      - ``clk_core``
-     - 2.5
-     - 2.304
-     - +0.196
-   * - ``cand_*``, ``hit_*`` out
+     - 3.70
+     - 2.555
+     - +1.145
+     - 0.00
+     - 0.504
+     - +0.504
+   * - ``sample_bcr`` in
      - ``clk_core``
-     - 8.0
-     - 9.659
-     - -1.659
+     - 8.20
+     - 6.328
+     - +1.872
+     - 0.00
+     - 0.271
+     - +0.271
+   * - ``sample_data[159:0]`` ``scan_in[3:0]`` in
+     - ``clk_core``
+     - 7.50
+     - 5.323
+     - +2.177
+     - -0.15
+     - 0.071
+     - +0.221
+   * - ``scan_en`` in
+     - ``clk_core``
+     - 25.00
+     - 6.002
+     - +18.998
+     - 0.00
+     - 0.177
+     - +0.177
+   * - ``ring_in`` ``rst_ring_n`` in
+     - ``clk_ring``
+     - 25.00
+     - 3.529
+     - +21.471
+     - -0.35
+     - 0.279
+     - +0.629
+   * - ``ring_shift`` ``ring_update`` in
+     - ``clk_ring``
+     - 29.00
+     - 28.479
+     - +0.521
+     - 0.00
+     - 0.269
+     - +0.269
+   * - ``scan_in[4]`` in
+     - ``clk_ring``
+     - 25.00
+     - 6.487
+     - +18.513
+     - 0.00
+     - 0.405
+     - +0.405
+   * - ``cand_strip[15:0]`` ``cand_valid[3:0]`` ``hit_data[31:0]`` ``hit_valid`` out
+     - ``clk_core``
+     - 8.00
+     - 3.625
+     - +4.375
+     - -0.35
+     - -0.198
+     - +0.152
+   * - ``nbr_hi_out`` ``nbr_lo_out`` out
+     - ``clk_core``
+     - 10.00
+     - 3.784
+     - +6.216
+     - 0.10
+     - 0.560
+     - +0.460
    * - ``scan_out[3:0]`` out
      - ``clk_core``
-     - 9.5
-     - 8.777
-     - +0.723
-   * - ``scan_out[4]`` out
-     - ``clk_ring``
-     - 9.5
-     - 9.246
-     - +0.254
-   * - ``ring_in``, ``rst_ring_n`` in
-     - ``clk_ring``
-     - 25.0
-     - 3.668
-     - +21.332
-   * - ``ring_shift``, ``ring_update`` in
-     - ``clk_ring``
-     - 29.0
-     - 28.434
-     - +0.566
-   * - ``ring_out`` out
-     - ``clk_ring``
-     - 29.0
-     - 27.555
-     - +1.445
+     - 9.50
+     - 8.670
+     - +0.830
+     - 0.00
+     - 0.739
+     - +0.739
    * - ``ring_busy`` out
      - ``clk_ring``
-     - 29.5
-     - 29.397
-     - +0.103
+     - 38.40
+     - 28.532
+     - +9.868
+     - -0.20
+     - 0.774
+     - +0.974
+   * - ``ring_out`` out
+     - ``clk_ring``
+     - 29.00
+     - 28.010
+     - +0.990
+     - 0.00
+     - 0.791
+     - +0.791
+   * - ``scan_out[4]`` out
+     - ``clk_ring``
+     - 25.00
+     - 8.978
+     - +16.022
+     - 0.00
+     - 0.732
+     - +0.732
 
-A negative margin means that the top uses more than it left to the partition, and the path then rests on the partition's
-own slack, which flat timing covers. Three groups miss. The hit words miss by 1.659 ns, because the top's path from the
-partition pin to the FIFO write registers is longer than the 8.0 ns that the budget left it; the partition keeps 3.1 ns
-of slack on that path, and flat setup over both levels is +1.267 ns at ss. The ring chain's scan ports run on
-``clk_ring`` at 50 ns and ``scan_in[4]`` is timed in ``shift`` only, so that path keeps over 40 ns. ``scan_en`` is
-constant in both modes and changes only while the clocks stand still, so its figure, taken with the case analysis
-lifted, is for information. Hold budgets are not compared. Pins with no path (``hit_data[0]``, which the partition holds at 0, the tied
+Every margin is positive, the smallest +0.152 ns (hold of the hit words). A negative margin would mean that the top
+uses more than it left to the partition. ``scan_en`` is held constant in both
+sign-off modes and changes only while the clocks stand still, so its figure is taken with the case analysis lifted and
+its budget is the flow's bound on it. Pins with no path (``hit_data[0]``, which the partition holds at 0, the tied
 ``u_part0.nbr_lo_in`` and ``u_part3.nbr_hi_in``, and the unused ``u_part0.nbr_lo_out`` and ``u_part3.nbr_hi_out``) are
-left out and listed in the report. ``make partition-budgets`` runs on the views that ``make views`` wrote, and
-``make partition-budgets-fails`` shows it failing on a ``sample_data`` budget cut to 1 ns and on a missing budget file.
+left out and listed in the report. ``make partition-budgets`` runs on the views that ``make views`` wrote, and ``make
+partition-budgets-fails`` shows it failing on a ``sample_data`` setup budget cut to 1 ns, on a ``sample_data``
+minimum budget raised to 2 ns, on a missing budget file, and, for the table, on a missing session.
 
 Views
 -----
@@ -429,9 +492,9 @@ These limits of the views stand:
 * The partition's Liberty views are written from a copy of its SDC with a driving cell on the data inputs only and a
   transition on the clock ports, so their ``clk_core`` clock tree path at ss (2.084 to 2.339 ns) matches the flat
   latency behind the partition pin (2.139 to 2.375 ns nominal in the clock report of the views).
-* The timing models carry the 5% derates of the constraints in their arcs, as the partition's do, so do not derate them
-  again. The SRAM has a typical view only, derated by 10% in the constraints, so every SRAM arc in the top's models at
-  ss and ff is an estimate.
+* The timing models carry no derates, because write_timing_model leaves out the 5% derates of the constraints, in the
+  partition's models as in the top's. Derate them as you derate your own cells. The SRAM has a typical view only, so
+  every SRAM arc in the top's models at ss and ff is an estimate.
 * The models cover ``func`` only. They list ``VDD`` and ``VSS`` as inputs without arcs, as write_timing_model writes
   them.
 * The written SDC names registers inside the block as reference pins and timing exceptions, so it serves the block's
@@ -440,14 +503,16 @@ These limits of the views stand:
 Open items
 ----------
 
-Both levels are signed off in R5, and ``signoff/pending`` is empty. These stand as found, outside that list:
+Release 1.0 (tag ``1.0``, run R5) is the last release: both levels are signed off there. The present design, built by
+run R6, signs the partition off but not the top, and ``signoff/pending`` is empty because nothing is waived. These
+stand as found:
 
-* The partition budgets that the top misses, listed under Partition budgets: met flat over both levels.
-* The partition's hold margin: +0.002 ns at ff in its sign-off run, -0.003 ns at ff in the views' own check, which
-  reads the partition alone with the kit's per-corner extraction and its written ``func`` constraints. Flat over both
-  levels, in the top's context, hold is +0.048 ns at ff at worst.
-* Clock slew at tt: 141.58 ps at worst against the 150 ps limit, at the ring node's gated registers
-  (``u_ring_node.settings[8]``); the read capture registers, 190.69 ps in R4, are below it since their leaves were
-  split in two.
-* The top's timing models: their smallest ``clk_core`` clock tree path is the partitions' clock pin, and their
-  ``clk_ring`` paths have a minimum above the maximum (see Clocks).
+* The top's sign-off in R6 fails four checks: one net over the antenna ratio on met1 (``net9338`` at
+  ``u_tree.level1_north_strip[8]``, ratio 1,293 against 400), hold at ff (-0.036 ns on eight scan shift paths inside
+  ``u_fifo3_scanner``), signal slew (eight pins behind antenna diodes on long wires along the write channel, up to 4.7
+  ns at ss against 1.0 ns) and the record (setup +1.020 ns against T21's +0.642 ns, outside the 0.249 ns window).
+* The top's timing models: write_timing_model drops a partition's own clock tree path where a partition pin is the
+  earliest or latest sink, listed with the reason "tool: write_timing_model drops a macro sink's own clock tree path"
+  (see Clocks). The views check stands in for the models' clock tree paths.
+* The request queue's own floor of the retirement latency cannot be reached from the ports, because the top raises the
+  setting to D first, so the top's coverage is 263 of 264 branches.

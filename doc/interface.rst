@@ -798,7 +798,7 @@ Partition ports
 
 ``tpg_partition`` is hardened once and placed four times, as ``u_part0`` (south) to ``u_part3`` (north). Partition ``k``
 holds strips ``16k`` to ``16k+15`` and takes ``sample_data[160k+159:160k]`` of the top. The pin edges of the partition and
-its budgets, which are derived from the top floorplan for the worst of its four placed contexts and are not locked, are
+its budgets, which are derived from the routed top for the worst of its four placed contexts and are not locked, are
 given in the floorplan chapter.
 
 .. list-table::

@@ -365,3 +365,43 @@ Table of runs
      - 0
      - 255,003
      - release 1.1 closure
+   * - T19
+     - top
+     - detailed routing (stopped: tree up to 7.42 ns at global route)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - T20
+     - top
+     - detailed routing (stopped: far spare flops 0.6 ns late)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - release 1.1 closure
+   * - T21
+     - top
+     - GDS, sign-off FAIL (clocks, electrical, levels, record)
+     - +0.64
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 180,363 (top's own cells)
+     - release 1.1 closure
+   * - R6
+     - both
+     - GDS, sign-off: partition PASS, top FAIL (antenna, slack, electrical, record)
+     - +0.38 / +1.02
+     - 0
+     - +0.108 / -0.036
+     - 0
+     - 0
+     - 255,003 / 180,436 (top's own cells)
+     - release 1.1 closure

@@ -143,3 +143,100 @@ sinks spread 1.0 ns at the end of global route. T20 was stopped in detailed rout
 The spare clusters of the top therefore keep to places within about 100 to 200 um of a register: the grid of cluster
 sites is kept only where a 100 um bin around the site holds a register of the top. On T20's placement that gave 34 sites
 at a pitch of 187 um, 16 in the logic channel and 18 in the east strip.
+
+T21: the top of the release flow
+--------------------------------
+
+T21 ran the top from global placement with the spare clusters kept near registers. The clock tree came out at 4.29 to
+4.75 ns at the clock tree step and 5.25 to 5.99 ns at the end of global route, with two far registers
+(``u_fifo2_write.write_addr[6]`` and ``[8]``, 627 and 470 um from their leaf) given a buffer of their own. Detailed
+routing ended with no violation, and the flow's final report gave +0.86 ns setup and no hold violation. The whole
+sign-off run on it failed four checks:
+
+.. code-block:: text
+
+   FAIL  clocks       fail slew/func/tt_025C_1v80: 260.79 ps (at most 150), u_core_reset_ring.stage1$_SDFF_PN1_/CLK; 24 of 2133 pins over
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 17 pins over; worst _10640_/B 1.354 ns (at most 1), ANTENNA_592/DIODE 1.354 ns (at most 1)
+   FAIL  levels       (the partition's own run, P10, had not passed sdc)
+   FAIL  record       cell area, setup slack, timed endpoints and wire length outside 2% of R5's rows
+
+The clk_ring leaf buffer beside the ring reset synchronizer at the west edge also drove ``u_core_reset_ring.stage1`` in
+the logic channel, 740 um away. Global route now gives every clk_ring register more than 250 um from its leaf buffer a
+clock buffer of its own, as it already did on the clk_core tree. The 17 slow pins lay behind antenna diodes that the
+repair added after the last ``repair_design``; ``SLEW_MARGIN`` went from 30 to 50, the margin at which such a top had
+passed before. The own checks on T21 passed but one: the four-state reset run could not compile the RTL, because
+Icarus does not take the assignment of the whole ``hit_data_pin`` array, which is now written per partition. Its views
+passed the views check, and the budget table over both levels passed with a smallest margin of +0.128 ns
+(``sample_bcr`` hold). The record rows of the top in ``runs/signoff.csv`` were taken from T21, and those of the
+partition from P10, for the release build.
+
+R6: ``make signoff`` on a clean clone of 96595df
+------------------------------------------------
+
+R6 ran ``make signoff`` once on a clean clone of commit 96595df from an empty build folder, 14 of its 15 steps passing
+(every own check among them) and the top's sign-off failing. The partition's database
+came out byte for byte as P10's. Its sign-off passed every check, and the top's failed four:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpg_partition: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   FAIL  antenna      fail nets: 1 nets break an antenna rule: net9338 on met1 at u_tree.level1_north_strip[8]$_DFF_P_/SCD (ratio 1293.02, at most 400.00)
+   FAIL  slack        fail hold/func/ff_n40C_1v95: -0.03564 ns (at least 0), u_fifo3_scanner.entries[2][2]$_DFFE_PP_/Q to u_fifo3_scanner.entries[2][19]$_DFFE_PP_/SCD; 8 of 5304 endpoints miss, by 0.168 ns in all
+   FAIL  electrical   fail slew/func/ss_100C_1v60: 8 pins over; worst place7986/A 4.703 ns (at most 1), ANTENNA_1684/DIODE 4.703 ns (at most 1)
+   FAIL  record       fail setup_slack_ns: 1.0202, recorded as 0.64194 (within 0.249)
+   SIGNOFF FAIL tpg_top (not signed off): 26 passed; failed: antenna, slack, electrical, record
+
+The slow pins lie on four nets of 0.7 mm along the write channel, each driven by a strong buffer (``buf_12`` or
+``buf_16``) into one buffer with an antenna diode beside it. The flow's own final report saw them too (``max slew
+violation count 8``, 3.51 ns worst), so they were routed long or on high-resistance layers in the crowded channel
+after the last repair; raising ``SLEW_MARGIN`` to 50 did not reach them. The hold misses are scan shift paths between
+neighbors in ``u_fifo3_scanner``'s prefetch queue, 0.036 ns short at ff after the read-leaf split of the final stage.
+The antenna net is a scan input on met1. The record failed only on setup slack: R6's top is not T21's, because the
+RTL text changed after T21 and ABC mapped the logic differently, and its worst setup path moved by 0.38 ns.
+
+.. list-table:: R6 against the targets
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup at ss (sign-off)
+     - +0.383 ns
+     - +1.020 ns
+   * - hold at ff (sign-off)
+     - +0.108 ns
+     - -0.036 ns
+   * - clock slew at tt
+     - 94.29 ps
+     - 144.44 ps, at ``u_ring_reset.stage1`` (``clk_ring``)
+   * - clock report, insertion and skew at ss
+     - 2.795 and 0.224 ns
+     - 5.470 and 0.439 ns
+   * - clock report at ff
+     - 1.074 and 0.081 ns
+     - 2.196 and 0.205 ns
+   * - power at tt
+     - 27.49 mW
+     - 207.3 mW
+   * - cell area
+     - 255,003 um2
+     - 180,436 um2 (the top's own cells)
+   * - hold buffers
+     - 2.80%
+     - 0.72% (2.49% in all)
+   * - partition budgets over both levels (views of R6)
+     - every margin positive, smallest +0.152 ns
+     -
+   * - flat timing over both levels (own script)
+     -
+     - setup +1.141 ns at ss, hold +0.006 ns at ff
+   * - scan shift and four-state reset (own scripts)
+     - 5 of 5 chains, 20 of 20 items
+     - 25 of 25 chains, 16 of 16 items
+
+The ring node's shadow registers, at 141.58 ps in R5, are no longer the worst clock pins, but the ring reset
+synchronizer's leaf at the west edge reads 144.44 ps, within the 150 ps limit and short of the 135 ps that a 10% margin
+asks. ``signoff run --release`` gave SIGNOFF PASS at the partition on R6's build and was not run at the top. Release 1.1
+is therefore not made. Left for the next build: a slew repair on the routed database ahead of the
+final antenna repair, hold repair after the read-leaf split, an antenna check of the nets that the final stage routes
+again, a clock buffer for the ring reset synchronizer's leaf, and the record taken from the build that is released.

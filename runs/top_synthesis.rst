@@ -4,7 +4,7 @@ Top synthesis
 The top's own logic is synthesized flat by the flow (``1_2_yosys.v`` of the top, partitions as black boxes, the eight
 SRAM macros left out of the count). The first estimate planned about 9,000 cells, as a single figure for the whole top.
 At RTL freeze the count was about 12,100, and the release 1.1 RTL, with the hit word registers beside the partitions,
-synthesizes to 12,384 cells. Because the estimate was never broken down, the table gives where the cells are rather
+synthesizes to 12,375 cells in run R6. Because the estimate was never broken down, the table gives where the cells are rather
 than a difference per unit.
 
 Count by unit
@@ -23,7 +23,7 @@ of port 1 for its scanner. The script fails when the netlist cannot be read or p
 or when the units do not add up to the netlist's cell count; it failed as it must on a netlist cut to its first 1 MB
 (``netlist ends early``) and on one with ``l0_ready`` renamed (``output port accept_out has no unit``).
 
-.. list-table:: Top cells by unit, release 1.1 RTL (the netlist of runs T19 and R6)
+.. list-table:: Top cells by unit, release 1.1 RTL (the netlist of run R6)
    :header-rows: 1
 
    * - Unit
@@ -36,44 +36,47 @@ or when the units do not add up to the netlist's cell count; it failed as it mus
      - 6,230
    * - Request queue ``u_requests``
      - 376
-     - 1,530
-     - 1,906
+     - 1,519
+     - 1,895
    * - L0 matcher ``u_matcher``
      - 113
-     - 1,628
-     - 1,741
+     - 1,626
+     - 1,739
    * - FIFO write control ``u_fifo0_write`` to ``u_fifo3_write``
      - 312
-     - 1,065
-     - 1,377
+     - 1,064
+     - 1,376
    * - Tree arbiter ``u_tree``
      - 206
-     - 367
-     - 573
+     - 369
+     - 575
    * - Top's own statements, hit word registers among them
      - 129
-     - 22
-     - 151
+     - 24
+     - 153
    * - Crossing counter ``u_crossing``
      - 37
-     - 109
-     - 146
+     - 104
+     - 141
    * - Ring top node ``u_ring_node``
      - 30
      - 33
      - 63
    * - Reset synchronizers
      - 6
-     - 3
-     - 9
+     - 2
+     - 8
    * - Shared
      - 0
-     - 188
-     - 188
+     - 195
+     - 195
    * - Total
      - 2,101
-     - 10,283
-     - 12,384
+     - 10,274
+     - 12,375
+
+The netlist of run T21, synthesized from the same logic written with an array assignment, had 12,384 cells, with the
+same registers. ABC maps the logic around them differently from one text to the other.
 
 The four scanners hold half of the top's cells, and the request queue, the matcher and the four write controls most of
 the rest. The registers follow from the RTL:
