@@ -297,9 +297,9 @@ missed that by 0.87 ns in run T7.
 Scan chains
 -----------
 
-The top's own 2,100 flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
+The top's own 2,099 flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
 twin after the floorplan and stitches the chains by location after global placement (``flow/common``). Chains 0 to 3 hold
-the ``clk_core`` flops, 488 to 490 each, and chain 4 the 18 ``clk_ring`` flops of the top's ring node and reset
+the ``clk_core`` flops, 519 to 522 each in run R6, and chain 4 the 18 ``clk_ring`` flops of the top's ring node and reset
 synchronizers. The two stages of every synchronizer stay next to each other, so chain 4 ends on the second stage of the
 ring node's acknowledge synchronizer. Chains 5 to 24 run through the partitions only, from ``scan_in[5k+5+i]`` to
 ``u_part{k}`` chain i and out to ``scan_out[5k+5+i]``. Every scan port of the top's own chains gets a buffer of its
@@ -311,7 +311,7 @@ Spare cells
 The top carries 34 spare clusters of the same ten cells as the partition's (Partition floorplan, section Spare cells), 340
 cells or about 2% of the top's own placed cells. ``flow/common/spares.tcl`` places them after global placement on an
 even grid over the rows that are free of macros, partitions and blockages, keeping only grid points within a 100 um bin
-of a register of the top. On the release layout that gave a pitch of 187 um, with 16 clusters in the logic channel and
+of a register of the top. On the layout of run R6 that gave a pitch of 187 um, with 16 clusters in the logic channel and
 18 in the east strip, where the hit registers, the tree arbiter, the write control, the scanners and the matcher are.
 The channels between the SRAM rows and between the partitions are narrower than the grid and get none.
 
