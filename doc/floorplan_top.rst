@@ -374,11 +374,23 @@ The flow now does so in three more places, each described with its runs in the t
 (``flow/top/post_global_route.tcl``) it gives a clock buffer of its own to every register more than 250 um from its
 leaf buffer, pads the early leaves and gates on global-route parasitics in two rounds, and brings the partition and
 SRAM pins to the register tree, the partitions aimed 0.30 ns early for their smaller routed offset. Each SRAM's read
-port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. In the final report
-stage (``flow/top/read_leaf_eco.tcl``) each such leaf is split in two on the routed database: a second ``clkbuf_16``
-on the same upper net, with a copy of the leaf's delay cells, takes the half of the registers away from the read pin's
-buffer, and only the nets whose pins changed are routed again. One ``clkbuf_16`` for the whole leaf saw up to 190.69
-ps of clock slew at tt in run R4, against the 150 ps limit.
+port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. The final ECO
+(``flow/top/final_eco.tcl``, at the start of the final report stage) then changes the routed database in three
+rounds, each routing again only the nets whose pins it changed or moved:
+
+* Clock leaves. Each read leaf is split in two (``flow/top/read_leaf_eco.tcl``): a second ``clkbuf_16`` on the same
+  upper net, with a copy of the leaf's delay cells, takes the half of the registers away from the read pin's buffer.
+  One ``clkbuf_16`` for the whole leaf saw up to 190.69 ps of clock slew at tt in run R4, against the 150 ps limit.
+  Every ``clk_ring`` register more than 150 um from its leaf buffer gets a ``clkbuf_4`` beside it: in run R6 the ring
+  reset synchronizer sat 217 um from its buffer at the west end of a 739 um met1 leaf and saw 144.44 ps at tt, the
+  worst clock pin of the top.
+* Slew and hold, on parasitics extracted from the routed database with the kit's maximum and minimum rules.
+  ``repair_design`` with a 20% slew margin, then ``repair_timing -hold`` with the flow's 0.1 ns margin. A net still
+  over its slew limit after that is one whose detailed route took a detour that the resizer's Steiner estimate does
+  not see: in R6 four nets from the logic channel to the bank-1 SRAMs, 580 to 765 um between their pins, were routed
+  3.2 to 4.9 mm round the north SRAM bank, because the write channel's tracks along the SRAM pin edges were full.
+  Each such net gets a ``buf_4`` every 800 um along its routed path.
+* Antennas: repair and route again until ``check_antennas`` finds none, at most four times.
 
 Running the flow
 ----------------

@@ -405,3 +405,13 @@ Table of runs
      - 0
      - 255,003 / 180,436 (top's own cells)
      - release 1.1 closure
+   * - T22
+     - top
+     - GDS from R6's routed database through the final ECO, sign-off of every check but coverage and mutants: all pass
+     - +1.01
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 181,196 (top's own cells)
+     - release 1.1 closure

@@ -240,3 +240,98 @@ asks. ``signoff run --release`` gave SIGNOFF PASS at the partition on R6's build
 is therefore not made. Left for the next build: a slew repair on the routed database ahead of the
 final antenna repair, hold repair after the read-leaf split, an antenna check of the nets that the final stage routes
 again, a clock buffer for the ring reset synchronizer's leaf, and the record taken from the build that is released.
+
+T22: the final ECO on R6's routed database
+------------------------------------------
+
+T22 took R6's top up to ``6_1_fill.odb`` unchanged and ran only the final report stage, whose hook is now the final ECO
+(``flow/top/final_eco.tcl``; top floorplan chapter, section Clock tree). Its first round split the read leaves as R6
+did and gave a ``clkbuf_4`` to the six ``clk_ring`` registers 193 to 217 um from their leaf buffers: the ring reset
+synchronizer (210 and 217 um), the ring node's acknowledge synchronizer and request register, and
+``u_core_reset_ring.q``. It routed 61 nets again. Extracted with the kit's maximum and minimum rules, the database then
+showed the same misses as R6's sign-off:
+
+.. code-block:: text
+
+   Final ECO, before round 2:
+   worst slack max 0.81
+   worst slack min -0.04
+   place7986/A                             1.00    4.70   -3.70 (VIOLATED)
+   place7074/A                             1.00    2.83   -1.83 (VIOLATED)
+   wire9710/A                              1.00    2.59   -1.59 (VIOLATED)
+   place7189/A                             1.00    2.16   -1.16 (VIOLATED)
+
+The four slow nets are not long between their pins but in their wires: ``net8886`` runs from a ``buf_12`` at x = 1,471
+um in the write channel to a bank-0 data pin 50 um away and to a buffer at x = 2,151 um that feeds bank 1, 680 um in
+all, but its detailed route is 4,949 um (2,649 um of met1, 2,105 of met2). Global route had given it 430 um of met1
+and 220 um of met3 along the channel; the detailed router found no room there beside the bank-0 pin stacks and took the
+net west into the logic channel, north to the core's top edge, east into the east strip and back south round the whole
+north SRAM bank. The other three (``net10138``, ``net9710``, ``net10613``: 3.7, 3.3 and 3.2 mm of wire for 580 to 765
+um between their pins) do the same. The check of every signal net in R6's database for a wire longer than twice its
+pins' half perimeter plus 200 um found these four and one more, ``net10178`` (1,722 um for 734), whose slew passes.
+
+``repair_design`` does not see a detour, since it judges a net by its Steiner estimate: with a margin of 50% it
+resized 222 cells and added 55 buffers elsewhere and left the four nets as they were (first try); with 20% it touched
+nothing. Routed again alone from a new global route (second try), ``net8886`` came out 5,006 um long on the same way
+round. The stage therefore puts a ``buf_4`` every 800 um along a slow net's routed path, so that each piece is routed
+between two points of the path: 5, 4, 3 and 3 repeaters. In the third try ``insert_buffer`` had appended a number to the
+names that it was given, the stage found only the far repeater of each net, and the driver's net was then routed
+directly for two of the four. ``repair_timing -hold`` added 34 hold buffers (worst -0.036 ns before, at
+``u_fifo3_scanner.entries[2][19]/SCD``, +0.102 ns after), and the antenna rounds left no net over its ratio after the
+third (19, then 3, then 0). The fourth try extracted the database in the ECO's own session: sign-off's routing check
+then found 502 met3 minimum-area misses, because ``extract_parasitics`` drops the router's patches from the wires
+that it reads. The stage now extracts a copy of the database in a session of its own.
+
+The fifth try is the stage as committed. It routed 61 nets again in its first round and 113 in its second (34 hold
+buffers, 15 repeaters), and its antenna rounds found 19, 3 and 0 nets over their ratio. Its own extraction then read
+setup +0.81 ns at ss and hold +0.10 ns at ff in the flow's constraints, and no pin over its slew limit. The stage took
+731 s. No signal net is now longer than twice its pins' half perimeter plus 200 um but ``net10178``.
+
+Sign-off of T22's top (every check but coverage and mutants, which read only the RTL, with R6's partition report for
+levels and power; ``--record`` wrote the top's rows of ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF PARTIAL tpg_top (not signed off): 27 passed; not applicable: lock, frozen, rebuilt, record; not run: coverage, mutants, faults
+
+.. list-table:: T22 against R6, top sign-off
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - T22
+   * - setup at ss
+     - +1.020 ns
+     - +1.009 ns (``l0_valid`` to ``u_requests.l0_ready``)
+   * - hold at ff
+     - -0.036 ns (8 scan paths)
+     - +0.077 ns (``l0_bcid[0]`` to ``u_requests.age_bcid[0]``)
+   * - signal slew at ss
+     - 8 pins over, worst 4.703 ns
+     - none over, worst 0.741 ns (an SRAM address pin, limit 1 ns)
+   * - antenna
+     - 1 net over (ratio 1293)
+     - none
+   * - clock slew at tt
+     - 144.44 ps, ``u_ring_reset.stage1``
+     - 136.85 ps, ``spare_28_flop``
+   * - clock insertion and skew at ss (sign-off)
+     - 5.468 and 0.603 ns
+     - 5.479 and 0.458 ns
+   * - power at tt
+     - 207.3 mW
+     - 207.4 mW
+   * - cell area (the top's own cells)
+     - 180,436 um2
+     - 181,196 um2
+
+The ring reset synchronizer is no longer the worst clock pin. The worst is now the leaf ``clknet_leaf_51_clk_core_top``
+at x = 2,915 um in the east strip, whose ``clkbuf_16`` drives 717 um of wire: two far-register buffers 190 um east and
+two spare flops about 107 um north and south, besides FIFO 3's write-address registers. All of its registers read 135.9
+to 136.9 ps at tt, 0.9 to 1.9 ps over the 135 ps that a 10% margin asks; the next leaf reads 129.5 ps.

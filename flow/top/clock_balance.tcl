@@ -356,7 +356,7 @@ proc print_leaves {title leaves} {
 # Give every clk_ring register far from its leaf buffer a clock buffer of its own
 # The ring tree is small, and in run T21 one of its leaf buffers beside the ring reset synchronizer at the west edge
 # also drove u_core_reset_ring.stage1 in the logic channel, 740 um away: 260.79 ps of clock slew at tt.
-proc buffer_far_ring_registers {limit} {
+proc buffer_far_ring_registers {limit {buffer_prefix clock_ring_far_buffer} {net_prefix clock_ring_far}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -379,10 +379,11 @@ proc buffer_far_ring_registers {limit} {
             }
             set pin [get_pins "[[$term getInst] getName]/CLK"]
             incr count
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin -location [pin_location $pin] \
-                -buffer_name "clock_ring_far_buffer_$count" -net_name "clock_ring_far_$count"
-            puts [format "Clock: %s %.0f um from its ring leaf buffer on %s, given clock_ring_far_buffer_%d" \
-                [[$term getInst] getName] $distance [$net getName] $count]
+            # insert_buffer appends a number to the names that it is given
+            set cell [get_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+                -location [pin_location $pin] -buffer_name "${buffer_prefix}_$count" -net_name "${net_prefix}_$count"]]
+            puts [format "Clock: %s %.0f um from its ring leaf buffer on %s, given %s" \
+                [[$term getInst] getName] $distance [$net getName] $cell]
         }
     }
     puts "Clock: $count clk_ring registers given a clock buffer of their own"

@@ -97,7 +97,12 @@ export SKIP_ANTENNA_REPAIR = 1
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
-# Finish: split each SRAM's read leaf in two on the routed database, ahead of the final report
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/read_leaf_eco.tcl
-# The final report's session no longer carries FILL_CELLS
+# Finish: the final ECO on the routed database, ahead of the final report: clock leaves, then slew and hold on
+# extracted parasitics, then antennas
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_eco.tcl
+# The final report's session no longer carries FILL_CELLS and HOLD_SLACK_MARGIN
 export TPG_FILL_CELLS = $(FILL_CELLS)
+export TPG_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Slew margin of the final ECO, in percent: every pin over 0.8 ns at ss is repaired, which leaves room for the
+# antenna diodes of its last round
+export TPG_ECO_SLEW_MARGIN = 20

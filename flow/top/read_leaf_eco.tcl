@@ -1,5 +1,8 @@
 # Split each SRAM's read leaf in two on the routed database, ahead of the final report
 #
+# Sourced by flow/top/final_eco.tcl inside an incremental global route; adds the cells that it moves to the list
+# moved, which that stage legalizes with the cells that it creates before routing again the nets whose pins changed.
+#
 # The clock tree step hangs each SRAM's read capture registers and its read pin on one clkbuf_16 in the middle of the
 # SRAM's dout1 edge. In run R4 each such leaf carried 0.17 pF (0.11 pF of wire along a 500 um line, 0.06 pF of pins),
 # and the capture pins saw up to 190.7 ps of clock slew at tt (limit 150 ps); the buffer's own output slew at that
@@ -12,11 +15,6 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
-remove_fillers
-global_route -start_incremental
-
-set touched {}
-set moved {}
 set split 0
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -111,7 +109,6 @@ foreach sram [$block getInsts] {
         set chain [linsert $chain 0 $driver]
         set feed [[$driver findITerm A] getNet]
     }
-    lappend touched $feed
 
     # The old buffer and its chain move to the kept half's centroid together: moved alone, 90 um from the chain's last
     # clkbuf_1, it saw 0.61 ns of slew at its input and came 0.42 ns late at ss (second try of this stage)
@@ -138,7 +135,6 @@ foreach sram [$block getInsts] {
         [$copy findITerm A] connect $feed
         [$copy findITerm X] connect $out
         lappend moved $copy
-        lappend touched $out
         set feed $out
         incr count
     }
@@ -149,7 +145,6 @@ foreach sram [$block getInsts] {
         $term connect $net
     }
     lappend moved $buffer $new
-    lappend touched $leaf $net $upper
 
     incr split
     puts [format "Read leaf ECO: %s keeps %d registers at (%.1f, %.1f) um, %s takes %d at (%.1f, %.1f) um behind %d copied delay cells" \
@@ -159,49 +154,3 @@ foreach sram [$block getInsts] {
 if {$split != 8} {
     utl::error FLW 972 "Split $split read leaves, expected 8"
 }
-global_connect
-
-# Legalize the two buffers of each leaf alone: every other cell is locked in place meanwhile
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $moved $inst] >= 0} {
-        continue
-    }
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-        lappend statuses $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Route again the nets whose pins changed or moved
-foreach inst $moved {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
-            lappend touched $net
-        }
-    }
-}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "Read leaf ECO: [llength $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-}
-filler_placement $::env(TPG_FILL_CELLS)
-global_connect
-check_placement -verbose
