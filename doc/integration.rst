@@ -6,10 +6,9 @@ met5 and contains four instances of the hardened partition ``tpg_partition`` (``
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function at the ports is specified in the chapter Cukai-TPG interface.
 This guide gives what you need to place it, connect its clocks, resets, test and supplies, and time it in the chip.
 
-Every figure here comes from run R5, one ``make signoff`` on a clean clone of commit 863ab5c that built both levels,
-the databases from which the hand-off views of release 1.0 were written, except the section Partition budgets, whose
-figures come from run R6 (the present design, see Open items). What is still open is listed under Open items, and
-figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+Every figure here comes from run R7, one ``make signoff`` on a clean clone of commit d933b8a that built both levels,
+the databases from which the hand-off views of release 1.1 were written. What is still open is listed under Open
+items, and figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
 
 Placing the block
 -----------------
@@ -89,16 +88,16 @@ Clocks
 
 ``clk_core`` runs at 12.475 ns (80.16 MHz) and ``clk_ring`` at 50 ns, asynchronous to it. In ``shift`` both run at 50
 ns. The constraints take 0.37 ns of setup and 0.05 ns of hold uncertainty on both. Drive both clock pins from your clock
-tree. In the timing model the ``clk_core`` pin loads 9.6 fF and the ``clk_ring`` pin 9.5 fF, because the block's own
+tree. In the timing model the ``clk_core`` pin loads 9.8 fF and the ``clk_ring`` pin 9.6 fF, because the block's own
 root buffer sits behind each.
 
 Inside the block the clock plan balances ``clk_core`` over the top's own flops, the 16 SRAM clock pins and the
 partitions' flops (Top floorplan, section Clock tree). The table gives the arrival of the rising edge at each sink
-group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R5,
+group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R7,
 which reads the netlists of both levels with parasitics extracted at each corner and gives nominal delays without
 derates. SRAM clock pin figures rest on the typical view's pin loads and are estimates.
 
-.. list-table:: Clock arrival by sink group, run R5
+.. list-table:: Clock arrival by sink group, run R7
    :header-rows: 1
 
    * - Group
@@ -106,43 +105,43 @@ derates. SRAM clock pin figures rest on the typical view's pin loads and are est
      - ss (ns)
      - ff (ns)
    * - ``clk_core``, top flops
-     - 1,953
-     - 4.771 to 5.321
-     - 1.801 to 1.975
+     - 2,115
+     - 5.232 to 5.692
+     - 1.942 to 2.157
    * - ``clk_core``, SRAM clock pins (estimate)
      - 16
-     - 4.930 to 5.280
-     - 1.835 to 1.983
+     - 5.325 to 5.687
+     - 1.979 to 2.154
    * - ``clk_core``, partition flops
-     - 17,952
-     - 4.837 to 5.094
-     - 1.787 to 1.884
+     - 18,112
+     - 5.303 to 5.575
+     - 1.974 to 2.071
    * - ``clk_core``, insertion delay over all sinks
-     - 19,921
-     - 5.321
-     - 1.983
+     - 20,243
+     - 5.692
+     - 2.157
    * - ``clk_core``, skew over all sinks
      - 
-     - 0.551
-     - 0.196
+     - 0.460
+     - 0.215
    * - ``clk_ring``, all sinks
      - 1,630
-     - 2.595 to 4.115
-     - 0.968 to 1.554
+     - 3.121 to 4.215
+     - 1.146 to 1.579
 
-The insertion delay and the skew meet the specification's 6.0 ns and 0.7 ns at both corners. The latest sinks at ss are
-three FIFO write-data registers that sit beside the SRAM data pins, each with a clock buffer of its own (up to 5.321
-ns), the latest SRAM pin is the read clock pin of ``u_fifo1_bank1`` (5.280 ns, an estimate), and the earliest sinks are
-read capture registers (4.771 ns). The regions, each SRAM pin and the clock gates are in the run record Clock report by sink
-group, and in ``reports/clock`` of the views. The README's 0.598 ns at ss comes from the same databases with the flow's
-single extraction.
+The insertion delay and the skew meet the specification's 6.0 ns and 0.7 ns at both corners. The latest sink at ss is
+a spare flop, ``spare_29_flop`` (5.692 ns), hung on its nearest leaf once the tree was built; the latest SRAM pin is the
+write clock pin of ``u_fifo1_bank1`` (5.687 ns, an estimate), and the earliest sinks are read capture registers
+(``u_fifo2_scanner.bank1_word[8]``, 5.232 ns). The regions, each SRAM pin and the clock gates are in
+``reports/clock`` of the views. The README's 0.413 ns at ss comes from the same databases with the flow's single
+extraction.
 
 For the chip's clock tree, take the latency from the table above, not from the timing models. The models' clock tree
 paths are wrong wherever a partition pin is the earliest or latest sink of a clock, and this is listed as open with the
 reason "tool: write_timing_model drops a macro sink's own clock tree path". The model writer picks the earliest and the
 latest sink of each clock pin by their whole latency, the partition's internal tree (its model's clock tree path)
-included, but writes only the delay up to that sink. In R5's models the ``clk_ring`` maximum of the rising edge is 1.566
-ns at ss, the arrival at ``u_part1/clk_ring``, while the partition's flops behind it arrive at 3.874 ns, and the
+included, but writes only the delay up to that sink. In R7's models the ``clk_ring`` maximum of the rising edge is 1.661
+ns at ss, the arrival at ``u_part3/clk_ring``, while the partition's flops behind it arrive at 3.971 ns, and the
 ``clk_core`` paths of the falling edge are inverted alike at every corner. The views check stands in for the models'
 tree paths: for every top model and clock pin it measures the earliest and latest arrival over the top's register and
 macro clock pins under the conditions the model is written in, with a partition pin's own tree path added, passes a
@@ -224,7 +223,7 @@ workload at tt, in which each SRAM counts with 9.45 mW. That is the 4.45 mW of i
 with the specification's estimate of 5 mW per macro added to it. The drop figures are therefore estimates. The drop of
 your own grid up to the block's pins comes on top of them.
 
-.. list-table:: Static IR drop by rail, run R5
+.. list-table:: Static IR drop by rail, run R7
    :header-rows: 1
 
    * - Level
@@ -247,21 +246,21 @@ your own grid up to the block's pins comes on top of them.
      - ``u_fifo3_bank1.u_macro`` (2,362.33, 1,724.53)
    * - partition
      - ``VDD``
-     - 0.192 mV
-     - 0.011%
-     - 1.0%
-     - ``hold1473`` (7.36, 209.44)
-   * - partition
-     - ``VSS``
-     - 0.178 mV
+     - 0.187 mV
      - 0.010%
      - 1.0%
-     - ``clkbuf_5_23__f_clk_core_regs`` (907.58, 168.64)
+     - ``hold1499`` (7.36, 361.76)
+   * - partition
+     - ``VSS``
+     - 0.193 mV
+     - 0.011%
+     - 1.0%
+     - ``clkbuf_2_3_0_clk_core_regs`` (721.74, 233.92)
 
-The whole block drew 203.2 mW at tt on that workload (R5). Of that, 183.8 mW is in the macros: each partition counts
-with the 27.05 mW of its own sign-off run, and each SRAM with 9.45 mW, the 4.45 mW of its typical view plus the 5 mW
-estimate, so the SRAM share is an estimate. The top's own cells draw the remaining 19.4 mW. The partition's drop above
-comes from its own run, whose figures R5 repeated.
+The whole block drew 207.4 mW at tt on that workload (R7). Of that, 185.5 mW is in the macros: each partition counts
+with the 27.49 mW of its own sign-off run, and each SRAM with 9.45 mW, the 4.45 mW of its typical view plus the 5 mW
+estimate, so the SRAM share is an estimate. The top's own cells draw the remaining 21.8 mW. The partition's drop above
+comes from its own sign-off run in R7.
 
 Partition budgets
 -----------------
@@ -271,7 +270,7 @@ top of release 1.0 and the partition's own slack (Partition floorplan, section P
 ``constraints/tpg_partition.sdc``, which the views keep as ``partition/tpg_partition.sdc``, and the same figures in the
 partition's sign-off configuration. The table compares them with what the routed top asks of each port group, measured
 by ``make partition-budgets`` in OpenSTA on the flat netlists of both levels with the parasitics of each corner and the
-5% derates, on the hand-off views of run R6, in ``func`` and in ``shift``. Each figure is the worst over the four
+5% derates, on the hand-off views of run R7, in ``func`` and in ``shift``. Each figure is the worst over the four
 partitions and both modes.
 
 For setup, at ss, an input's figure is the latest arrival at the cells behind the partition pin, less the clock
@@ -283,7 +282,7 @@ the earliest time at which the top's hold check lets the last cell inside the pa
 figure less the minimum budget. Because each figure is taken at the cell behind the pin, it counts the partition's own
 wire to the pin against the top.
 
-.. list-table:: Partition budgets against the routed top, run R6 (generated by scripts/budget_table.py)
+.. list-table:: Partition budgets against the routed top, run R7 (generated by scripts/budget_table.py)
    :header-rows: 1
 
    * - Ports
@@ -305,11 +304,11 @@ wire to the pin against the top.
    * - ``rst_core_n`` in
      - ``clk_core``
      - 3.70
-     - 2.555
-     - +1.145
+     - 2.552
+     - +1.148
      - 0.00
-     - 0.504
-     - +0.504
+     - 0.503
+     - +0.503
    * - ``sample_bcr`` in
      - ``clk_core``
      - 8.20
@@ -321,51 +320,51 @@ wire to the pin against the top.
    * - ``sample_data[159:0]`` ``scan_in[3:0]`` in
      - ``clk_core``
      - 7.50
-     - 5.323
-     - +2.177
+     - 5.324
+     - +2.176
      - -0.15
      - 0.071
      - +0.221
    * - ``scan_en`` in
      - ``clk_core``
      - 25.00
-     - 6.002
-     - +18.998
+     - 6.003
+     - +18.997
      - 0.00
-     - 0.177
-     - +0.177
+     - 0.178
+     - +0.178
    * - ``ring_in`` ``rst_ring_n`` in
      - ``clk_ring``
      - 25.00
-     - 3.529
-     - +21.471
+     - 3.528
+     - +21.472
      - -0.35
-     - 0.279
-     - +0.629
+     - 0.314
+     - +0.664
    * - ``ring_shift`` ``ring_update`` in
      - ``clk_ring``
      - 29.00
-     - 28.479
-     - +0.521
+     - 28.480
+     - +0.520
      - 0.00
-     - 0.269
-     - +0.269
+     - 0.336
+     - +0.336
    * - ``scan_in[4]`` in
      - ``clk_ring``
      - 25.00
      - 6.487
      - +18.513
      - 0.00
-     - 0.405
-     - +0.405
+     - 0.406
+     - +0.406
    * - ``cand_strip[15:0]`` ``cand_valid[3:0]`` ``hit_data[31:0]`` ``hit_valid`` out
      - ``clk_core``
      - 8.00
-     - 3.625
-     - +4.375
+     - 3.624
+     - +4.376
      - -0.35
-     - -0.198
-     - +0.152
+     - -0.212
+     - +0.138
    * - ``nbr_hi_out`` ``nbr_lo_out`` out
      - ``clk_core``
      - 10.00
@@ -377,27 +376,27 @@ wire to the pin against the top.
    * - ``scan_out[3:0]`` out
      - ``clk_core``
      - 9.50
-     - 8.670
-     - +0.830
+     - 8.671
+     - +0.829
      - 0.00
      - 0.739
      - +0.739
    * - ``ring_busy`` out
      - ``clk_ring``
      - 38.40
-     - 28.532
-     - +9.868
+     - 28.531
+     - +9.869
      - -0.20
-     - 0.774
-     - +0.974
+     - 0.773
+     - +0.973
    * - ``ring_out`` out
      - ``clk_ring``
      - 29.00
-     - 28.010
-     - +0.990
+     - 28.000
+     - +1.000
      - 0.00
-     - 0.791
-     - +0.791
+     - 0.790
+     - +0.790
    * - ``scan_out[4]`` out
      - ``clk_ring``
      - 25.00
@@ -407,7 +406,7 @@ wire to the pin against the top.
      - 0.732
      - +0.732
 
-Every margin is positive, the smallest +0.152 ns (hold of the hit words). A negative margin would mean that the top
+Every margin is positive, the smallest +0.138 ns (hold of the hit words). A negative margin would mean that the top
 uses more than it left to the partition. ``scan_en`` is held constant in both
 sign-off modes and changes only while the clocks stand still, so its figure is taken with the case analysis lifted and
 its budget is the flow's bound on it. Pins with no path (``hit_data[0]``, which the partition holds at 0, the tied
@@ -425,7 +424,7 @@ running the flow again, and reads every view once before it ends. It takes about
 .. code-block:: sh
 
    make signoff
-   make views RUN_NAME=R5
+   make views RUN_NAME=R7
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +459,11 @@ Every text view begins with a header comment that names its run, the commit that
 the commit at which it was written, with the caveats of that view. The run names come from ``RUN_NAME`` and
 ``PARTITION_RUN_NAME``, the commits from ``git rev-parse`` of ``SOURCE_COMMIT`` and ``PARTITION_SOURCE_COMMIT``
 (``HEAD`` unless you set them), and the constraints are taken from the repository as committed at those commits. The
-views of R5 were written in the clean clone of commit 863ab5c that ``make signoff`` had built, with:
+views of R7 were written in the clean clone of commit d933b8a that ``make signoff`` had built, with:
 
 .. code-block:: sh
 
-   make views RUN_NAME=R5
+   make views RUN_NAME=R7
 
 Every input is a make variable: ``TOP_WORK`` and ``PARTITION_WORK`` (or ``VIEWS_TOP_RESULTS``,
 ``VIEWS_PARTITION_RESULTS`` and ``VIEWS_PARTITION_VIEWS`` for other folders), each database and GDS on its own
@@ -478,10 +477,10 @@ in ``shift``. It then reads the level's own timing model and holds its pins to t
 paths to values above zero. KLayout reads both GDS and both LEF: one top cell each, four partitions and eight SRAMs in
 the top, neither of them empty, the merged partition equal to the partition's own GDS, and every netlist port and both
 supplies as LEF pins. The manifest is held to the files and their checksums. ``make views-check-fails`` shows the check
-failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R5 every
-session passed. The worst setup slack read from the views was +1.235 ns at ss for the top and +0.506 ns for the
-partition (+0.505 ns in its sign-off run); the worst hold slack at ff was +0.073 ns for the top and -0.003 ns for the
-partition alone, where its sign-off run, with its own extraction, reads +0.002 ns (see Open items).
+failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R7 every
+session passed. The worst setup slack read from the views was +1.010 ns at ss for the top and +0.382 ns for the
+partition (+0.383 ns in its sign-off run); the worst hold slack at ff was +0.064 ns for the top and +0.109 ns for the
+partition alone, where its sign-off run, with its own extraction, reads +0.108 ns.
 
 These limits of the views stand:
 
@@ -490,8 +489,8 @@ These limits of the views stand:
   extracted per corner. The partition's Liberty views, however, were written by ``make partition-views`` from the flow's
   single extraction at every corner.
 * The partition's Liberty views are written from a copy of its SDC with a driving cell on the data inputs only and a
-  transition on the clock ports, so their ``clk_core`` clock tree path at ss (2.084 to 2.339 ns) matches the flat
-  latency behind the partition pin (2.139 to 2.375 ns nominal in the clock report of the views).
+  transition on the clock ports, so their ``clk_core`` clock tree path at ss (2.145 to 2.371 ns, rising edge) is close
+  to the flat latency behind the partition pin (2.221 to 2.417 ns nominal in the clock report of the views).
 * The timing models carry no derates, because write_timing_model leaves out the 5% derates of the constraints, in the
   partition's models as in the top's. Derate them as you derate your own cells. The SRAM has a typical view only, so
   every SRAM arc in the top's models at ss and ff is an estimate.
@@ -503,16 +502,21 @@ These limits of the views stand:
 Open items
 ----------
 
-Release 1.0 (tag ``1.0``, run R5) is the last release: both levels are signed off there. The present design, built by
-run R6, signs the partition off but not the top, and ``signoff/pending`` is empty because nothing is waived. These
-stand as found:
+Release 1.1 (tag ``1.1``, run R7) signs both levels off, with ``signoff run --release`` passing at both, and
+``signoff/pending`` is empty because nothing is waived. These stand as found:
 
-* The top's sign-off in R6 fails four checks: one net over the antenna ratio on met1 (``net9338`` at
-  ``u_tree.level1_north_strip[8]``, ratio 1,293 against 400), hold at ff (-0.036 ns on eight scan shift paths inside
-  ``u_fifo3_scanner``), signal slew (eight pins behind antenna diodes on long wires along the write channel, up to 4.7
-  ns at ss against 1.0 ns) and the record (setup +1.020 ns against T21's +0.642 ns, outside the 0.249 ns window).
+* Clock slew margin at the top: 136.85 ps at tt against the 150 ps limit, at ``spare_28_flop`` on the leaf
+  ``clknet_leaf_51_clk_core_top`` in the east strip, whose registers all read 135.9 to 136.9 ps; a margin of 10% asks
+  for 135 ps. The leaf's ``clkbuf_16`` drives 717 um of wire, to two far-register buffers 190 um away and two spare
+  flops about 107 um away. The ring reset synchronizer, the worst clock pin before this release (144.44 ps), has a
+  buffer of its own.
 * The top's timing models: write_timing_model drops a partition's own clock tree path where a partition pin is the
   earliest or latest sink, listed with the reason "tool: write_timing_model drops a macro sink's own clock tree path"
-  (see Clocks). The views check stands in for the models' clock tree paths.
+  (see Clocks). The views check stands in for the models' clock tree paths. The defect was tried again on R7's
+  views and stands: 4 of 8 clock tree paths at ss and 3 of 8 at tt and ff are listed.
 * The request queue's own floor of the retirement latency cannot be reached from the ports, because the top raises the
   setting to D first, so the top's coverage is 263 of 264 branches.
+* Two surviving mutants at the top and one in the partition, each argued in the mutants record under ``runs/``.
+* The cell counts are above the plan at both levels: 17,875 per partition (plan 14,000) and 12,375 at the top (plan
+  9,000) after synthesis, the top's by unit in the run record Top synthesis; both outlines are met.
+* Every SRAM figure (power, IR drop, read timing) rests on the kit's typical-only Liberty view and is an estimate.

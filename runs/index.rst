@@ -415,3 +415,13 @@ Table of runs
      - 0
      - 181,196 (top's own cells)
      - release 1.1 closure
+   * - R7
+     - both
+     - GDS, sign-off: partition PASS, top PASS; ``--release`` PASS at both levels
+     - +0.38 / +1.01
+     - 0
+     - +0.108 / +0.077
+     - 0
+     - 0
+     - 255,003 / 181,196 (top's own cells)
+     - release 1.1 closure

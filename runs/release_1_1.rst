@@ -335,3 +335,38 @@ The ring reset synchronizer is no longer the worst clock pin. The worst is now t
 at x = 2,915 um in the east strip, whose ``clkbuf_16`` drives 717 um of wire: two far-register buffers 190 um east and
 two spare flops about 107 um north and south, besides FIFO 3's write-address registers. All of its registers read 135.9
 to 136.9 ps at tt, 0.9 to 1.9 ps over the 135 ps that a 10% margin asks; the next leaf reads 129.5 ps.
+
+A second run of the committed stage on the same database (after a change that only moved the ring buffer loop into
+``buffer_far_ring_registers``) gave the same repairs and figures in the flow's report, but two route guides fewer in its
+second round and 2 nets instead of 3 in its second antenna round: the stage's incremental routing does not repeat to
+the last wire.
+
+R7: ``make signoff`` on a clean clone of d933b8a
+------------------------------------------------
+
+R7 ran ``make signoff`` once on a clean clone of commit d933b8a from an empty build folder: 2 h 14 min, all 15 steps
+passing. The partition's netlist and DEF came out byte for byte as R6's. The top's flow reached the final stage with a
+``6_1_fill.odb`` of R6's size and made the same repairs as T22 (61 and 113 nets routed again, 15 repeaters, antenna
+rounds 19, 3, 0), and its sign-off figures equal T22's:
+
+.. code-block:: text
+
+   SIGNOFF PASS tpg_partition: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS tpg_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   figures: ... setup_slack_ns=1.0093 hold_slack_ns=0.077468 power_mw=207.35 cell_area_um2=1.812e+05 ...
+   signoff: 15 passed, 0 failed
+
+``signoff run --release`` on R7's build: see the release record. The own checks on R7's build:
+
+.. code-block:: text
+
+   CLOCK REPORT PASS top func ss: clk_core insertion delay 5.474 ns (limit 6.0), skew 0.413 ns (limit 0.7)
+   CLOCK REPORT PASS top func ff: clk_core insertion delay 2.198 ns (limit 6.0), skew 0.204 ns (limit 0.7)
+   CLOCK REPORT PASS partition func ss: clk_core partition latency L_p 2.795 ns (limit 6.0), skew 0.224 ns (limit 0.7)
+   FLAT TIMING PASS top func ss: setup WNS +1.137 ns TNS +0.000 ns (limit 0), hold WNS +0.443 ns TNS +0.000 ns (limit 0), 68 named paths, worst +0.619 ns (limit 0)
+   FLAT TIMING PASS top func ff: hold WNS +0.053 ns TNS +0.000 ns (limit 0), 30 named paths, worst +0.174 ns (limit 0)
+   HOLD SHARE PASS: total 2.53% against 8.0%
+
+``make views RUN_NAME=R7`` passed every session; the budget table passed with every margin positive, the smallest
++0.138 ns (hold of the hit words, +0.152 ns in R6), and the views check listed 4 of the top models' 8 clock tree paths
+at ss and 3 at tt and ff under the reason "tool: write_timing_model drops a macro sink's own clock tree path".

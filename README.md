@@ -5,38 +5,38 @@ Four hardened 16-strip partitions subtract pedestals, shape the samples, find hi
 per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
 keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
 
-<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run R6">
+<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run R7">
 
-**Status: release 1.0 (tag `1.0`, run R5) is the last release, with both levels signed off. The present design, the
-release 1.1 candidate, signs off the partition but not yet the top.** Run R6, one `make signoff` on a clean clone of
-commit 96595df from an empty build folder, built both levels to GDS: SIGNOFF PASS at `tpg_partition`, SIGNOFF FAIL at
-`tpg_top` on four checks (antenna, hold, signal slew and the record; see below). `signoff/pending` is empty, because
-nothing is waived. Every figure below comes from R6 unless it names another run (see `runs/` and the run record
-Release 1.1 closure); the commits after 96595df change the README, `doc/`, the run records and picture in `runs/` and
-the fault case of `make partition-budgets-fails`, none of which changes what `make signoff` builds or checks.
+**Status: release 1.1 (tag `1.1`, run R7), with both levels signed off.** Run R7, one `make signoff` on a clean clone
+of commit d933b8a from an empty build folder, built both levels to GDS and gave SIGNOFF PASS at `tpg_partition` and at
+`tpg_top`, and `signoff run --release` gave SIGNOFF PASS at both levels on its build. `signoff/pending` is empty,
+because nothing is waived. Every figure below comes from R7 unless it names another run (see `runs/` and the release
+record `doc/release.rst`); the commits after d933b8a change the README, `doc/` and the run records and picture in
+`runs/`, none of which changes what `make signoff` builds or checks. Release 1.0 (tag `1.0`, run R5) stays buildable
+from its tag.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample-to-address latency | at most 12 cycles | 11 cycles | R6, bench `workload` |
-| Readout rate within a response | at least 1.0 word per cycle | 1.0 | R6, bench `workload` |
-| Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | R6, bench |
-| Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS; setup +0.383 ns, hold +0.108 ns | R6 |
-| Top sign-off, partitions through their views | SIGNOFF PASS | **SIGNOFF FAIL**: antenna (1 net), hold -0.036 ns at ff (8 scan paths), slew (8 pins, up to 4.7 ns), record; setup +1.020 ns | R6 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | partition SIGNOFF PASS on R6's build; top not run, since its sign-off fails (release 1.0: PASS at both levels in R5) | R6 |
-| Partition budgets against the routed top, setup and hold (own script) | every margin positive | every margin positive, smallest +0.152 ns | R6 views |
-| Clock slew at tt | at most 150 ps | top 144.44 ps (worst `u_ring_reset.stage1`, `clk_ring`); partition 94.29 ps | R6 |
-| Insertion delay, clock port to any flop or SRAM clock pin (own script) | at most 6.0 ns | 5.470 ns at ss, 2.196 ns at ff | R6 |
-| Skew over all of `clk_core`, partitions and SRAMs included (own script) | at most 0.7 ns | 0.439 ns at ss, 0.205 ns at ff | R6 |
-| Hold buffers (own script) | under 8% of cell area | top 0.72%, partition 2.80%, total 2.49% | R6 |
-| Scan shift through every chain (own script) | every chain | 25 of 25 chains at the top, 5 of 5 in the partition | R6 |
-| No unknown control output after reset (own script) | none | top 16 of 16, partition 20 of 20 items | R6 |
-| Setup and hold flat over both levels (own script) | met at ss and ff | setup +1.141 ns at ss, hold +0.006 ns at ff | R6 |
-| Half-cycle SRAM read with a 3 ns read (own script, estimate) | met | +2.516 ns at worst (`u_fifo1_bank1`) | R6 |
-| Power on the workload (tt) | | top with partitions 207.3 mW; partition alone 27.49 mW | R6 |
-| Partition outline | at most 456,600 um2 | 993.14 x 459.68 um (456,527 um2) | R6 |
-| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um (6,400,000 um2) | R6 |
-| Cells per partition (plan 14,000) | | 17,875 after synthesis, 400 spare cells added | R6 |
-| Top's own cells (plan 9,000) | | 12,375 after synthesis, by unit in the run record Top synthesis; 340 spare cells added | R6 |
+| Sample-to-address latency | at most 12 cycles | 11 cycles | R7, bench `workload` |
+| Readout rate within a response | at least 1.0 word per cycle | 1.0 | R7, bench `workload` |
+| Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | R7, bench |
+| Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS; setup +0.383 ns, hold +0.108 ns | R7 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | SIGNOFF PASS; setup +1.009 ns, hold +0.077 ns | R7 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | R7 |
+| Partition budgets against the routed top, setup and hold (own script) | every margin positive | every margin positive, smallest +0.138 ns | R7 views |
+| Clock slew at tt | at most 150 ps | top 136.85 ps (worst `spare_28_flop`); partition 94.29 ps | R7 |
+| Insertion delay, clock port to any flop or SRAM clock pin (own script) | at most 6.0 ns | 5.474 ns at ss, 2.198 ns at ff | R7 |
+| Skew over all of `clk_core`, partitions and SRAMs included (own script) | at most 0.7 ns | 0.413 ns at ss, 0.204 ns at ff | R7 |
+| Hold buffers (own script) | under 8% of cell area | top 0.98%, partition 2.80%, total 2.53% | R7 |
+| Scan shift through every chain (own script) | every chain | 25 of 25 chains at the top, 5 of 5 in the partition | R7 |
+| No unknown control output after reset (own script) | none | top 16 of 16, partition 20 of 20 items | R7 |
+| Setup and hold flat over both levels (own script) | met at ss and ff | setup +1.137 ns at ss, hold +0.053 ns at ff | R7 |
+| Half-cycle SRAM read with a 3 ns read (own script, estimate) | met | +2.512 ns at worst (`u_fifo1_bank1`) | R7 |
+| Power on the workload (tt) | | top with partitions 207.4 mW; partition alone 27.49 mW | R7 |
+| Partition outline | at most 456,600 um2 | 993.14 x 459.68 um (456,527 um2) | R7 |
+| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um (6,400,000 um2) | R7 |
+| Cells per partition (plan 14,000) | | 17,875 after synthesis, 400 spare cells added | R7 |
+| Top's own cells (plan 9,000) | | 12,375 after synthesis, by unit in the run record Top synthesis; 340 spare cells added | R7 |
 
 The flat figures and the clock report read both levels' final netlists and extracted parasitics in OpenSTA (see the
 chapter Timing reports across the levels). Every SRAM figure rests on the kit's typical-only view, derated by 10%, and
@@ -44,21 +44,21 @@ is an estimate.
 
 ## What is closed and what is open
 
-Closed since release 1.0: the partition budgets are derived from the routed top with a margin on both sides, and the
+Closed in release 1.1: the partition budgets are derived from the routed top with a margin on both sides, and the
 budget script compares hold at ff against the minimum budgets as well as setup at ss, in both modes, in one table
-that passes on R6's views; the hit words are registered beside the partitions (the top used 9.659 ns of an 8.0 ns
-budget in R5, 3.625 ns in R6); the partition's hold margin is +0.108 ns in its sign-off run and +0.109 ns in the
-views' own check; the ring node's gated registers have a clock buffer of their own; the spare clusters stand in both
-levels (40 in each partition, 34 at the top); the top's cells are counted by unit; the views check measures the top
-models' clock tree paths.
+that passes on R7's views; the hit words are registered beside the partitions (the top used 9.659 ns of an 8.0 ns
+budget in R5, 3.624 ns in R7); the partition's hold margin is +0.108 ns in its sign-off run and +0.109 ns in the
+views' own check; the ring node's gated registers and the ring reset synchronizer have clock buffers of their own;
+the spare clusters stand in both levels (40 in each partition, 34 at the top); the top's cells are counted by unit;
+the top's final stage repairs slew, hold and antennas on the routed database (run record Release 1.1 closure, T22);
+the views check measures the top models' clock tree paths.
 
-Open: the top's sign-off in R6 (antenna on one scan net, hold 0.036 ns short on eight scan shift paths of
-`u_fifo3_scanner`, signal slew on four long nets along the write channel behind antenna diodes, and the record, whose
-top rows came from run T21); the clock slew margin, 5.56 ps at the ring reset synchronizer against the 15 ps that a
-10% margin asks; the top timing models' clock tree paths, wrong where a partition pin is the earliest or latest sink
-(tool: write_timing_model drops a macro sink's own clock tree path), for which the views check stands in; one branch
-of the request queue that the ports cannot reach (top coverage 263 of 264); two surviving mutants at the top and one
-in the partition, argued in the mutants record; and the cell counts, above the plan at both levels.
+Open: the clock slew margin, 136.85 ps at tt at the leaf of FIFO 3's write-address registers in the east strip (a
+spare flop the worst), 1.85 ps over the 135 ps that a 10% margin asks; the top timing models' clock tree paths, wrong
+where a partition pin is the earliest or latest sink (tool: write_timing_model drops a macro sink's own clock tree
+path; tried again on R7's views, it stands), for which the views check stands in; one branch of the request queue
+that the ports cannot reach (top coverage 263 of 264); two surviving mutants at the top and one in the partition,
+argued in the mutants record; and the cell counts, above the plan at both levels.
 
 ## Layout
 
@@ -88,7 +88,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 with its log and floorplan checks, the top's synthesis, and `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (partition, its views, top), runs `signoff` on each and
-then the own checks. It took about 2 h 10 min in R6, with four threads for the partition and eight for the top, and runs
+then the own checks. It took about 2 h 15 min in R7, with four threads for the partition and eight for the top, and runs
 outside CI. Other targets:
 
 ```sh
@@ -101,7 +101,7 @@ make partition-finish partition-views top-finish   # both levels to GDS, with th
 make scan-shift-top reset-four-state-top clock-report hold-share flat-timing   # own checks on the final layouts
 make scan-shift-fails reset-four-state-fails clock-report-fails hold-share-fails flat-timing-fails
 make crossing-exceptions crossing-exceptions-fails   # the top's named crossings, and a crossing left out
-make views RUN_NAME=R6                  # the hand-off views from the make signoff build, each read once
+make views RUN_NAME=R7                  # the hand-off views from the make signoff build, each read once
 make views-check-fails partition-budgets partition-budgets-fails
 make top-picture-routed                 # runs/tpg_top_routed.png from the routed top
 BENCH_RTL_PATCH=tests/cases/bench_marker_after_flush_dropped.patch scripts/run_bench.sh backpressure   # a bench check failing
