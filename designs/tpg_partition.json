@@ -66,7 +66,9 @@
       "+test=ring",
       "+test=resets",
       "+test=flush_edge",
-      "+test=low_latency"
+      "+test=low_latency",
+      "+test=masked_neighbor",
+      "+test=masked_boundary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -175,3 +175,31 @@ proposed and not made, because the RTL is frozen.
        the skips, for about 2,800 more flops at the top.
      - ``l0_edges`` and ``backpressure``: the first request after an idle period, ``FIGURE l0_header_wait_cycles``
        815 and 1,084
+
+Release 1.2
+-----------
+
+Release 1.2 changes the neighbor OR of the partition. The table gives the case that releases 1.0 and 1.1 got wrong and
+the change that is now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Strip 5 masked with its neighbor enable set, strip 6 above threshold. The masked strip was armed through its
+       neighbor, so it started a hit, took one of the crossing's four trigger-primitive addresses from a live strip
+       (strips 5 to 9 above sent 5, 6, 7 and 8), and its hit word was read out with a time over threshold of 0. The
+       same held at a partition boundary through ``nbr_lo_in`` and ``nbr_hi_in``, for strip 16 masked with strip 15
+       above and for strip 15 masked with strip 16 above.
+     - serious
+     - A masked strip is never armed: ``armed(i) = not mask(i) and (above(i) or (nbr_en(i) and (above(i-1) or
+       above(i+1))))`` (Cukai-TPG specification, sections Partition pipeline and Neighbor flags). The flags sent to
+       the next partition are unchanged, because ``above`` already includes the mask.
+     - ``masked_neighbor`` and ``masked_boundary`` of the top bench, ``masked_edge`` of the partition bench, each
+       failing on the release 1.1 neighbor OR (``make bench-neighbor-or-fails``)

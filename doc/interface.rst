@@ -511,7 +511,7 @@ partition ``k`` the strip's field therefore starts at chain position ``p = 11 + 
      - ``p + S + 10``
      - 1
      - 1
-     - When set, the strip is never above threshold
+     - When set, the strip is never above threshold and never armed, not even through its neighbors
    * - partition
      - neighbor enable
      - ``p + S + 11``

@@ -110,7 +110,7 @@ was at the port in cycle ``c``.
      - ``above = (sum > threshold) and not mask``, forced low for a sample captured before E3
    * - neighbor OR
      - c+6
-     - ``armed(i) = above(i) or (nbr_en(i) and (above(i-1) or above(i+1)))``
+     - ``armed(i) = not mask(i) and (above(i) or (nbr_en(i) and (above(i-1) or above(i+1))))``
    * - hit start
      - c+7
      - ``start`` (see below)
@@ -135,6 +135,11 @@ register. In the neighbor OR, ``above(-1)`` is ``nbr_lo_in`` and ``above(16)`` i
 ``nbr_hi_out`` of partition ``k`` to ``nbr_lo_in`` of partition ``k+1`` and the other way round, and ties
 ``u_part0.nbr_lo_in`` and ``u_part3.nbr_hi_in`` low. Every strip therefore sees the flags of its neighbors from the same
 sample, local or across a partition boundary, and the hop between partitions is one register-to-register cycle.
+
+A masked strip is never armed, even with its neighbor enable set and a neighbor above threshold, because a mask marks a
+dead or noisy strip that must stay silent. Its own ``above`` flag, and so the flag that it sends to a neighbor, is low.
+Releases 1.0 and 1.1 armed a masked strip through its neighbors, so that it could start a hit with a time over
+threshold of 0 and take one of the crossing's four addresses from a live strip.
 
 Hit start
 ~~~~~~~~~

@@ -29,10 +29,12 @@ compiled from ``$PDK_ROOT``, with a 1 ns/1 ps time scale, four build jobs and on
 ``build/bench/``, or to the folder that ``BENCH_BUILD_DIR`` names: the build logs and one log per run. The script's
 ``resets_random`` repeats the reset run from a random start of every register, and ``partition_traffic`` and
 ``partition_resets`` are the runs of the partition bench. ``flush_edge`` and ``low_latency`` found two faults of the frozen
-RTL, which was corrected for them (see Faults found after the freeze). ``BENCH_RTL_PATCH`` builds both benches on a copy of the RTL with that patch applied, which is how the
-checks below were seen to fail. The official check is ``signoff run signoff/tpg_top.toml --only design,bench``, which
-runs the eight runs listed in ``designs/tpg_top.json``. The partition's configuration runs the same eight runs on the top
-bench, with the partition at ``dut.u_part0``, and the two runs of the partition bench.
+RTL, which was corrected for them (see Faults found after the freeze). ``masked_neighbor``, ``masked_boundary`` and
+``partition_masked_edge`` cover the masked strips of release 1.2 (see Masked strips). ``BENCH_RTL_PATCH`` builds both
+benches on a copy of the RTL with that patch applied, which is how the checks below were seen to fail. The official
+check is ``signoff run signoff/tpg_top.toml --only design,bench``, which runs the ten runs listed in
+``designs/tpg_top.json``. The partition's configuration runs the same ten runs on the top bench, with the partition at
+``dut.u_part0``, and the three runs of the partition bench.
 
 Every run takes these plusargs:
 
@@ -62,7 +64,7 @@ Every run takes these plusargs:
      - errors printed in full; later ones are counted
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` and the error count. Each error line gives the ``clk_core`` edge, the
-port and the expected value. All eight runs take about 3 s together on the RTL.
+port and the expected value. The ten runs of the top bench take about 7 s together on the RTL.
 
 What is checked
 ---------------
@@ -297,6 +299,17 @@ Runs
      - With ``max_latency`` at 10, which acts as D: requests at ages 20 and D (served), D + 1
        (retired), and a response stalled for exactly ``2 D`` edges (no flush).
      - Faults found after the freeze
+   * - ``masked_neighbor``
+     - Strip 5 masked with its neighbor enable set, and strip 4 with its neighbor enable set. Strip 6 above threshold
+       alone, strip 4 alone, strip 5 alone, strips 4 and 6 together, and strips 5 to 9 together, each crossing
+       requested, then random traffic on partition 0 with strip 5 included.
+     - C-1
+   * - ``masked_boundary``
+     - Strips 16, 31 and 48 masked with their neighbor enables set while strips 15, 32 and 47 pulse, then strips 15, 32
+       and 47 masked while strips 16, 31 and 48 pulse. In each round every live edge strip alone, all six together and
+       the masked ones alone, each crossing requested, then random traffic on the three strips each side of every
+       boundary.
+     - C-1
 
 A marker word carries crossing number bits 9:6 in bits 28:25, where a hit word carries its local strip number, so a
 strip buffer that were freed by any word with a matching strip field would be freed early by a marker. The ``hits``
@@ -344,10 +357,41 @@ checks in every cycle:
    * - ``resets``
      - A core reset in traffic (no hit words or candidates until the next update), an update without a new write, a
        ring reset in traffic, and both resets together.
+   * - ``masked_edge``
+     - Local strips 0, 5 and 15 masked with their neighbor enables set. Model strip 15 alone (``nbr_lo_in``), model
+       strip 32 alone (``nbr_hi_in``), local strips 6 and 4 alone, the masked strips alone, and all of them together,
+       then random traffic on the sixteen strips and both model neighbors.
 
-Both runs take well under a second. The partition's sign-off configuration lists this bench as an extra bench, with
-``model/tpg_model_pkg.sv`` and ``tb/tpg_partition_tb.sv`` and the plusargs ``+test=traffic`` and ``+test=resets``, so
+All three runs take well under a second. The partition's sign-off configuration lists this bench as an extra bench, with
+``model/tpg_model_pkg.sv`` and ``tb/tpg_partition_tb.sv`` and the plusargs ``+test=traffic``, ``+test=resets`` and
+``+test=masked_edge``, so
 it counts for the partition's coverage and mutants, though not at a release, where only the design's own bench counts.
+
+Masked strips
+-------------
+
+A masked strip is never armed, not even through a neighbor when its own neighbor enable is set (specification, section
+Neighbor flags). Besides the comparison with the model, ``masked_neighbor``, ``masked_boundary`` and ``masked_edge``
+watch the masked strips at the ports and fail when:
+
+* a masked strip's address is sent on ``tp_word`` with ``tp_valid`` (top) or is a valid entry of ``cand_strip``
+  (partition);
+* a hit word of a masked strip is read out on ``rd_data`` (top) or sent on ``hit_data`` (partition);
+* the model starts a hit of a masked strip.
+
+Each case also checks which strips the model started, and at the top which strips ``tp_word`` sent, so a case that is
+not set up as intended fails as test sequencing.
+
+Releases 1.0 and 1.1 armed a masked strip through its neighbors. ``tests/cases/neighbor_or_release_1_1.patch`` turns
+the two changed partition files back into release 1.1, and ``make bench-neighbor-or-fails`` builds both benches with
+it, runs the three runs and passes only when all three fail with a masked strip on the ports. On that copy strip 6 alone
+sends strips 5 and 6 on ``tp_word``, and strips 5 to 9 send 5, 6, 7 and 8, so the masked strip takes the address of
+strip 9 and its hit word is read out with a time over threshold of 0. ``l0_edges`` and ``ring`` fail on the same copy,
+because both mask strips whose neighbor enable is set. The lines are in the run record Release 1.2 function and patch.
+
+.. code-block:: sh
+
+   make bench-neighbor-or-fails
 
 Faults found after the freeze
 -----------------------------
@@ -417,7 +461,7 @@ Coverage
 
 ``signoff run signoff/tpg_partition.toml --only coverage`` and the same for the top measure line and branch coverage of
 the RTL over the runs of the top bench. The partition reaches every line and branch. The top reaches every line and 263
-of its 264 branches with the release 1.1 RTL. The branch not taken is the floor of the retirement latency in the request
+of its 264 branches with the release 1.2 RTL, as it did with release 1.1. The branch not taken is the floor of the retirement latency in the request
 queue (``request_queue.sv``, line 268, ``RETIRE_MINIMUM`` taken when the maximum latency is below it). It cannot be
 reached from the top's ports, because ``tpg_top`` already raises a configured maximum latency below D to D before it
 reaches the queue: ``low_latency`` configures 10 crossings, and the queue sees 32. The run checks requests at ages 10, 11,
@@ -435,10 +479,11 @@ Mutants
 
 ``signoff run ... --only mutants`` draws 30 mutants over all modules and 20 in control logic at each level and counts
 a mutant as caught when a run of the bench fails or hangs. The survivors and the argument for each are in the mutant run
-record. At the top two survivors remain, the late-loading node and the inverted buffer clock described above. At the
-partition the buffer-free condition survives. The marker's crossing number is caught by the partition bench, which the
-partition's configuration lists. No port or assertion of the specification shows the three survivors, so they stay
-listed.
+record. At the top three survivors remain: the late-loading node and the inverted buffer clock described above, and a
+redundant term of the candidate merge (``lower_valid[j]`` is already 0 wherever the rest of its condition holds, so
+tying ``!lower_valid[j]`` high changes no output). At the partition the buffer-free condition survives. The marker's crossing number is
+caught by the partition bench, which the partition's configuration lists. No port or assertion of the specification
+shows the four survivors, so they stay listed.
 
 Scan shift simulation
 ---------------------

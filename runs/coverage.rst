@@ -89,3 +89,49 @@ What was not checked
 
 Coverage is of lines and branches only; no toggle or expression coverage was measured. The changed RTL copy was built
 and run by hand under ``build/mut/`` and is not kept in the repository.
+
+Release 1.2
+-----------
+
+Coverage was measured again on the release 1.2 RTL (uncommitted working tree of 2026-12-26 on commit 2454f70), with the
+ten runs of the top bench and the three runs of the partition bench, eight threads and one level at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/tpg_partition.toml --only coverage,mutants -j 8 --out build/h_func/partition
+   signoff run signoff/tpg_top.toml --only coverage,mutants -j 8 --out build/h_func/top
+
+.. code-block:: text
+
+   partition  lines     100 % (at least 90), 236 of 236 covered
+   partition  branches  100 % (at least 90), 89 of 89 covered
+   top        lines     100 % (at least 90), 634 of 634 covered
+   top        branches  99.621 % (at least 90), 263 of 264 covered; not rtl/top/request_queue.sv:268 (cond_then)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines, release 1.1
+     - Branches, release 1.1
+     - Lines, release 1.2
+     - Branches, release 1.2
+     - Time
+   * - partition
+     - 236 of 236
+     - 89 of 89
+     - 236 of 236
+     - 89 of 89
+     - 446 s
+   * - top
+     - 633 of 633
+     - 263 of 264
+     - 634 of 634
+     - 263 of 264
+     - 451 s
+
+The top counts one line more than with release 1.1, and every line is reached. The branch not reached is still the
+retirement latency's floor in the request queue, which no top port can reach (see above), and it stays listed as open.
+The command notes that the design's own bench alone also reaches 100% of the partition's lines and branches.
+
+No toggle or expression coverage was measured in this round either.

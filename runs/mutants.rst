@@ -137,3 +137,82 @@ is caught in the project's configuration.
 An earlier survivor, the buffer-free term with ``~hit_data[31]`` stuck at 1, stays caught by the ``hits`` run. Three
 earlier top survivors (FIFO 2's room count, a slot of the request queue's classification table and the scan index
 cleared by a flush) stay caught by targeted checks in ``backpressure`` and ``l0_edges``.
+
+Release 1.2
+-----------
+
+Mutants were drawn again on the release 1.2 RTL (uncommitted working tree of 2026-12-26 on commit 2454f70), with the
+ten runs of the top bench and the three runs of the partition bench, in the same runs as the coverage of that release,
+eight threads and one level at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/tpg_partition.toml --only coverage,mutants -j 8 --out build/h_func/partition
+   signoff run signoff/tpg_top.toml --only coverage,mutants -j 8 --out build/h_func/top
+
+.. code-block:: text
+
+   partition  all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   partition  control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+              note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   top        all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   top        control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+              note: survivor 14 (all): rtl/top/tree_merge.sv:37: '!lower_valid[j]' stuck at 1 in
+              '!lower_valid[j] && i <= j && lower_count == 3'(j - i)', in the logic of u_tree.u_south.merged_strip
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 record, all
+     - Release 1.1 record, control
+     - Release 1.2, all
+     - Release 1.2, control
+     - Time
+   * - top
+     - 28 of 30 (1 more proved equivalent, 1 set aside)
+     - 20 of 20
+     - 27 of 30
+     - 20 of 20
+     - 584 s
+   * - partition
+     - 29 of 30
+     - 20 of 20 (19 of 20 by the top bench alone)
+     - 29 of 30
+     - 20 of 20 (19 of 20 by the top bench alone)
+     - 492 s
+
+The partition keeps survivor 27, and survivor 105 is caught by the partition bench (the command names
+``masked_edge`` as the run that caught it). At the top, survivors 7 and 8 remain, and mutant 14 survives as well, which
+the release 1.1 record does not list.
+
+To see whether 14 came with the change, the same mutant command ran on an export of commit 2454f70 (the release 1.1
+RTL, model and bench) under ``build/h_func/``. It drew the same 50 mutants, apart from two line numbers in
+``hit_start.sv`` that the new ``mask`` port moves down by one, and left the same three survivors at the top, 7, 8
+and 14 (434 s). A second run on the release 1.2 tree with four threads gave the same three. Mutant 14 therefore also
+survives on release 1.1 with the command as installed now. The release 1.1 record counted one mutant as proved
+equivalent, and it does not say which, so whether that was 14 is not known.
+
+Mutant 14 changes no output. ``lower_count`` is one more than the index of the highest valid lower entry, so a term with
+``lower_count == j - i`` and ``i >= 0`` holds only for ``j >= lower_count``, where ``lower_valid[j]`` is already 0. The
+term ``!lower_valid[j]`` is therefore redundant for any inputs, packed or not. The command's own proof of the whole top
+runs under a CPU limit of 20 s and ended without a verdict. A Yosys SAT miter of ``tree_merge`` alone, with every input
+free, found no difference, and the same miter found one in a copy whose condition reads ``i < j``:
+
+.. code-block:: sh
+
+   sed 's/module tree_merge/module gold/' rtl/top/tree_merge.sv > gold.sv
+   sed -e 's/module tree_merge/module gate/' -e "s/if (!lower_valid\[j\] \&\& i <= j/if (1'b1 \&\& i <= j/" \
+       rtl/top/tree_merge.sv > gate.sv
+   yosys -p 'read_verilog -sv gold.sv gate.sv; proc; opt_clean; miter -equiv -flatten -make_assert gold gate miter;
+             hierarchy -top miter; sat -verify -prove-asserts miter'
+
+.. code-block:: text
+
+   SAT proof finished - no model found: SUCCESS!
+
+No test can catch it, so the bench was not changed for it, and mutant 14 stays listed with this argument. The default
+``WIDTH`` of 4, which the miter used, is the one of ``u_south``.
+
+What was not checked in this round: the gate-level runs of the bench, and the command's own proof of 14, which did not
+decide within its limit.

@@ -10,6 +10,7 @@ module hit_start #(
     input  logic                           nbr_lo_in,
     input  logic                           nbr_hi_in,
     input  logic [15:0]                    nbr_enable,
+    input  logic [15:0]                    mask,
     output logic [15:0]                    start_next,
     output logic [15:0]                    start,
     output logic [15:0][POSITION_WIDTH-1:0] position,
@@ -20,7 +21,7 @@ module hit_start #(
     logic [15:0] armed;
     logic [15:0] armed_before;
 
-    // Arm a strip from its own flag or from a neighbor's
+    // Arm a strip from its own flag or from a neighbor's, unless the strip is masked
     assign flags = {nbr_hi_in, above, nbr_lo_in};
 
     always_ff @(posedge clk) begin
@@ -29,7 +30,7 @@ module hit_start #(
             armed_before <= '0;
         end else begin
             for (int i = 0; i < 16; i++) begin
-                armed[i] <= flags[i+1] | (nbr_enable[i] & (flags[i] | flags[i+2]));
+                armed[i] <= ~mask[i] & (flags[i+1] | (nbr_enable[i] & (flags[i] | flags[i+2])));
             end
             armed_before <= armed;
         end

@@ -172,6 +172,7 @@ module tpg_partition #(
         .nbr_lo_in  (nbr_lo_in),
         .nbr_hi_in  (nbr_hi_in),
         .nbr_enable (nbr_enable),
+        .mask       (mask),
         .start_next (start_next),
         .start      (start),
         .position   (position),
