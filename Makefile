@@ -17,7 +17,7 @@ PARTITION_STAGES = 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floor
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-finish \
 	partition-views partition-check-views partition-report partition-picture partition-check-logs partition-check-floorplan partition-clean \
-	ci-flow check-floorplan-fails check-logs-fails check-views-fails
+	ci-flow check-floorplan-fails check-logs-fails check-views-fails bench-neighbor-or-fails
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -129,6 +129,27 @@ check-views-fails:
 	grep -q '^FAIL  slow: input scan_en loads' $(FAULTY_WORK)/views.log
 	grep -q '^FAIL  slow: max_clock_tree_path of clk_core' $(FAULTY_WORK)/views.log
 	@echo "View check failed on the faulty view as it must"
+
+# Show the masked-strip runs failing on the release 1.1 neighbor OR, which arms a masked strip through its neighbors
+NEIGHBOR_OR_WORK ?= build/bench_neighbor_or
+NEIGHBOR_OR_PATCH ?= tests/cases/neighbor_or_release_1_1.patch
+bench-neighbor-or-fails:
+	mkdir -p $(NEIGHBOR_OR_WORK)
+	BENCH_BUILD_DIR=$(NEIGHBOR_OR_WORK) BENCH_RTL_PATCH=$(NEIGHBOR_OR_PATCH) bash scripts/run_bench.sh \
+		masked_neighbor masked_boundary partition_masked_edge > $(NEIGHBOR_OR_WORK)/runs.log 2>&1; \
+		status=$$?; cat $(NEIGHBOR_OR_WORK)/runs.log; test $$status -ne 0
+	grep -q '^masked_neighbor  *FAIL' $(NEIGHBOR_OR_WORK)/runs.log
+	grep -q '^masked_boundary  *FAIL' $(NEIGHBOR_OR_WORK)/runs.log
+	grep -q '^partition_masked_edge  *FAIL' $(NEIGHBOR_OR_WORK)/runs.log
+	grep -q 'hit word .* of masked strip 5 read out, time over threshold 0' $(NEIGHBOR_OR_WORK)/logs/masked_neighbor.log
+	grep -q 'masked strip 16 sent on tp_word' $(NEIGHBOR_OR_WORK)/logs/masked_boundary.log
+	grep -q 'masked strip 31 sent on tp_word' $(NEIGHBOR_OR_WORK)/logs/masked_boundary.log
+	grep -q 'masked local strip 0 is a candidate' $(NEIGHBOR_OR_WORK)/logs/partition_masked_edge.log
+	grep -q 'hit word .* of masked local strip 15, time over threshold 0' $(NEIGHBOR_OR_WORK)/logs/partition_masked_edge.log
+	@echo "Masked-strip runs failed on the release 1.1 neighbor OR as they must"
+
+# Release 1.2 patch of the partition
+include flow/partition/eco.mk
 
 # Top-level targets
 ifneq ($(wildcard flow/top/top.mk),)

@@ -145,3 +145,66 @@ both:
 
 The benches were run on the RTL only. The gate-level runs of sign-off were not run for this change, and the patch was
 not applied to any netlist.
+
+Patch trial T23
+---------------
+
+T23 ran the first version of ``make partition-eco`` on release 1.1's routed partition (run R7's ``6_final.odb``), then
+the partition's sign-off, the patched views and the top's sign-off on them.
+
+The patch step chose an inverter and a NOR gate for each strip from nine clusters and rewired 73 nets. The routing
+session reads a DEF in which every other net is a special wire. An earlier try of that session with 64 router
+iterations stopped at three violations against held wires after 28 minutes, so T23 used 30. It ended at four, all
+between a patch net and a held net, and the splice went ahead as the stage then allowed:
+
+.. code-block:: text
+
+   eco:   Metal Spacing ['g_peak\\[15\\].u_peak_finder/delayed_sum\\[1\\]', 'settings\\[398\\]'] ... on Layer met1
+   eco:   Metal Spacing ['net1417', 'spare_24_low'] ... on Layer met1
+   eco:   Metal Spacing ['u_hit_start/net1062', 'u_hit_start/_092_'] ... on Layer met1
+
+The partition's sign-off then failed routing and DRC at three other places:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed
+         fail rules/Metal_Spacing/met1: 3 ...: g_peak[4].u_peak_finder/_004_ and settings[98] at 399.423 112.710 um,
+         u_hit_start/_068_ and u_hit_start/net1063 at 509.127 289.510 um, u_hit_start/_092_ and u_hit_start/net1062 at
+         518.370 131.750 um
+   FAIL  drc          3 of 4 items passed
+         fail rule/m1.2: 3 of 'm1.2 : min. m1 spacing : 0.14um' at (509.13, 289.51), (518.37, 131.75), (399.42, 112.78)
+
+Every other check of the partition passed, frozen among them (cells added, removed, resized and moved 0, nets rerouted
+73), and so did the record. The cause was in the held wires. ``_004_`` has a patch rectangle from the router
+(``RECT ( 0 -70 340 70 )`` at 399.065, 112.710 um), and the path iterator that made the special wires leaves such
+patches out, so the routing session never saw it and put ``settings[98]`` 0.035 um from it. Two of the session's four
+reports were also false, since the held wires stood there as loose rectangles.
+
+The top's sign-off on T23 failed frozen, because the start named the final database itself, and failed DRC on the same
+three spacings, LVS and levels, because the partition had not passed, and the record, whose power lost the partitions'
+share for the same reason. Every timing check passed.
+
+Fixes for T24: the held wires take the router's patches as well (``flow/partition/eco_shapes.py``), and the stage checks
+the whole spliced layout with the router's own checker (``drt::check_drc``) against release 1.1's layout. A new
+violation blocks its spot, widened by the 0.14 um spacing, for another routing round. The top's frozen check starts
+from release 1.1's DEF (see the flow chapter).
+
+Patch trial T24
+---------------
+
+T24 ran the fixed stage on R7's routed partition. The router's checker found three violations in release 1.1's layout
+(three NS Metal reports on li1, which the sign-off of release 1.1 passed) and these were taken as known.
+
+.. code-block:: text
+
+   eco check: 5 violations in .../patch/6_1_fill.odb
+   eco check: new Metal Spacing ['u_hit_start/_092_', 'u_hit_start/net1062'] at [518335, 131635, 518405, 131865] on met1
+   eco check: 2 new violations, 2 blockages for the next round
+   eco: 2 routing blockages from earlier rounds
+   eco check: 3 violations in .../patch/6_1_fill.odb
+   eco check: no violation beyond release 1.1's
+
+The first round's router put the access of ``_696_/Y`` (strip 1's old next-state driver) on the same row as the via of
+the neighbouring net ``net1062``. With that spot blocked, the second round reached the pin from above, as release 1.1
+did. The routing session still listed four violations against held wires in the second round, and the whole-layout check
+found none of them.

@@ -16,22 +16,72 @@ verdict() {
     grep -q '^SIGNOFF PASS' "$log"
 }
 
-# Layouts
+# Run a chain of steps in the background, each only if the one before passed
+# The chain's counts come back through its own file, since it runs in a subshell.
+chain() {
+    local name=$1
+    shift
+    (
+        passed=0
+        failed=0
+        failures=()
+        for target in "$@"; do
+            if [ "$failed" -eq 0 ]; then
+                eval "step $target"
+            else
+                failed=$((failed + 1))
+                failures+=("${target%% *}")
+                echo "$label: ${target%% *} not run"
+            fi
+        done
+        echo "$passed $failed ${failures[*]:-}" > "$out/$name.chain"
+    ) &
+}
+
+# Add a background chain's counts
+collect() {
+    local name=$1 chain_passed chain_failed chain_failures
+    read -r chain_passed chain_failed chain_failures < "$out/$name.chain" || { chain_passed=0; chain_failed=1; chain_failures=$name; }
+    passed=$((passed + chain_passed))
+    failed=$((failed + chain_failed))
+    [ -n "$chain_failures" ] && failures+=($chain_failures)
+}
+
+# Release 1.1's layouts: the partition, its views, then the top
 step partition-layout make --no-print-directory partition-finish
 step partition-views make --no-print-directory partition-views
-step top-layout make --no-print-directory top-finish
+rm -f "$out"/*.chain
+chain top-layout "top-layout make --no-print-directory top-finish"
 
-# Sign-off at each level
-step partition-signoff verdict "$out/partition.verdict" \
-    signoff run signoff/tpg_partition.toml -j 8 --out build/signoff/tpg_partition
-step top-signoff verdict "$out/top.verdict" \
-    signoff run signoff/tpg_top.toml -j 8 --out build/signoff/tpg_top
+# Release 1.2's patch of the partition and its sign-off, while the top is built
+chain partition \
+    "partition-eco make --no-print-directory partition-eco" \
+    "partition-eco-views make --no-print-directory partition-eco-views" \
+    "partition-signoff verdict $out/partition.verdict signoff run signoff/tpg_partition.toml -j 8 --out build/signoff/tpg_partition" \
+    "scan-shift-partition make --no-print-directory scan-shift-partition" \
+    "reset-four-state-partition make --no-print-directory reset-four-state-partition" \
+    "clock-report-partition make --no-print-directory clock-report-partition" \
+    "hold-share-partition make --no-print-directory hold-share-partition"
+wait
+collect top-layout
+collect partition
 
-# Own checks
-for target in scan-shift-partition scan-shift-top reset-four-state-partition reset-four-state-top \
-        clock-report-partition clock-report hold-share-partition hold-share flat-timing crossing-exceptions; do
-    step "$target" make --no-print-directory "$target"
-done
+# The top with the patched partition, its sign-off beside the own checks across both levels
+if [ "$failed" -eq 0 ]; then
+    step release-start-check make --no-print-directory release-start-check
+    step top-eco make --no-print-directory top-eco
+    chain top "top-signoff verdict $out/top.verdict signoff run signoff/tpg_top.toml -j 8 --out build/signoff/tpg_top"
+    chain own \
+        "scan-shift-top make --no-print-directory scan-shift-top" \
+        "reset-four-state-top make --no-print-directory reset-four-state-top" \
+        "clock-report make --no-print-directory clock-report" \
+        "hold-share make --no-print-directory hold-share" \
+        "flat-timing make --no-print-directory flat-timing" \
+        "crossing-exceptions make --no-print-directory crossing-exceptions"
+    wait
+    collect top
+    collect own
+fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

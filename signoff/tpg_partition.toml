@@ -2,10 +2,17 @@
 include = "signoff/tpg_partition.limits.toml"
 design = "designs/tpg_partition.json"
 
+# Release 1.2 is the metal-only patch of release 1.1's routed partition, against the changed RTL resynthesized
 [files]
-synth = "build/partition/results/sky130hd/tpg_partition/base/1_2_yosys.v"
-odb = "build/partition/results/sky130hd/tpg_partition/base/6_final.odb"
-gds = "build/partition/results/sky130hd/tpg_partition/base/6_final.gds"
+synth = "build/partition/results/sky130hd/tpg_partition/eco/1_2_yosys.v"
+odb = "build/partition/results/sky130hd/tpg_partition/eco/6_final.odb"
+gds = "build/partition/results/sky130hd/tpg_partition/eco/6_final.gds"
+
+[frozen]
+start = "build/partition/results/sky130hd/tpg_partition/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
+reason = "the neighbor OR change of release 1.2 is built from spare cells and routed on met1 to met3 only"
 
 [[mode]]
 name = "func"
@@ -37,7 +44,7 @@ reason = "the word format's void bit marks filler words of a flushed response, w
 [[extra_bench]]
 top = "tpg_partition_tb"
 files = ["model/tpg_model_pkg.sv", "tb/tpg_partition_tb.sv"]
-plusargs = ["+test=traffic", "+test=resets"]
+plusargs = ["+test=traffic", "+test=resets", "+test=masked_edge"]
 
 # The SRAMs sit at the top, where the bench tests the partition
 [[macro]]

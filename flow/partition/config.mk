@@ -12,7 +12,14 @@ export OR_SEED = 1
 export SIGNOFF_MODE = flow
 
 # Design sources
-export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+# The base variant builds release 1.1's layout, whose neighbor OR arms a masked strip: it takes the kept release 1.1
+# copies of the units that release 1.2 changed, in the same place of the file list. The eco variant synthesizes the
+# current RTL, which the metal-only patch of release 1.2 implements on release 1.1's routed partition.
+FLOW_VARIANT ?= base
+PARTITION_RTL_RELEASE ?= $(if $(filter base,$(FLOW_VARIANT)),1_1,current)
+PARTITION_RTL_KEPT = rtl/release_$(PARTITION_RTL_RELEASE)/partition
+export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv)) \
+	$(foreach file,$(sort $(wildcard rtl/partition/*.sv)),$(or $(wildcard $(PARTITION_RTL_KEPT)/$(notdir $(file))),$(file)))
 export SDC_FILE = constraints/tpg_partition.sdc
 export TPG_SDC_FILE = $(SDC_FILE)
 

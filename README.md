@@ -7,13 +7,11 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 
 <img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run R7">
 
-**Status: release 1.1 (tag `1.1`, run R7), with both levels signed off.** Run R7, one `make signoff` on a clean clone
-of commit d933b8a from an empty build folder, built both levels to GDS and gave SIGNOFF PASS at `tpg_partition` and at
-`tpg_top`, and `signoff run --release` gave SIGNOFF PASS at both levels on its build. `signoff/pending` is empty,
-because nothing is waived. Every figure below comes from R7 unless it names another run (see `runs/` and the release
-record `doc/release.rst`); the commits after d933b8a change the README, `doc/` and the run records and picture in
-`runs/`, none of which changes what `make signoff` builds or checks. Release 1.0 (tag `1.0`, run R5) stays buildable
-from its tag.
+**Status: release 1.2 in progress on main, whose `make signoff` builds release 1.1's layouts and patches the partition
+by metal alone (a masked strip starts no hit).** The table below still gives release 1.1's figures, from run R7, one
+`make signoff` on a clean clone of commit d933b8a (tag `1.1`), which signed off both levels and passed the release bars.
+The release 1.2 figures will come from the release run of this flow. Release 1.0 (tag `1.0`, run R5) and release 1.1
+stay buildable from their tags.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
