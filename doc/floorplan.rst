@@ -427,6 +427,86 @@ and they join the ``clk_core`` tree like any register. The spare flop has no sca
 and the scan checks of the project leave flops named ``spare_*`` out of their count. A spare flop's ``D`` is constant, so
 it starts and ends no timed path.
 
+Release 1.2 patch
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the neighbor OR on release 1.1's routed partition by metal alone (see the flow chapter, Building the
+releases). Each strip's armed register takes ``NOR(INV(old next state), mask)``, which is its old next state with the
+strip's mask cleared, from one inverter and one NOR gate of a spare cluster. The patch adds, removes, resizes and moves no
+cell. It reconnects 32 spares, rewires 73 nets and reroutes only those, on met1 to met3. The figures below come from
+trial T24 on release 1.1's routed partition (run R7), and release run R8, whose patched database equals T24's byte for
+byte, repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Strips
+     - Cells used
+   * - 4
+     - 2
+     - ``inverter_0``, ``nor_0``
+   * - 13
+     - 5
+     - ``inverter_0``, ``nor_0``
+   * - 14
+     - 3, 4
+     - both inverters and both NOR gates
+   * - 15
+     - 0, 1
+     - both inverters and both NOR gates
+   * - 23
+     - 7, 8
+     - both inverters and both NOR gates
+   * - 24
+     - 6, 9
+     - both inverters and both NOR gates
+   * - 34
+     - 10, 11
+     - both inverters and both NOR gates
+   * - 35
+     - 12, 13
+     - both inverters and both NOR gates
+   * - 36
+     - 14, 15
+     - both inverters and both NOR gates
+
+The changed nets are the 16 old next-state nets, the 16 mask nets (``settings[25i+23]``), the 32 new nets
+(``eco_armed_inverted_<i>`` and ``eco_armed_next_<i>``) and the tie nets of the nine clusters. The longest rewired net is
+the mask of strip 9 (``settings[248]``), at 279.6 um, because that mask register lies 240 um west of the strip's armed
+register.
+
+The patch holds via3, met4, via4 and met5. Every rewired net changes li1, mcon and met1, where its pins are reached, and
+70 change via and met2 (69 with new wiring there). Met3 is not held, because the old next-state nets of strips 0 and 1 ran on it, and the new wiring
+uses met3 and via2 on 33 nets for the runs of 100 um and more between a strip's registers and its cluster. A run on met1
+and met2 alone was not tried.
+
+Slack of the patched paths, on each layout's own extraction (``make partition-eco-paths``; setup at ss into the armed
+register, hold at ff, worst of the 16 strips):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1
+     - Release 1.2
+   * - into the armed registers, setup at ss
+     - +2.734 ns (strip 1)
+     - +1.876 ns (strip 7)
+   * - into the armed registers, hold at ff
+     - +0.168 ns (strip 11)
+     - +0.150 ns (strip 15)
+   * - through the mask registers, setup at ss
+     - +8.363 ns (strip 0)
+     - +8.120 ns (strip 0)
+   * - through the mask registers, hold at ff
+     - +0.201 ns (strips 3 and 4)
+     - +0.150 ns (strip 15)
+
+After the patch, 328 of the 360 spare gates are left: 64 inverters, 64 NOR gates, 80 NAND gates and all 40 multiplexers,
+buffers and flops. Clusters 14, 15, 23, 24, 34, 35 and 36 have no inverter or NOR gate left, so a later patch near the
+strip logic must use their NAND gates and multiplexers, or clusters farther out.
+
 Timing views
 ------------
 

@@ -6,9 +6,53 @@ met5 and contains four instances of the hardened partition ``tpg_partition`` (``
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its function at the ports is specified in the chapter Cukai-TPG interface.
 This guide gives what you need to place it, connect its clocks, resets, test and supplies, and time it in the chip.
 
-Every figure here comes from run R7, one ``make signoff`` on a clean clone of commit d933b8a that built both levels,
-the databases from which the hand-off views of release 1.1 were written. What is still open is listed under Open
+Every figure here comes from run R8, one ``make signoff`` on a clean clone of commit 5e85f93 that built release 1.1's
+layouts and the patch of release 1.2, the databases from which the hand-off views of release 1.2 were written. What is still open is listed under Open
 items, and figures that rest on the SRAM's typical-only Liberty view are marked as estimates.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the partition's neighbor OR so that a masked strip is never armed (Cukai-TPG specification,
+section Neighbor flags), by a metal-only patch of release 1.1's routed partition. If you have integrated release 1.1,
+take again:
+
+* the top's GDS (``top/tpg_top.gds``), which merges the patched partition, and the partition's own GDS;
+* the partition's timing views (``partition/tpg_partition_{ss,tt,ff}.lib``), its netlists and its parasitics;
+* the top's timing models, written again through the partition's new views.
+
+Nothing of the top's pins, outline, abstract (``top/tpg_top.lef``), supplies, constraints, netlists or parasitics
+changes, and the top's own placement and wiring are release 1.1's (the top's frozen check keeps every layer). The partition's LEF is also
+unchanged, byte for byte. The partition's views differ from release 1.1's where a path runs through the patched cone
+(``scripts/views_compare.py``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.1
+     - Release 1.2
+   * - ``nbr_hi_in`` setup to ``clk_core``, rise
+     - 0.378 ns
+     - 1.078 ns
+   * - ``nbr_hi_in`` hold to ``clk_core``, rise
+     - -0.268 ns
+     - -0.970 ns
+   * - ``nbr_lo_in`` setup to ``clk_core``, rise
+     - 0.477 ns
+     - 0.993 ns
+   * - ``nbr_lo_in`` hold to ``clk_core``, rise
+     - -0.363 ns
+     - -0.889 ns
+   * - ``rst_core_n`` setup to ``clk_core``, fall
+     - 3.006 ns
+     - 3.538 ns
+
+These inputs now pass an inverter and a NOR gate of a spare cluster before the armed registers. Every other arc moves by
+15 ps or less (``nbr_hi_out`` and ``ring_out`` clock-to-output at ss by up to 14.6 ps, from coupling to the new wires),
+and the input pin capacitances by 2.8 fF or less (``clk_ring``). 192 figures of the three views differ in all. The
+budgets of the partition ports stay as in release 1.1, and the partition budget table below holds on release 1.2's
+views.
 
 Placing the block
 -----------------
@@ -93,11 +137,11 @@ root buffer sits behind each.
 
 Inside the block the clock plan balances ``clk_core`` over the top's own flops, the 16 SRAM clock pins and the
 partitions' flops (Top floorplan, section Clock tree). The table gives the arrival of the rising edge at each sink
-group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R7,
+group, counted from the clock pin of the block. It comes from the clock report on the hand-off views of run R8,
 which reads the netlists of both levels with parasitics extracted at each corner and gives nominal delays without
 derates. SRAM clock pin figures rest on the typical view's pin loads and are estimates.
 
-.. list-table:: Clock arrival by sink group, run R7
+.. list-table:: Clock arrival by sink group, run R8
    :header-rows: 1
 
    * - Group
@@ -114,8 +158,8 @@ derates. SRAM clock pin figures rest on the typical view's pin loads and are est
      - 1.979 to 2.154
    * - ``clk_core``, partition flops
      - 18,112
-     - 5.303 to 5.575
-     - 1.974 to 2.071
+     - 5.309 to 5.575
+     - 1.975 to 2.072
    * - ``clk_core``, insertion delay over all sinks
      - 20,243
      - 5.692
@@ -126,8 +170,8 @@ derates. SRAM clock pin figures rest on the typical view's pin loads and are est
      - 0.215
    * - ``clk_ring``, all sinks
      - 1,630
-     - 3.121 to 4.215
-     - 1.146 to 1.579
+     - 3.121 to 4.222
+     - 1.146 to 1.581
 
 The insertion delay and the skew meet the specification's 6.0 ns and 0.7 ns at both corners. The latest sink at ss is
 a spare flop, ``spare_29_flop`` (5.692 ns), hung on its nearest leaf once the tree was built; the latest SRAM pin is the
@@ -140,8 +184,8 @@ For the chip's clock tree, take the latency from the table above, not from the t
 paths are wrong wherever a partition pin is the earliest or latest sink of a clock, and this is listed as open with the
 reason "tool: write_timing_model drops a macro sink's own clock tree path". The model writer picks the earliest and the
 latest sink of each clock pin by their whole latency, the partition's internal tree (its model's clock tree path)
-included, but writes only the delay up to that sink. In R7's models the ``clk_ring`` maximum of the rising edge is 1.661
-ns at ss, the arrival at ``u_part3/clk_ring``, while the partition's flops behind it arrive at 3.971 ns, and the
+included, but writes only the delay up to that sink. In R8's models the ``clk_ring`` maximum of the rising edge is 1.667
+ns at ss, the arrival at ``u_part3/clk_ring``, while the partition's flops behind it arrive at 3.977 ns, and the
 ``clk_core`` paths of the falling edge are inverted alike at every corner. The views check stands in for the models'
 tree paths: for every top model and clock pin it measures the earliest and latest arrival over the top's register and
 macro clock pins under the conditions the model is written in, with a partition pin's own tree path added, passes a
@@ -223,7 +267,7 @@ workload at tt, in which each SRAM counts with 9.45 mW. That is the 4.45 mW of i
 with the specification's estimate of 5 mW per macro added to it. The drop figures are therefore estimates. The drop of
 your own grid up to the block's pins comes on top of them.
 
-.. list-table:: Static IR drop by rail, run R7
+.. list-table:: Static IR drop by rail, run R8
    :header-rows: 1
 
    * - Level
@@ -257,10 +301,10 @@ your own grid up to the block's pins comes on top of them.
      - 1.0%
      - ``clkbuf_2_3_0_clk_core_regs`` (721.74, 233.92)
 
-The whole block drew 207.4 mW at tt on that workload (R7). Of that, 185.5 mW is in the macros: each partition counts
-with the 27.49 mW of its own sign-off run, and each SRAM with 9.45 mW, the 4.45 mW of its typical view plus the 5 mW
+The whole block drew 207.4 mW at tt on that workload (R8). Of that, 185.6 mW is in the macros: each partition counts
+with the 27.50 mW of its own sign-off run, and each SRAM with 9.45 mW, the 4.45 mW of its typical view plus the 5 mW
 estimate, so the SRAM share is an estimate. The top's own cells draw the remaining 21.8 mW. The partition's drop above
-comes from its own sign-off run in R7.
+comes from its own sign-off run in R8, on the patched partition.
 
 Partition budgets
 -----------------
@@ -270,7 +314,7 @@ top of release 1.0 and the partition's own slack (Partition floorplan, section P
 ``constraints/tpg_partition.sdc``, which the views keep as ``partition/tpg_partition.sdc``, and the same figures in the
 partition's sign-off configuration. The table compares them with what the routed top asks of each port group, measured
 by ``make partition-budgets`` in OpenSTA on the flat netlists of both levels with the parasitics of each corner and the
-5% derates, on the hand-off views of run R7, in ``func`` and in ``shift``. Each figure is the worst over the four
+5% derates, on the hand-off views of run R8, in ``func`` and in ``shift``. Each figure is the worst over the four
 partitions and both modes.
 
 For setup, at ss, an input's figure is the latest arrival at the cells behind the partition pin, less the clock
@@ -282,7 +326,7 @@ the earliest time at which the top's hold check lets the last cell inside the pa
 figure less the minimum budget. Because each figure is taken at the cell behind the pin, it counts the partition's own
 wire to the pin against the top.
 
-.. list-table:: Partition budgets against the routed top, run R7 (generated by scripts/budget_table.py)
+.. list-table:: Partition budgets against the routed top, run R8 (generated by scripts/budget_table.py)
    :header-rows: 1
 
    * - Ports
@@ -296,64 +340,64 @@ wire to the pin against the top.
    * - ``nbr_hi_in`` ``nbr_lo_in`` in
      - ``clk_core``
      - 3.10
-     - 1.734
-     - +1.366
+     - 1.747
+     - +1.353
      - -0.35
-     - 0.324
-     - +0.674
+     - 0.300
+     - +0.650
    * - ``rst_core_n`` in
      - ``clk_core``
      - 3.70
-     - 2.552
-     - +1.148
+     - 2.551
+     - +1.149
      - 0.00
-     - 0.503
-     - +0.503
+     - 0.479
+     - +0.479
    * - ``sample_bcr`` in
      - ``clk_core``
      - 8.20
-     - 6.328
-     - +1.872
+     - 6.329
+     - +1.871
      - 0.00
-     - 0.271
-     - +0.271
+     - 0.247
+     - +0.247
    * - ``sample_data[159:0]`` ``scan_in[3:0]`` in
      - ``clk_core``
      - 7.50
      - 5.324
      - +2.176
      - -0.15
-     - 0.071
-     - +0.221
+     - 0.047
+     - +0.197
    * - ``scan_en`` in
      - ``clk_core``
      - 25.00
      - 6.003
      - +18.997
      - 0.00
-     - 0.178
-     - +0.178
+     - 0.154
+     - +0.154
    * - ``ring_in`` ``rst_ring_n`` in
      - ``clk_ring``
      - 25.00
-     - 3.528
-     - +21.472
+     - 3.521
+     - +21.479
      - -0.35
-     - 0.314
-     - +0.664
+     - 0.316
+     - +0.666
    * - ``ring_shift`` ``ring_update`` in
      - ``clk_ring``
      - 29.00
      - 28.480
      - +0.520
      - 0.00
-     - 0.336
-     - +0.336
+     - 0.334
+     - +0.334
    * - ``scan_in[4]`` in
      - ``clk_ring``
      - 25.00
-     - 6.487
-     - +18.513
+     - 6.488
+     - +18.512
      - 0.00
      - 0.406
      - +0.406
@@ -363,50 +407,50 @@ wire to the pin against the top.
      - 3.624
      - +4.376
      - -0.35
-     - -0.212
-     - +0.138
+     - -0.187
+     - +0.163
    * - ``nbr_hi_out`` ``nbr_lo_out`` out
      - ``clk_core``
      - 10.00
-     - 3.784
-     - +6.216
+     - 4.015
+     - +5.985
      - 0.10
-     - 0.560
-     - +0.460
+     - 0.723
+     - +0.623
    * - ``scan_out[3:0]`` out
      - ``clk_core``
      - 9.50
      - 8.671
      - +0.829
      - 0.00
-     - 0.739
-     - +0.739
+     - 0.763
+     - +0.763
    * - ``ring_busy`` out
      - ``clk_ring``
      - 38.40
-     - 28.531
-     - +9.869
+     - 28.532
+     - +9.867
      - -0.20
      - 0.773
      - +0.973
    * - ``ring_out`` out
      - ``clk_ring``
      - 29.00
-     - 28.000
-     - +1.000
+     - 28.009
+     - +0.992
      - 0.00
      - 0.790
      - +0.790
    * - ``scan_out[4]`` out
      - ``clk_ring``
      - 25.00
-     - 8.978
-     - +16.022
+     - 8.977
+     - +16.023
      - 0.00
      - 0.732
      - +0.732
 
-Every margin is positive, the smallest +0.138 ns (hold of the hit words). A negative margin would mean that the top
+Every margin is positive, the smallest +0.154 ns (hold of ``scan_en``). A negative margin would mean that the top
 uses more than it left to the partition. ``scan_en`` is held constant in both
 sign-off modes and changes only while the clocks stand still, so its figure is taken with the case analysis lifted and
 its budget is the flow's bound on it. Pins with no path (``hit_data[0]``, which the partition holds at 0, the tied
@@ -424,7 +468,7 @@ running the flow again, and reads every view once before it ends. It takes about
 .. code-block:: sh
 
    make signoff
-   make views RUN_NAME=R7
+   make views RUN_NAME=R8
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +503,11 @@ Every text view begins with a header comment that names its run, the commit that
 the commit at which it was written, with the caveats of that view. The run names come from ``RUN_NAME`` and
 ``PARTITION_RUN_NAME``, the commits from ``git rev-parse`` of ``SOURCE_COMMIT`` and ``PARTITION_SOURCE_COMMIT``
 (``HEAD`` unless you set them), and the constraints are taken from the repository as committed at those commits. The
-views of R7 were written in the clean clone of commit d933b8a that ``make signoff`` had built, with:
+views of R8 were written in the clean clone of commit 5e85f93 that ``make signoff`` had built, with:
 
 .. code-block:: sh
 
-   make views RUN_NAME=R7
+   make views RUN_NAME=R8
 
 Every input is a make variable: ``TOP_WORK`` and ``PARTITION_WORK`` (or ``VIEWS_TOP_RESULTS``,
 ``VIEWS_PARTITION_RESULTS`` and ``VIEWS_PARTITION_VIEWS`` for other folders), each database and GDS on its own
@@ -477,9 +521,9 @@ in ``shift``. It then reads the level's own timing model and holds its pins to t
 paths to values above zero. KLayout reads both GDS and both LEF: one top cell each, four partitions and eight SRAMs in
 the top, neither of them empty, the merged partition equal to the partition's own GDS, and every netlist port and both
 supplies as LEF pins. The manifest is held to the files and their checksums. ``make views-check-fails`` shows the check
-failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R7 every
-session passed. The worst setup slack read from the views was +1.010 ns at ss for the top and +0.382 ns for the
-partition (+0.383 ns in its sign-off run); the worst hold slack at ff was +0.064 ns for the top and +0.109 ns for the
+failing on a copy of the views with a truncated SPEF and GDS and a missing Liberty view. On the views of R8 every
+session passed. The worst setup slack read from the views was +1.010 ns at ss for the top and +0.370 ns for the
+partition (+0.370 ns in its sign-off run); the worst hold slack at ff was +0.064 ns for the top and +0.109 ns for the
 partition alone, where its sign-off run, with its own extraction, reads +0.108 ns.
 
 These limits of the views stand:
@@ -489,8 +533,8 @@ These limits of the views stand:
   extracted per corner. The partition's Liberty views, however, were written by ``make partition-views`` from the flow's
   single extraction at every corner.
 * The partition's Liberty views are written from a copy of its SDC with a driving cell on the data inputs only and a
-  transition on the clock ports, so their ``clk_core`` clock tree path at ss (2.145 to 2.371 ns, rising edge) is close
-  to the flat latency behind the partition pin (2.221 to 2.417 ns nominal in the clock report of the views).
+  transition on the clock ports, so their ``clk_core`` clock tree path at ss (2.146 to 2.371 ns, rising edge) is close
+  to the flat latency behind the partition pin (2.227 to 2.417 ns nominal in the clock report of the views).
 * The timing models carry no derates, because write_timing_model leaves out the 5% derates of the constraints, in the
   partition's models as in the top's. Derate them as you derate your own cells. The SRAM has a typical view only, so
   every SRAM arc in the top's models at ss and ff is an estimate.
@@ -502,21 +546,22 @@ These limits of the views stand:
 Open items
 ----------
 
-Release 1.1 (tag ``1.1``, run R7) signs both levels off, with ``signoff run --release`` passing at both, and
+Release 1.2 (tag ``1.2``, run R8) signs both levels off, with ``signoff run --release`` passing at both, and
 ``signoff/pending`` is empty because nothing is waived. These stand as found:
 
 * Clock slew margin at the top: 136.85 ps at tt against the 150 ps limit, at ``spare_28_flop`` on the leaf
   ``clknet_leaf_51_clk_core_top`` in the east strip, whose registers all read 135.9 to 136.9 ps; a margin of 10% asks
   for 135 ps. The leaf's ``clkbuf_16`` drives 717 um of wire, to two far-register buffers 190 um away and two spare
-  flops about 107 um away. The ring reset synchronizer, the worst clock pin before this release (144.44 ps), has a
-  buffer of its own.
+  flops about 107 um away. A fix needs base layers, which release 1.2 keeps as in release 1.1.
 * The top's timing models: write_timing_model drops a partition's own clock tree path where a partition pin is the
   earliest or latest sink, listed with the reason "tool: write_timing_model drops a macro sink's own clock tree path"
-  (see Clocks). The views check stands in for the models' clock tree paths. The defect was tried again on R7's
+  (see Clocks). The views check stands in for the models' clock tree paths. The defect was tried again on R8's
   views and stands: 4 of 8 clock tree paths at ss and 3 of 8 at tt and ff are listed.
 * The request queue's own floor of the retirement latency cannot be reached from the ports, because the top raises the
   setting to D first, so the top's coverage is 263 of 264 branches.
-* Two surviving mutants at the top and one in the partition, each argued in the mutants record under ``runs/``.
-* The cell counts are above the plan at both levels: 17,875 per partition (plan 14,000) and 12,375 at the top (plan
-  9,000) after synthesis, the top's by unit in the run record Top synthesis; both outlines are met.
+* Two surviving mutants at the top and one in the partition in R8, and a third at the top in the coverage run of the
+  change, a redundant term that also survives on release 1.1's RTL, each argued in the mutants record under ``runs/``.
+* The cell counts are above the plan at both levels: 17,875 per partition (plan 14,000) in release 1.1's layout, which
+  release 1.2 keeps, and 12,375 at the top (plan 9,000) after synthesis, the top's by unit in the run record Top
+  synthesis; both outlines are met.
 * Every SRAM figure (power, IR drop, read timing) rests on the kit's typical-only Liberty view and is an estimate.

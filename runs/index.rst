@@ -425,3 +425,36 @@ Table of runs
      - 0
      - 255,003 / 181,196 (top's own cells)
      - release 1.1 closure
+   * - T23
+     - partition, then top
+     - metal-only patch of R7's routed partition to GDS, sign-off: partition FAIL (routing, drc), top FAIL (frozen,
+       drc, lvs, levels, record)
+     - +0.37 / +1.01
+     - 0
+     - not read / +0.077
+     - 0
+     - 3
+     - 255,003 / 181,196 (top's own cells)
+     - release 1.2 function and patch
+   * - T24
+     - partition, then top
+     - metal-only patch with held patches and the whole-layout check (two rounds) to GDS, sign-off: partition PASS; top
+       every check but lvs, levels and record, which ran before the partition's report
+     - +0.370 / +1.01
+     - 0
+     - +0.108 / +0.077
+     - 0
+     - 0
+     - 255,003 / 181,196 (top's own cells)
+     - release 1.2 function and patch
+   * - R8
+     - both
+     - release 1.1's layouts rebuilt, metal-only patch of the partition, top streamed again; sign-off: partition PASS,
+       top PASS; ``--release`` PASS at both levels; start check FAILED (top database bytes)
+     - +0.370 / +1.009
+     - 0
+     - +0.108 / +0.077
+     - 0
+     - 0
+     - 255,003 / 181,196 (top's own cells)
+     - release 1.2 function and patch

@@ -208,3 +208,147 @@ The first round's router put the access of ``_696_/Y`` (strip 1's old next-state
 the neighbouring net ``net1062``. With that spot blocked, the second round reached the pin from above, as release 1.1
 did. The routing session still listed four violations against held wires in the second round, and the whole-layout check
 found none of them.
+
+The partition's sign-off on T24 passed every check, with the patch's figures from the frozen check:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tpg_partition: 30 passed; not applicable: macros, rebuilt, levels, faults
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=73
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - R7 (release 1.1)
+     - T24
+   * - Setup at ss
+     - +0.383 ns
+     - +0.370 ns
+   * - Hold at ff
+     - +0.108 ns
+     - +0.108 ns
+   * - Clock slew at tt
+     - 94.29 ps
+     - 94.32 ps
+   * - Power at tt
+     - 27.49 mW
+     - 27.50 mW
+
+The worst setup path is the same in both, from strip 15's ``above`` register to ``nbr_hi_out``. It arrives 13 ps later
+in T24. The register's output net is held, but it now runs beside strip 15's new wires, which add 0.63 fF of coupling
+(38.98 to 39.61 fF) and 7 ps at the register and 4 ps at the port buffer, and the clock trunk above the register reads
+0.8 fF more on ``clkbuf_2_3_0_clk_core_regs`` (3 ps). The required time, taken from the reference register, moves by 1
+ps.
+
+The top's sign-off on T24 ran beside the partition's and passed every check but LVS, levels and the record, all three of
+which read the partition's report before it was written: LVS found "nothing shows that this macro is clean", and the
+top's power left out the partitions' share (97.4 mW against 207.35 mW). Frozen passed with 19 items, and DRC passed on
+the top's GDS with the patched partition merged in.
+Run again with ``--only lvs,levels,record`` once the partition's report stood, LVS passed (11 of 11, the partition taken
+as clean from its report) and so did levels. The record cannot run alone ("the checks that ran gave no figure").
+
+Release run R8
+--------------
+
+R8 is one ``make signoff`` on a clean clone of commit 5e85f93, from an empty build folder. Release 1.1's partition took
+58 minutes, 20 more than in R7, because the T24 sign-off runs shared the machine for its first hour. Its databases
+equal R7's byte for byte at every stage from the floorplan on, but for ``5_1_grt.odb``, whose bytes differ while its DEF
+and route guides are the same; the detailed router's output and every later database are R7's again
+(``6_final.odb`` e61e25e4..., as R7's views manifest gives it).
+
+The patch, the patched views and the partition's sign-off ran beside the top's layout:
+
+.. code-block:: text
+
+   signoff: partition-eco passed in 509 s
+   signoff: partition-eco-views passed in 38 s
+   signoff: partition-signoff passed in 998 s
+   SIGNOFF PASS tpg_partition: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+
+The patch took two rounds, as in T24, and its ``6_1_fill.odb`` and ``6_final.odb`` equal T24's byte for byte. The lock
+check has nothing to judge in a clean clone, which holds no locked copy to compare with.
+
+Release 1.1's top took 3,077 s. The start check then failed on the top:
+
+.. code-block:: text
+
+   signoff: release-start-check FAILED in 0 s; last lines of build/signoff-all/release-start-check.log:
+   build/top/results/sky130hd/tpg_top/base/6_final.odb: FAILED
+
+The cause is in the check, not in the layout. The top's flow reads its RTL by absolute path, and its database keeps the
+file name of each module's source, 12 names that contain the clone's folder (``/var/cache/cukai-tpg/rel8/`` in R8,
+``.../rel7/`` in R7). The partition's flow reads relative paths, so its database matched. With the folder name written
+back to R7's, which keeps every offset, R8's top database equals R7's byte for byte:
+
+.. code-block:: sh
+
+   LC_ALL=C sed 's#cukai-tpg/rel8/#cukai-tpg/rel7/#g' build/top/results/sky130hd/tpg_top/base/6_final.odb | sha256sum
+   # d1a3e106077b60b5...  as R7's 6_final.odb in R7's views manifest
+
+R8's ``6_final.def`` and ``6_final.v`` of the top also equal R7's, byte for byte, as do the partition's ``6_final.odb``,
+``6_final.def`` and ``6_final.v``. The check as committed at 5e85f93 compares database bytes and so fails in any clone
+but R7's own folder; it stays a failed step of R8. It was changed after the release commit to compare the DEF written
+by each level's final report, which names no folder, against R7's (see the section Start check after the release).
+
+After the partition's sign-off, ``top-eco`` streamed release 1.1's top again with the patched partition (11 s), and
+the top's sign-off and the own checks across both levels ran side by side:
+
+.. code-block:: text
+
+   signoff: top-signoff passed in 1122 s
+   SIGNOFF PASS tpg_top: 31 passed; not applicable: lock, rebuilt, faults
+   signoff: failed steps: release-start-check
+   signoff: 18 passed, 1 failed
+
+R8 took 2 h 9 min from 19:45 to 21:54 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R7 (release 1.1)
+     - R8 (release 1.2)
+   * - Partition setup at ss, hold at ff
+     - +0.383, +0.108 ns
+     - +0.370, +0.108 ns
+   * - Top setup at ss, hold at ff
+     - +1.009, +0.077 ns
+     - +1.009, +0.077 ns
+   * - Top clock slew at tt
+     - 136.85 ps
+     - 136.85 ps
+   * - Power at tt, top with partitions; partition alone
+     - 207.35, 27.49 mW
+     - 207.37, 27.50 mW
+   * - Partition frozen check: cells added, removed, resized, moved; nets rerouted
+     - not run
+     - 0, 0, 0, 0; 73
+   * - Top frozen check
+     - not run
+     - 19 of 19 items, nothing changed
+   * - Flat setup at ss, hold at ff
+     - +1.137, +0.053 ns
+     - +1.136, +0.054 ns
+   * - Clock report, top, insertion and skew at ss
+     - 5.474, 0.413 ns
+     - 5.474, 0.413 ns
+   * - Budget table, smallest margin
+     - +0.138 ns (hit words hold)
+     - +0.154 ns (``scan_en`` hold)
+
+``signoff run --release`` passed at both levels on R8's build. ``make views RUN_NAME=R8`` wrote and read every view;
+the top's views check lists 4 of 8 clock tree paths of its models at ss and 3 of 8 at tt and ff, as in R7. The top's
+LEF, netlists, SDC and SPEF in the views equal R7's but for their header lines, and the top's timing models differ,
+because they are written through the partition's new views.
+
+Start check after the release
+-----------------------------
+
+The commit after the release commit compares the DEF that each level's final report writes, ``6_final.def``, with R7's
+(``runs/release_1_1_digests.txt``, taken from R7's build folder, whose partition DEF R6 also gave). R8's partition and
+top DEF both match. The failing case, the same check with the partition's entry pointed at the patched partition's DEF,
+fails as it must.
