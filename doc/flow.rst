@@ -16,9 +16,11 @@ variant and ``current`` for any other, and you can set it on the command line. S
 1.1's netlist again, apart from the file names in its source attributes, which the layout does not read.
 
 The top is built as in release 1.1, on the base partition's views in ``build/partition/views`` and its GDS. Once both
-levels are routed, ``make release-start-check`` compares their final databases with the digests that run R7's views
-manifest gives for them (``runs/release_1_1_digests.txt``), so a build that did not reproduce release 1.1 stops before
-the patch is signed off. ``make release-start-check-fails`` shows the check failing on the patched partition.
+levels are routed, ``make release-start-check`` compares the DEF that each level's final report writes with run R7's
+(``runs/release_1_1_digests.txt``), and fails the build if either differs. It compared the databases themselves up to
+release 1.2's build, which failed in run R8 on the top, because the top's database keeps the absolute path of each
+module's source and so names the checkout's folder. ``make release-start-check-fails`` shows the check failing on the
+patched partition.
 
 The patch
 ---------

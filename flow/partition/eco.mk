@@ -84,7 +84,9 @@ partition-eco-paths:
 		grep -E '^(strip|[0-9]+ )' $(ECO_LOGS)/6_3_paths_$$stage.log | tee $(ECO_REPORTS)/6_eco_paths_$$stage.rpt; \
 	done
 
-# Show that the layouts under the patch are release 1.1's: their databases against run R7's digests
+# Show that the layouts under the patch are release 1.1's: each level's final DEF against run R7's
+# The databases cannot serve, because the top's keeps the absolute path of each module's source, which names the
+# checkout's folder.
 RELEASE_1_1_DIGESTS = runs/release_1_1_digests.txt
 .PHONY: release-start-check release-start-check-fails
 release-start-check:
@@ -93,6 +95,6 @@ release-start-check:
 # Show the start check failing on the patched partition in place of release 1.1's
 release-start-check-fails:
 	mkdir -p $(PARTITION_WORK)/faulty
-	sed 's#/base/6_final.odb#/$(ECO_VARIANT)/6_final.odb#' $(RELEASE_1_1_DIGESTS) > $(PARTITION_WORK)/faulty/digests.txt
+	sed 's#/base/6_final.def#/$(ECO_VARIANT)/6_final.def#' $(RELEASE_1_1_DIGESTS) > $(PARTITION_WORK)/faulty/digests.txt
 	! sha256sum --strict -c $(PARTITION_WORK)/faulty/digests.txt
-	@echo "Start check failed on the patched databases as it must"
+	@echo "Start check failed on the patched partition's DEF as it must"
