@@ -115,12 +115,12 @@ make partition-finish partition-views top-finish   # both levels to GDS, with th
 make scan-shift-top reset-four-state-top clock-report hold-share flat-timing   # own checks on the final layouts
 make scan-shift-fails reset-four-state-fails clock-report-fails hold-share-fails flat-timing-fails
 make crossing-exceptions crossing-exceptions-fails   # the top's named crossings, and a crossing left out
-make views RUN_NAME=R7                  # the hand-off views from the make signoff build, each read once
+make views RUN_NAME=R8                  # the hand-off views from the make signoff build, each read once
 make views-check-fails partition-budgets partition-budgets-fails
 make top-picture-routed                 # runs/tpg_top_routed.png from the routed top
 make partition-eco partition-eco-views top-eco   # the release 1.2 patch on the base partition, its views, the top streamed again
 make partition-eco-layers partition-eco-paths    # layers and nets that the patch changed, slack of the patched paths
-make release-start-check release-start-check-fails   # the base layouts against run R7's digests, and the check failing
+make release-start-check release-start-check-fails   # the base layouts' DEF against run R7's, and the check failing
 make bench-neighbor-or-fails            # the masked-strip runs failing on release 1.1's neighbor OR
 python3 scripts/views_compare.py --before build/partition/views --after build/partition/views-eco   # views of 1.1 and 1.2
 BENCH_RTL_PATCH=tests/cases/bench_marker_after_flush_dropped.patch scripts/run_bench.sh backpressure   # a bench check failing
