@@ -478,7 +478,10 @@ register.
 
 The patch holds via3, met4, via4 and met5. Every rewired net changes li1, mcon and met1, where its pins are reached, and
 70 change via and met2 (69 with new wiring there). Met3 is not held, because the old next-state nets of strips 0 and 1 ran on it, and the new wiring
-uses met3 and via2 on 33 nets for the runs of 100 um and more between a strip's registers and its cluster. A run on met1
+uses met3 and via2 on 33 nets for the runs of 100 um and more between a strip's registers and its cluster: the old
+next-state nets of strips 0 and 4 to 14, the masks of strips 3, 4, 7, 8, 9, 10, 12 and 14, ``eco_armed_inverted`` of
+strips 0, 9 and 12, ``eco_armed_next`` of strips 3, 5, 7, 8, 10 and 14, and the tie nets of clusters 13, 24, 34 and 35.
+Strip 1's old next-state net only lost its met3 wiring. ``make partition-eco-layers`` lists the nets of every layer. A run on met1
 and met2 alone was not tried.
 
 Slack of the patched paths, on each layout's own extraction (``make partition-eco-paths``; setup at ss into the armed
