@@ -288,9 +288,9 @@ Views
 ~~~~~
 
 ``make views RUN_NAME=R8`` wrote the hand-off views from R8's build and read each once; every session passed. The
-partition's views differ from release 1.1's only where a path passes the patched cone, most at ``nbr_hi_in`` (setup
-0.378 to 1.078 ns at ss, rising) and ``rst_core_n`` (setup 3.006 to 3.538 ns, falling); its LEF is unchanged byte for
-byte (integration guide, section Changes in release 1.2). The top's views check lists 4 of 8 clock tree paths of the top
+partition's views differ from release 1.1's most where a path passes the patched cone, at ``nbr_hi_in`` (setup 0.378
+to 1.078 ns at ss, rising) and ``rst_core_n`` (setup 3.006 to 3.538 ns, falling); every other arc moves by 15 ps or
+less, and its LEF is unchanged byte for byte (integration guide, section Changes in release 1.2). The top's views check lists 4 of 8 clock tree paths of the top
 models at ss and 3 of 8 at tt and ff, as in R7.
 
 Open items
