@@ -3,7 +3,8 @@
 module reset_sync (
     input  logic clk,
     input  logic arst_n,
-    output logic rst_n
+    output logic rst_n,
+    output logic next_rst_n
 );
 
     logic stage1;
@@ -18,5 +19,7 @@ module reset_sync (
             rst_n <= stage1;
         end
     end
+
+    assign next_rst_n = stage1;
 
 endmodule

@@ -8,11 +8,11 @@ module fifo_scanner (
     // oldest request that this FIFO has not taken
     input  logic        request_valid,
     input  logic        request_ready,
-    input  logic [11:0] request_count,
+    input  logic [23:0] request_count,
     output logic        request_take,
 
     // groups at or before this crossing count may be retired
-    input  logic [11:0] retire_limit,
+    input  logic [23:0] retire_limit,
 
     // write side
     input  logic [10:0] write_pointer,
@@ -41,9 +41,9 @@ module fifo_scanner (
     // A popped slot is refilled three cycles later, so three words let a part stream one word per cycle.
     localparam logic [1:0] QUEUE_DEPTH = 2'd3;
 
-    logic [28:0] bank0_word;
-    logic [28:0] bank1_word;
-    logic [28:0] arrived;
+    logic [30:0] bank0_word;
+    logic [30:0] bank1_word;
+    logic [30:0] arrived;
 
     logic        tag_marker_sent;
     logic        tag_hit_sent;
@@ -54,25 +54,25 @@ module fifo_scanner (
 
     logic [10:0] read_pointer;
     logic        head_valid;
-    logic [18:0] head;
-    logic [18:0] marker;
+    logic [30:0] head;
+    logic [30:0] marker;
     logic        marker_known;
-    logic [11:0] marker_crossing;
+    logic [23:0] marker_crossing;
     logic [4:0]  marker_hits;
     logic        marker_dropped;
     logic        marker_loss;
     logic        loss_range;
 
     logic        finding;
-    logic [11:0] target;
+    logic [23:0] target;
     logic        streaming;
     logic [10:0] stream_pointer;
     logic [4:0]  stream_left;
 
-    logic [11:0] target_difference;
+    logic [23:0] target_difference;
     logic        older_than_target;
     logic        at_target;
-    logic [11:0] retire_difference;
+    logic [23:0] retire_difference;
     logic        retire_age;
 
     logic        idle;
@@ -104,26 +104,26 @@ module fifo_scanner (
 
     // Register the read data at the macro pins
     always_ff @(posedge clk) begin
-        bank0_word <= bank0_data[28:0];
-        bank1_word <= bank1_data[28:0];
+        bank0_word <= bank0_data[30:0];
+        bank1_word <= bank1_data[30:0];
     end
 
     assign arrived = tag_bank_back ? bank1_word : bank0_word;
 
     // Take the head marker fresh from the macro or from its register
     assign marker_known = tag_marker_back | head_valid;
-    assign marker = tag_marker_back ? arrived[18:0] : head;
-    assign marker_crossing = marker[18:7];
+    assign marker = tag_marker_back ? arrived : head;
+    assign marker_crossing = {marker[30:19], marker[18:7]};
     assign marker_hits = marker[6:2];
     assign marker_dropped = marker[1];
     assign marker_loss = marker[0];
 
-    // Compare crossing counts modulo 4096
+    // Compare 24-bit crossing counts
     assign target_difference = marker_crossing - target;
-    assign older_than_target = target_difference[11];
+    assign older_than_target = target_difference[23];
     assign at_target = marker_crossing == target;
     assign retire_difference = retire_limit - marker_crossing;
-    assign retire_age = ~retire_difference[11];
+    assign retire_age = ~retire_difference[23];
 
     // Decide on the head marker
     assign idle = ~finding & ~streaming;
@@ -203,7 +203,7 @@ module fifo_scanner (
 
     always_ff @(posedge clk) begin
         if (tag_marker_back) begin
-            head <= arrived[18:0];
+            head <= arrived;
         end
     end
 

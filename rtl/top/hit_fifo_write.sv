@@ -6,6 +6,9 @@ module hit_fifo_write #(
     input  logic        clk,
     input  logic        rst_n,
 
+    // crossing count of the sample at the input register
+    input  logic [23:0] crossing_count,
+
     // hit words from the partition
     input  logic        hit_valid,
     input  logic [31:0] hit_data,
@@ -31,6 +34,7 @@ module hit_fifo_write #(
     logic        write_word;
     logic        loss_marker;
     logic [10:0] room_sum;
+    logic [11:0] marker_high;
 
     assign is_marker = hit_data[31];
     assign hit_count = hit_data[6:2];
@@ -54,6 +58,11 @@ module hit_fifo_write #(
         end
     end
 
+    // Extend the marker's crossing count to the top's 24 bits
+    // A marker reaches the write control less than 4096 crossings after its crossing, so its count is at most one wrap
+    // behind the top's. The high bits take the place of the crossing number, which no reader of the FIFO uses.
+    assign marker_high = (hit_data[18:7] > crossing_count[11:0]) ? crossing_count[23:12] - 12'd1 : crossing_count[23:12];
+
     // Register the write at the macro pins
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -66,8 +75,9 @@ module hit_fifo_write #(
     always_ff @(posedge clk) begin
         write_addr <= write_pointer[8:0];
         write_data[31] <= is_marker;
-        write_data[30:29] <= is_marker ? hit_data[30:29] : PARTITION;
-        write_data[28:7] <= hit_data[28:7];
+        write_data[30:29] <= is_marker ? marker_high[11:10] : PARTITION;
+        write_data[28:19] <= is_marker ? marker_high[9:0] : hit_data[28:19];
+        write_data[18:7] <= hit_data[18:7];
         write_data[6:2] <= loss_marker ? 5'd0 : hit_count;
         write_data[1] <= hit_data[1] & ~loss_marker;
         write_data[0] <= loss_marker;

@@ -13,17 +13,17 @@ module request_queue (
     // crossing of the sample at the input register
     input  logic        bcr,
     input  logic [11:0] crossing_number,
-    input  logic [11:0] crossing_count,
+    input  logic [23:0] crossing_count,
     input  logic [9:0]  max_latency,
 
     // oldest request that each FIFO has not taken
     output logic [3:0]  request_valid,
     output logic [3:0]  request_ready,
-    output logic [47:0] request_count,
+    output logic [95:0] request_count,
     input  logic [3:0]  request_take,
 
     // groups at or before this crossing count may be retired
-    output logic [11:0] retire_limit,
+    output logic [23:0] retire_limit,
 
     // oldest request to answer
     output logic        head_valid,
@@ -38,19 +38,28 @@ module request_queue (
     localparam logic [1:0] KIND_LOST = 2'd3;
 
     // Retirement never starts below D - 1 crossings, where a group may still be incomplete.
-    localparam logic [11:0] COMPLETION = 12'd32;
+    localparam logic [23:0] COMPLETION = 24'd32;
     localparam logic [9:0]  RETIRE_MINIMUM = 10'd31;
 
     // Retire one crossing late, because a request in classification took its age from a count that can be one
     // crossing behind the limit and is not yet visible to the FIFOs.
-    localparam logic [11:0] CLASSIFY_MARGIN = 12'd1;
+    localparam logic [23:0] CLASSIFY_MARGIN = 24'd1;
+
+    // The present age of the last served request saturates here.
+    localparam logic [23:0] PRESENT_AGE_LIMIT = 24'd2048;
 
     logic        accept;
     logic [3:0]  occupancy;
     logic [3:0]  occupancy_next;
 
     logic [11:0] previous_number;
+    logic        sample_seen;
+    logic        previous_valid;
+    logic        orbit_end;
+    logic        orbit_valid;
+    logic        orbit_valid_now;
     logic [11:0] orbit_last;
+    logic [11:0] orbit_last_now;
 
     logic        age_valid;
     logic [11:0] age_bcid;
@@ -61,35 +70,35 @@ module request_queue (
     logic        count_valid;
     logic        count_flushed;
     logic [11:0] count_bcid;
-    logic [11:0] count_now;
+    logic [23:0] count_now;
     logic [11:0] count_age;
     logic        count_exists;
 
     logic        kind_valid;
     logic        kind_flushed;
     logic [11:0] kind_bcid;
-    logic [11:0] kind_count;
+    logic [23:0] kind_count;
     logic        kind_retired;
-    logic [11:0] order_difference;
+    logic [23:0] order_difference;
     logic        kind_order;
     logic [1:0]  kind;
     logic        write_serve;
 
-    logic [11:0] last_serve;
+    logic [23:0] last_serve;
     logic        last_serve_live;
-    logic [11:0] last_serve_difference;
+    logic [23:0] last_serve_age;
 
     logic [11:0] bcids [8];
     logic [1:0]  kinds [8];
     logic [3:0]  answer_write;
     logic [3:0]  answer_read;
 
-    logic [11:0] counts [8];
+    logic [23:0] counts [8];
     logic [3:0]  serve_write;
     logic [3:0]  scan_index [4];
 
-    logic [11:0] ready_limit;
-    logic [11:0] ready_difference [4];
+    logic [23:0] ready_limit;
+    logic [23:0] ready_difference [4];
     logic [9:0]  retire_latency;
 
     // Count the requests from acceptance to their header
@@ -106,17 +115,29 @@ module request_queue (
         end
     end
 
-    // Keep the last crossing number of the previous orbit
+    // Keep the last crossing number of the last orbit
+    // An orbit ends with the sample at the input register when that sample has bcr or wraps the number to 0, and the
+    // request accepted with that sample already uses the new length. The sample captured at E3 has no sample before
+    // it, so it ends no orbit, and the length stays 0 from the reset until the first orbit ends.
+    assign orbit_end = previous_valid & (bcr | ((previous_number == 12'd4095) & (crossing_number == 12'd0)));
+    assign orbit_valid_now = orbit_valid | orbit_end;
+    assign orbit_last_now = orbit_end ? previous_number : orbit_last;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            previous_number <= 12'd4095;
-            orbit_last <= 12'd4095;
+            sample_seen <= 1'b0;
+            previous_valid <= 1'b0;
+            orbit_valid <= 1'b0;
         end else begin
-            previous_number <= crossing_number;
-            if (bcr) begin
-                orbit_last <= previous_number;
-            end
+            sample_seen <= 1'b1;
+            previous_valid <= sample_seen;
+            orbit_valid <= orbit_valid_now;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        previous_number <= crossing_number;
+        orbit_last <= orbit_last_now;
     end
 
     // Compute the age from the crossing of the sample captured with the request
@@ -127,8 +148,8 @@ module request_queue (
     end
 
     assign same_orbit = {1'b0, crossing_number} - {1'b0, age_bcid};
-    assign last_orbit = crossing_number + orbit_last + 12'd1 - age_bcid;
-    assign in_orbit = age_bcid <= orbit_last;
+    assign last_orbit = crossing_number + orbit_last_now + 12'd1 - age_bcid;
+    assign in_orbit = orbit_valid_now & (age_bcid <= orbit_last_now);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -159,13 +180,13 @@ module request_queue (
     // Compute the crossing count and retirement
     always_ff @(posedge clk) begin
         kind_bcid <= count_bcid;
-        kind_count <= count_now - count_age;
+        kind_count <= count_now - {12'd0, count_age};
         kind_retired <= ~count_exists | (count_age > {2'd0, max_latency});
     end
 
     // Check the order against the last served request
     assign order_difference = last_serve - kind_count;
-    assign kind_order = last_serve_live & ~order_difference[11];
+    assign kind_order = last_serve_live & ~order_difference[23];
 
     always_comb begin
         if (kind_retired) begin
@@ -181,15 +202,16 @@ module request_queue (
 
     assign write_serve = kind_valid & (kind == KIND_SERVE);
 
-    // Forget the last served crossing once it is past retirement, so that its count cannot alias
-    assign last_serve_difference = retire_limit - last_serve;
+    // Forget the last served crossing once its present age reaches the saturation limit
+    // No request that is not retired is older than 1,023 crossings, so none is order from then on.
+    assign last_serve_age = crossing_count - last_serve;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_serve_live <= 1'b0;
         end else if (kind_valid && !kind_retired && !kind_order) begin
             last_serve_live <= 1'b1;
-        end else if (!last_serve_difference[11]) begin
+        end else if (last_serve_age >= PRESENT_AGE_LIMIT) begin
             last_serve_live <= 1'b0;
         end
     end
@@ -258,9 +280,9 @@ module request_queue (
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             request_valid[k] = scan_index[k] != serve_write;
-            request_count[12*k +: 12] = counts[scan_index[k][2:0]];
+            request_count[24*k +: 24] = counts[scan_index[k][2:0]];
             ready_difference[k] = ready_limit - counts[scan_index[k][2:0]];
-            request_ready[k] = request_valid[k] & ~ready_difference[k][11];
+            request_ready[k] = request_valid[k] & ~ready_difference[k][23];
         end
     end
 
@@ -269,7 +291,7 @@ module request_queue (
 
     always_ff @(posedge clk) begin
         ready_limit <= crossing_count - COMPLETION;
-        retire_limit <= crossing_count + ~({2'd0, retire_latency} + CLASSIFY_MARGIN);
+        retire_limit <= crossing_count + ~({14'd0, retire_latency} + CLASSIFY_MARGIN);
     end
 
 endmodule

@@ -38,12 +38,18 @@ module tpg_top (
 
     logic        core_rst_n;
     logic        ring_rst_n;
+    logic        ring_rst_next_n;
+    logic        ring_hold;
     logic        core_running_ring;
 
     logic        sample_bcr_q;
     logic        crossing_first;
     logic [11:0] crossing_number;
     logic [11:0] crossing_count;
+    logic        count_wrap;
+    logic [11:0] count_high;
+    logic [11:0] count_high_next;
+    logic [23:0] crossing_count_wide;
 
     logic        ring_enable;
     logic        ring_shift_gated;
@@ -79,9 +85,9 @@ module tpg_top (
 
     logic [3:0]  request_valid;
     logic [3:0]  request_ready;
-    logic [47:0] request_count;
+    logic [95:0] request_count;
     logic [3:0]  request_take;
-    logic [11:0] retire_limit;
+    logic [23:0] retire_limit;
     logic        head_valid;
     logic [11:0] head_bcid;
     logic [1:0]  head_kind;
@@ -98,27 +104,38 @@ module tpg_top (
 
     // Reset synchronizers
     reset_sync u_core_reset (
-        .clk    (clk_core),
-        .arst_n (rst_core_n),
-        .rst_n  (core_rst_n)
+        .clk        (clk_core),
+        .arst_n     (rst_core_n),
+        .rst_n      (core_rst_n),
+        .next_rst_n ()
     );
 
     reset_sync u_ring_reset (
-        .clk    (clk_ring),
-        .arst_n (rst_ring_n),
-        .rst_n  (ring_rst_n)
+        .clk        (clk_ring),
+        .arst_n     (rst_ring_n),
+        .rst_n      (ring_rst_n),
+        .next_rst_n (ring_rst_next_n)
     );
 
     // Bring the core reset into clk_ring with a plain synchronizer, so that ring_busy rises at a ring edge and
-    // every node sees the gated ring controls change at the same edge.
+    // every node sees the gated ring controls change at the same edge. It has no reset, so that a ring reset does
+    // not hide a core reset from the ring.
     sync_2ff #(
         .RESET_VALUE (1'b1)
     ) u_core_reset_ring (
         .clk   (clk_ring),
-        .rst_n (ring_rst_n),
+        .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (core_running_ring)
     );
+
+    // Hold the ring controls through a ring reset
+    // The ring reset clears its synchronizer at once, at any time within a clk_ring cycle. The shift clock gates of
+    // every node must see their enable change only after a clk_ring edge, so they are held by this register, which
+    // samples the synchronizer's first stage and so drops together with the reset, after R2.
+    always_ff @(posedge clk_ring) begin
+        ring_hold <= ~ring_rst_next_n;
+    end
 
     // Count crossings in the top's own copy
     always_ff @(posedge clk_core) begin
@@ -139,9 +156,26 @@ module tpg_top (
         .first  (crossing_first)
     );
 
+    // Extend the crossing count to 24 bits
+    // Ages and order are compared on this count, whose half range is far beyond the longest time that a request can
+    // wait or that a FIFO can hold a group while retirement is held. The high bits reset to all ones, like the
+    // counter's own reset state, so that the first sample after a reset has count 0.
+    assign count_wrap = crossing_first & (crossing_count == 12'd0);
+    assign count_high_next = count_high + {11'd0, count_wrap};
+    assign crossing_count_wide = {count_high_next, crossing_count};
+
+    always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+            count_high <= 12'hfff;
+        end else begin
+            count_high <= count_high_next;
+        end
+    end
+
     // Gate the ring controls with the global busy
+    // ring_busy rises as soon as the ring reset falls, but the enable takes only clk_ring registers.
     assign ring_busy = top_ring_busy | (|part_ring_busy) | ~ring_rst_n | ~core_running_ring;
-    assign ring_enable = ~ring_busy;
+    assign ring_enable = ~(top_ring_busy | (|part_ring_busy) | ring_hold | ~core_running_ring);
     assign ring_shift_gated = ring_shift & ring_enable;
     assign ring_update_gated = ring_update & ring_enable;
 
@@ -312,6 +346,7 @@ module tpg_top (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .hit_valid       (hit_valid_pin[0]),
+        .crossing_count  (crossing_count_wide),
         .hit_data        (hit_data_pin[0]),
         .free_pointer    (free_pointer[0]),
         .flush           (flush),
@@ -348,7 +383,7 @@ module tpg_top (
         .flush           (flush),
         .request_valid   (request_valid[0]),
         .request_ready   (request_ready[0]),
-        .request_count   (request_count[11:0]),
+        .request_count   (request_count[23:0]),
         .request_take    (request_take[0]),
         .retire_limit    (retire_limit),
         .write_pointer   (write_pointer[0]),
@@ -375,6 +410,7 @@ module tpg_top (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .hit_valid       (hit_valid_pin[1]),
+        .crossing_count  (crossing_count_wide),
         .hit_data        (hit_data_pin[1]),
         .free_pointer    (free_pointer[1]),
         .flush           (flush),
@@ -411,7 +447,7 @@ module tpg_top (
         .flush           (flush),
         .request_valid   (request_valid[1]),
         .request_ready   (request_ready[1]),
-        .request_count   (request_count[23:12]),
+        .request_count   (request_count[47:24]),
         .request_take    (request_take[1]),
         .retire_limit    (retire_limit),
         .write_pointer   (write_pointer[1]),
@@ -438,6 +474,7 @@ module tpg_top (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .hit_valid       (hit_valid_pin[2]),
+        .crossing_count  (crossing_count_wide),
         .hit_data        (hit_data_pin[2]),
         .free_pointer    (free_pointer[2]),
         .flush           (flush),
@@ -474,7 +511,7 @@ module tpg_top (
         .flush           (flush),
         .request_valid   (request_valid[2]),
         .request_ready   (request_ready[2]),
-        .request_count   (request_count[35:24]),
+        .request_count   (request_count[71:48]),
         .request_take    (request_take[2]),
         .retire_limit    (retire_limit),
         .write_pointer   (write_pointer[2]),
@@ -501,6 +538,7 @@ module tpg_top (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
         .hit_valid       (hit_valid_pin[3]),
+        .crossing_count  (crossing_count_wide),
         .hit_data        (hit_data_pin[3]),
         .free_pointer    (free_pointer[3]),
         .flush           (flush),
@@ -537,7 +575,7 @@ module tpg_top (
         .flush           (flush),
         .request_valid   (request_valid[3]),
         .request_ready   (request_ready[3]),
-        .request_count   (request_count[47:36]),
+        .request_count   (request_count[95:72]),
         .request_take    (request_take[3]),
         .retire_limit    (retire_limit),
         .write_pointer   (write_pointer[3]),
@@ -567,7 +605,7 @@ module tpg_top (
         .l0_ready        (l0_ready),
         .bcr             (sample_bcr_q),
         .crossing_number (crossing_number),
-        .crossing_count  (crossing_count),
+        .crossing_count  (crossing_count_wide),
         .max_latency     (max_latency),
         .request_valid   (request_valid),
         .request_ready   (request_ready),
