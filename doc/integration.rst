@@ -130,10 +130,10 @@ same budgets apply (Top floorplan, section Port budgets in shift mode).
 Clocks
 ------
 
-``clk_core`` runs at 12.475 ns (80.16 MHz) and ``clk_ring`` at 50 ns, asynchronous to it. In ``shift`` both run at 50
-ns. The constraints take 0.37 ns of setup and 0.05 ns of hold uncertainty on both. Drive both clock pins from your clock
-tree. In the timing model the ``clk_core`` pin loads 9.8 fF and the ``clk_ring`` pin 9.6 fF, because the block's own
-root buffer sits behind each.
+``clk_core`` runs at 12.475 ns (80.16 MHz) and ``clk_ring`` at 50 ns or slower, asynchronous to it. In ``shift`` both
+run at 50 ns. The constraints take 0.37 ns of setup and 0.05 ns of hold uncertainty on both. Drive both clock pins from
+your clock tree. In the timing model the ``clk_core`` pin loads 9.8 fF and the ``clk_ring`` pin 9.6 fF, because the
+block's own root buffer sits behind each.
 
 Inside the block the clock plan balances ``clk_core`` over the top's own flops, the 16 SRAM clock pins and the
 partitions' flops (Top floorplan, section Clock tree). The table gives the arrival of the rising edge at each sink
@@ -206,10 +206,10 @@ either reset is low.
      - Minimum low time
      - Clears
    * - ``rst_core_n``
-     - 8 cycles of ``clk_core`` (99.8 ns)
+     - 8 cycles of ``clk_core`` (99.8 ns), and at least one ``clk_ring`` cycle plus 6 ns
      - every control register on ``clk_core``, with every strip masked afterwards
    * - ``rst_ring_n``
-     - 4 cycles of ``clk_ring`` (200 ns)
+     - 4 cycles of ``clk_ring`` (200 ns at 50 ns)
      - the ring side of each update handshake, while the settings keep their values
 
 The constraints bound the wire from each reset pin to its synchronizer to 6.0 ns and check no hold there. After a core

@@ -10,9 +10,10 @@ own clock, ``clk_ring``.
 Clocks and cycles
 -----------------
 
-``clk_core`` runs at 12.475 ns (80.16 MHz), two cycles per bunch crossing. ``clk_ring`` runs at 50 ns and is asynchronous
-to ``clk_core``. In shift mode ``scan_en`` is high and both clocks are driven at 50 ns. Every synchronous port is captured
-and launched at the rising edge of its clock.
+``clk_core`` runs at 12.475 ns (80.16 MHz), two cycles per bunch crossing. ``clk_ring`` runs at 50 ns or slower and is
+asynchronous to ``clk_core``. It may stop while ``ring_busy`` is low and both resets are high. In shift mode ``scan_en``
+is high and both clocks are driven at 50 ns. Every synchronous port is captured and launched at the rising edge of its
+clock.
 
 Cycles and edges are numbered alike, as in the specification. A value at an input in cycle ``c`` is captured at edge
 ``c``, the rising edge that ends cycle ``c``. An output that is high in cycle ``c`` is seen by the receiver at edge ``c``.
@@ -190,7 +191,7 @@ Top ports
 
 The budget is the maximum external delay in functional mode, taken from the locked limits of the top level and measured
 from the rising edge of the port's clock. The readout and L0 ports get 6.2 ns because the readout controller sits across
-the die, and the ring ports get half the ring period. Minimum delays are 0 ns, every input is driven by
+the die, and the ring ports get 25 ns, half the shortest ring period. Minimum delays are 0 ns, every input is driven by
 ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
 
 The two resets are asynchronous and have no input budget. The constraints only bound their delay to the reset
@@ -292,7 +293,8 @@ the first row that matches applies.
      - header with the order bit set, a hit count of 0, and the lost and dropped bits clear, sent in turn without waiting
    * - served
      - any other request
-     - header and the hits of the crossing, sent once the crossing is at least D (32 crossings) old
+     - header and the hits of the crossing, sent once the crossing is at least D (32 crossings) old. The sample
+       captured at the edge at which the header is first seen belongs to a crossing at least D newer.
 
 The maximum latency is ``max_latency``, or D where ``max_latency`` is set below D, and this value is used for the
 classification, the retirement and the flush alike. The present age of the last served
@@ -411,20 +413,22 @@ Flush
 
 If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus one consecutive edges, the matcher
 flushes all four FIFOs at the last of those edges. The count then starts again, so a stall that goes on flushes again
-after as many edges. At a flush every read pointer moves to its write pointer, a group that is being written is
-cut off and the rest of its words are dropped, and every scanner enters a loss range.
+after as many edges. The stalled edges are counted modulo 2,048 against the maximum latency in force at each edge, so
+a stall that has already lasted more than twice a newly lowered maximum latency flushes at its (2,048 + 2 x maximum
+latency + 1)-th edge. At a flush every read pointer moves to its write pointer, a group that is being written is cut off
+and the rest of its words are dropped, and every scanner enters a loss range.
 
 The response in progress keeps the length that its header announced. The word held on ``rd_data`` at the flush is still
 delivered, and every hit word of that response that is not yet on the port at the flush is a void word
 (``32'h0000_0001``). The next header sent has the flushed bit set.
 
-Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits and
-all four lost bits set. A request accepted later is served from the FIFOs. In each FIFO, a crossing up to the next marker
-written after the flush is flagged as lost, even one that had no hits, because the FIFO cannot tell. A group written after
-the flush is served normally. The FIFO write control takes each word of a partition at the edge after the one that put it
-on that partition's ``hit_data``, through a register beside the partition: a group whose marker it takes at the flush edge
-or earlier is skipped or cut off, and a group whose marker it takes at a later edge is written whole, because every FIFO
-has all its room again from the edge after the flush edge.
+Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits,
+all four lost bits set and its dropped bits clear. A request accepted later is served from the FIFOs. In each FIFO, a
+crossing up to the next marker written after the flush is flagged as lost, even one that had no hits, because the FIFO
+cannot tell. A group written after the flush is served normally. A word on a partition's ``hit_data`` in cycle ``c`` is registered beside the partition at
+edge ``c`` and taken by the FIFO write control at edge ``c+1``. With the flush at edge F, a group whose marker is on
+``hit_data`` in cycle F - 1 or earlier is skipped or cut off, and a group whose marker is on ``hit_data`` in cycle F or
+later is written whole, because every FIFO has all its room again from edge F + 1.
 
 Register ring
 -------------
@@ -595,7 +599,7 @@ run while either reset is low.
      - Minimum low time
      - Effect
    * - ``rst_core_n``
-     - 8 cycles of ``clk_core``
+     - 8 cycles of ``clk_core``, and at least one ``clk_ring`` cycle plus 6 ns
      - Clears every control register on ``clk_core``, the pipeline flags included, and returns the shadow copies to their
        reset values, with every strip masked. Hits and requests in flight, the FIFO contents and the response in progress
        are lost.
@@ -669,11 +673,11 @@ Ring reset
 The core keeps running, and no ``clk_core`` port sees the ring reset. The shift registers and shadow copies keep their
 contents, so ``ring_out`` still shows the previous contents.
 
-``ring_busy`` is high from R0 until the cycle after R2 at the earliest. Edges R0 to R2 take no ``ring_shift`` or
-``ring_update``, and the first edge that takes them is R3 when no acknowledge is pending. A handshake that was in
-progress is cut short on the ring side. If the core had not yet seen the request, it still loads the unchanged shift
-register once, because the request was high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its
-synchronizer always catches. A core acknowledge that is still high after the reset keeps ``ring_busy`` high until it has
+``ring_busy`` rises as soon as ``rst_ring_n`` falls, so it is already high in cycle R0, and it falls after R2 at the
+earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when no
+acknowledge is pending. A handshake that was in progress is cut short on the ring side. If the core had not yet seen the
+request, it still loads the unchanged shift register once, because the request was high for at least one ``clk_ring``
+cycle (at least four ``clk_core`` cycles), which its synchronizer always catches. A core acknowledge that is still high after the reset keeps ``ring_busy`` high until it has
 dropped, and the first shift or update is then taken at the first edge at which ``ring_busy`` is low.
 
 Both resets
@@ -701,12 +705,14 @@ Hit FIFOs and hit merger
        which it is written.
    * - A group of ``n`` hit words reaches a FIFO without room
      - The write control writes the group only if ``room`` is at least ``n + 2``, where ``room`` is 1,024 minus the
-       words from the scanner's read pointer to the write pointer. The read pointer is the oldest word that has been
-       neither read nor skipped, so prefetched words count as read and are already free. Otherwise the group is dropped.
-       The first dropped group leaves a loss marker with its crossing in its place and opens a loss range. Later groups
-       are dropped with nothing written until one fits, which closes the range. A request for any crossing in the range
-       gets lost bit ``8+k``, also when it is answered before the range has closed. A crossing that was written whole is
-       not flagged.
+       words from the scanner's read pointer to the write pointer. The read pointer is the marker of the oldest group
+       that the scanner has neither skipped nor read to its last word, so a group being streamed holds all its words
+       until its last word has been read. Otherwise the group is dropped. The first dropped group leaves a loss marker
+       with its crossing in its place and opens a loss range. Later groups are dropped with nothing written until one
+       fits, which closes the range. A request for any crossing in the range gets lost bit ``8+k``, also when it is
+       answered before the range has closed. A crossing that was written whole is not flagged. Where the room depends on
+       groups older than the maximum latency, or on groups that the scan for a request passes, whether the group is
+       written is free, because neither retirement nor that scan is timed exactly.
    * - A hit closes while its strip's buffer still holds the previous hit
      - The new hit is dropped. A buffer is free from the cycle after its word is on ``hit_data``, so a hit that
        closes in that same cycle is dropped and one that closes in the next cycle is stored. The crossing's marker has its
@@ -761,8 +767,8 @@ L0 requests
    * - ``rd_valid`` high with ``rd_ready`` low at twice the maximum latency plus one consecutive edges
      - Flush at the last of those edges, as described under Flush. The response in progress keeps its announced length,
        with void words in place of the hit words after the one held at the flush, and the next header has the flushed
-       bit set. Requests accepted up to the flush edge that are neither retired nor order get no hits and all four lost
-       bits.
+       bit set. Requests accepted up to the flush edge that are neither retired nor order get no hits, all four lost
+       bits and no dropped bit.
 
 Ring
 ~~~~

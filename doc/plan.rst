@@ -344,8 +344,9 @@ address is taken at a rising edge, the macro drives its data after the following
 word is never read in the cycle it is written.
 
 The top registers each partition's ``hit_valid`` and ``hit_data`` beside the partition, and the FIFO write control takes
-the registered word, one edge after the partition put it out. The room check shares the read pointer with the scanners in
-the east strip, so the register keeps the crossing of the SRAM block out of the partition's output budget.
+the registered word at the next edge, so a word on ``hit_data`` in cycle ``c`` is registered at edge ``c`` and taken by
+the write control at edge ``c+1``. The room check shares the read pointer with the scanners in the east strip, so the
+register keeps the crossing of the SRAM block out of the partition's output budget.
 
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
 
@@ -356,8 +357,8 @@ The write control checks each group at its marker. With ``n`` hit words and ``ro
   written.
 
 ``room`` is 1,024 minus the words between the scanner's read pointer and the write pointer. The read pointer is the
-address of the oldest word that has been neither read nor skipped, so prefetched words are already free. Keeping one word
-free after every written group guarantees room for the loss marker. The loss marker holds the first
+marker of the oldest group that the scanner has neither skipped nor read to its last word. Keeping one word free after
+every written group guarantees room for the loss marker. The loss marker holds the first
 lost crossing, and the next written marker ends the range, so the range of lost crossings is exactly known.
 
 L0 matcher
@@ -457,13 +458,15 @@ Flush
 ~~~~~
 
 If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus one consecutive clock edges, the matcher flushes all
-four FIFOs at the last of those edges, and the count starts again. Every read pointer moves to its write pointer, a group
+four FIFOs at the last of those edges, and the count starts again. A ``max_latency`` lowered during a stall is covered
+in the interface chapter, section Flush. Every read pointer moves to its write pointer, a group
 being written is cut off and the rest of its words are dropped, and every scanner enters a loss range. The word held on
 ``rd_data`` at the flush is still delivered, and every later hit word of the response in progress is a void word
 (``32'h0000_0001``), so that the response still has the length its header announced. The next header sent has the flushed bit
-set. Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits
-and all four lost bits set. A request accepted later is served from the FIFOs, and a crossing up to the next marker that
-a FIFO writes after the flush is flagged as lost in that FIFO, even one that had no hits, because the FIFO cannot tell.
+set. Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits,
+all four lost bits set and its dropped bits clear. A request accepted later is served from the FIFOs, and a crossing up
+to the next marker that a FIFO writes after the flush is flagged as lost in that FIFO, even one that had no hits, because
+the FIFO cannot tell.
 
 Register ring
 -------------
@@ -553,7 +556,7 @@ clocks must run while a reset is low.
      - Minimum low time
      - What it clears
    * - ``rst_core_n``
-     - 8 cycles of ``clk_core``
+     - 8 cycles of ``clk_core``, and at least one ``clk_ring`` cycle plus 6 ns
      - every control register on ``clk_core``: phase and counters, pipeline flags, windows, hit buffers, group queues,
        FIFO pointers and loss ranges, request queue, response in progress, the core side of each ring handshake, and the
        shadow copies (to their reset values, all strips masked)
@@ -605,8 +608,8 @@ The core keeps running and its shadow copies keep their values. ``ring_busy`` is
 at the earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when
 no acknowledge is pending. A
 handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
-high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core
-loads the unchanged shift register once.
+high for at least one ``clk_ring`` cycle (at least four ``clk_core`` cycles), which its synchronizer always catches, so
+the core loads the unchanged shift register once.
 
 When both resets overlap a handshake, the shadow copies end with either their reset values or the shift register
 contents, and the order is free. Update the ring after such a reset.

@@ -109,9 +109,9 @@ Flush window
 
 The matcher sets its flush register at the flush edge F, the last of the ``2 * max_latency + 1`` stalled edges, and the
 register acts at edge F+1. At that edge every read pointer moves to its write pointer, which counts the words written up
-to edge F, and every scanner enters a loss range. The FIFO write control takes each word at the edge after the one that
-put it on the partition's ``hit_data``, since the top registers the word beside the partition first, so a group of
-partition ``k`` fares as follows by the edge ``m`` at which the write control takes its marker.
+to edge F, and every scanner enters a loss range. A word on the partition's ``hit_data`` in cycle ``c`` is registered
+beside the partition at edge ``c`` and taken by the FIFO write control at edge ``c+1``, so a group of partition ``k``
+fares as follows by the edge ``m`` at which the write control takes its marker.
 
 .. list-table::
    :header-rows: 1
