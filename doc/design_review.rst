@@ -45,7 +45,7 @@ First review
        when it left reset.
      - serious
      - ``ring_busy`` covers every node's handshake and a core or ring reset. ``ring_shift`` and ``ring_update`` are
-       ignored while it is high.
+       ignored while it is high, except a shift at edge R0 of a ring reset.
      - ``ring`` and ``resets``: each reset alone in each phase of the handshake, and a shift while busy
    * - DR-5
      - The shadow copy's clock gate was enabled by the load alone, so the masked reset value never loaded and random

@@ -212,9 +212,11 @@ either reset is low.
      - 4 cycles of ``clk_ring`` (200 ns at 50 ns)
      - the ring side of each update handshake, while the settings keep their values
 
-The constraints bound the wire from each reset pin to its synchronizer to 6.0 ns and check no hold there. After a core
-reset the strips stay masked until you load the register ring again with ``ring_update``. The first and last transfer at
-every port around each reset are given in Cukai-TPG interface, section Resets.
+The constraints bound the assertion of each reset from its pin, through its synchronizer, to every register and
+clock-gate enable of its domain at 6.0 ns plus the clock latency of that register, at both corners, and check no hold
+from the pin to the synchronizer. After a core reset the strips stay masked until you load the register ring again with
+``ring_update``. The first and last transfer at every port around each reset are given in Cukai-TPG interface, section
+Resets.
 
 Scan and test mode
 ------------------

@@ -194,9 +194,11 @@ from the rising edge of the port's clock. The readout and L0 ports get 6.2 ns be
 the die, and the ring ports get 25 ns, half the shortest ring period. Minimum delays are 0 ns, every input is driven by
 ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
 
-The two resets are asynchronous and have no input budget. The constraints only bound their delay to the reset
-synchronizers. In functional mode the scan ports are timed against ``clk_core`` with 5.0 ns at the inputs and 5.6 ns at
-``scan_out``, and ``scan_en`` must be held low. Their budgets in shift mode are given in the floorplan chapter.
+The two resets are asynchronous and have no input budget. The constraints bound the assertion of each from its pin,
+through its synchronizer, to every register and clock-gate enable of its domain at 6 ns plus the clock latency of that
+register, at both corners, so that the 6 ns rule under Resets holds. In functional mode the scan ports are timed against
+``clk_core`` with 5.0 ns at the inputs and 5.6 ns at ``scan_out``, and ``scan_en`` must be held low. Their budgets in
+shift mode are given in the floorplan chapter.
 
 Strip samples
 -------------
@@ -255,7 +257,9 @@ response unless a core reset discards it, and the responses come in the order of
 
 At acceptance the matcher turns ``l0_bcid`` into an age in crossings. It uses the crossing number ``n`` of the sample
 captured at the accepting edge, and ``L``, the length of the last orbit that ended at or before that edge. ``L`` is the
-crossing number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``. After a core
+crossing number reached before the last ``sample_bcr``, plus one, or 4096 after a wrap without ``sample_bcr``. An orbit
+ends at the edge that captures the first sample of the next crossing 0, by ``sample_bcr`` or by a wrap, so a request
+accepted at that very edge has ``n`` = 0 and already uses the ``L`` of the orbit that ends there. After a core
 reset ``L`` is 0, because crossing numbers from before the reset name nothing. A ``sample_bcr`` on the sample captured at
 E3, the first sample after the reset, ends no orbit, so ``L`` stays 0.
 
@@ -549,10 +553,11 @@ in one ``clk_core`` cycle, once its own synchronizer has seen the request, and t
 after that load. ``ring_busy`` falls when every node has finished its handshake. ``ring_busy`` is also high while the ring
 is in reset and while the core is in reset.
 
-The top gates ``ring_shift`` and ``ring_update`` with ``ring_busy`` before they reach any node, so both are ignored while
-``ring_busy`` is high, and the chain cannot move while a shadow copy may still load. Wait for ``ring_busy`` to fall before
-the next shift or update. When ``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the
-shadow copies load the shifted contents.
+The top gates ``ring_shift`` and ``ring_update`` before they reach any node, so both are ignored while ``ring_busy`` is
+high, and the chain cannot move while a shadow copy may still load. The one exception is edge R0 of a ring reset, which
+can still take a shift (see Ring reset). Wait for ``ring_busy`` to fall before the next shift or update. When
+``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the shadow copies load the shifted
+contents.
 
 Scan
 ----
@@ -586,10 +591,10 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each has a two-flop reset synchronizer at the top in its own domain, which
-asserts at once and releases on the second clock edge. ``rst_core_n`` is also brought into ``clk_ring`` through a plain
-two-flop synchronizer that feeds ``ring_busy``. ``ring_busy`` rises after the second ``clk_ring`` edge at least 6 ns
-after ``rst_core_n`` falls, and falls after the second ``clk_ring`` edge at least 6 ns after it rises. Both clocks must
-run while either reset is low.
+asserts at once and releases on the second clock edge. ``rst_core_n`` is also brought into ``clk_ring`` through a
+two-flop synchronizer without reset, which feeds ``ring_busy``. ``ring_busy`` rises after the second ``clk_ring`` edge
+at least 6 ns after ``rst_core_n`` falls, and falls after the second ``clk_ring`` edge at least 6 ns after it rises.
+Both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +610,7 @@ run while either reset is low.
        are lost.
    * - ``rst_ring_n``
      - 4 cycles of ``clk_ring``
-     - Clears the ring side of each handshake and the top's ring flags. The shift registers and shadow copies keep their
-       contents.
+     - Clears the ring side of each handshake. The shift registers and shadow copies keep their contents.
 
 E0 is the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 the first rising edge at
 least 6 ns after it rises. E2 is the edge after E1, and E3 the edge after E2. The core is in reset from E0 up to E3 and
@@ -670,15 +674,19 @@ reset before you rely on the settings.
 Ring reset
 ~~~~~~~~~~
 
-The core keeps running, and no ``clk_core`` port sees the ring reset. The shift registers and shadow copies keep their
-contents, so ``ring_out`` still shows the previous contents.
+The core keeps running, and no ``clk_core`` port sees the ring reset. The reset clears neither the shift registers nor
+the shadow copies, so ``ring_out`` still shows the bits last shifted in.
 
 ``ring_busy`` rises as soon as ``rst_ring_n`` falls, so it is already high in cycle R0, and it falls after R2 at the
-earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when no
-acknowledge is pending. A handshake that was in progress is cut short on the ring side. If the core had not yet seen the
-request, it still loads the unchanged shift register once, because the request was high for at least one ``clk_ring``
-cycle (at least four ``clk_core`` cycles), which its synchronizer always catches. A core acknowledge that is still high after the reset keeps ``ring_busy`` high until it has
-dropped, and the first shift or update is then taken at the first edge at which ``ring_busy`` is low.
+earliest. Edge R0 still takes ``ring_shift`` as the edges before the reset do, unless the reset already acted at the
+edge before R0. R0 takes no ``ring_update``, because the ring side of every handshake is in reset there, and R1 and R2
+take neither. The first edge that takes them is R3 when no acknowledge is pending.
+
+A handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, it still loads
+the unchanged shift register once, because the request was high for at least one ``clk_ring`` cycle (at least four
+``clk_core`` cycles), which its synchronizer always catches. A core acknowledge that is still high after the reset keeps
+``ring_busy`` high until it has dropped, and the first shift or update is then taken at the first edge at which
+``ring_busy`` is low.
 
 Both resets
 ~~~~~~~~~~~
@@ -785,7 +793,7 @@ Ring
      - Ignored once ``ring_busy`` is high. An update taken at the two ``clk_ring`` edges before ``ring_busy`` rises leaves
        its request high, and the outcome is then free for each node, as given under Core reset.
    * - ``ring_shift`` while ``ring_busy`` is high
-     - Ignored. The chain does not move.
+     - Ignored, and the chain does not move, except at edge R0 of a ring reset, as given under Ring reset.
    * - ``ring_shift`` and ``ring_update`` at the same edge
      - Both are taken. The chain moves by one position, and the shadow copies load the shifted contents.
    * - Two nodes load their settings in different cycles
@@ -901,12 +909,12 @@ given in the floorplan chapter.
      - 1
      - in
      - ``clk_ring``
-     - Shift, broadcast from the top after the top has gated it with its ``ring_busy``
+     - Shift, broadcast from the top after the top has gated it (see Update)
    * - ``ring_update``
      - 1
      - in
      - ``clk_ring``
-     - Update, broadcast from the top after the top has gated it with its ``ring_busy``
+     - Update, broadcast from the top after the top has gated it (see Update)
    * - ``ring_busy``
      - 1
      - out
@@ -928,7 +936,8 @@ given in the floorplan chapter.
      - 
      - Chain outputs, in the same order
 
-Because the top gates ``ring_shift`` and ``ring_update``, a partition sees them only while the top's ``ring_busy`` is low.
+Because the top gates ``ring_shift`` and ``ring_update``, a partition sees them only while the top's ``ring_busy`` is low
+or at edge R0 of a ring reset.
 The partition's own ``ring_busy`` does not include the resets or the other nodes.
 
 Timing at the partition ports

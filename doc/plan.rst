@@ -530,11 +530,14 @@ side then drops the request, the core drops the acknowledge, and the node is idl
 back. A node is busy while its request or its synchronized acknowledge is high.
 
 ``ring_busy`` is high while any node is busy, while the ring is in reset, and while the core is in reset (``rst_core_n``
-is brought into ``clk_ring`` at the top by a two-flop synchronizer for this). The top gates ``ring_shift`` and
-``ring_update`` with ``ring_busy`` before they reach any node, so both are ignored while ``ring_busy`` is high, an update
-cannot start, and the chain cannot move, while a shadow copy may still load. When ``ring_shift`` and ``ring_update`` are
-high at the same edge, both are taken, and the shadow copies load the shifted contents. The partition's own
-``ring_busy`` shows its node's handshake only. A change of settings takes effect from the cycle after its node loads.
+is brought into ``clk_ring`` at the top by a two-flop synchronizer without reset for this). The top gates ``ring_shift``
+and ``ring_update`` before they reach any node, and the gate takes its enable from ``clk_ring`` registers only: every
+node's busy, the core-in-reset flag from that synchronizer, and a register that samples the first stage of the ring
+reset synchronizer. Both are therefore ignored while ``ring_busy`` is high, except that edge R0 of a ring reset still
+takes a shift (interface chapter, section Ring reset), so an update cannot start, and the chain cannot move, while a
+shadow copy may still load. When ``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the
+shadow copies load the shifted contents. The partition's own ``ring_busy`` shows its node's handshake only. A change of
+settings takes effect from the cycle after its node loads.
 
 Each node has its own synchronizers, so nodes can load one ``clk_core`` cycle apart. In those cycles a strip uses
 its own node's settings, and the neighbor flag that it receives from another partition was computed with that partition's
@@ -546,8 +549,8 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low. Each has a two-flop reset synchronizer at the top in
 its own clock domain, which asserts at once and releases on the second clock edge. Its output is the synchronous reset
-of every register of that domain at both levels. ``rst_core_n`` also has a second synchronizer into ``clk_ring``. Both
-clocks must run while a reset is low.
+of every register of that domain at both levels. ``rst_core_n`` also has a second synchronizer into ``clk_ring``, which
+has no reset. Both clocks must run while a reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +565,7 @@ clocks must run while a reset is low.
        shadow copies (to their reset values, all strips masked)
    * - ``rst_ring_n``
      - 4 cycles of ``clk_ring``
-     - the ring side of each handshake and the top's ring-domain flags; the shift registers and shadow copies keep their
-       contents
+     - the ring side of each handshake; the shift registers and shadow copies keep their contents
 
 Eight core cycles cover the synchronizer, and four ring cycles let a pending acknowledge from the core come back through
 its synchronizer. Data pipelines (sample registers, shaper history, hit fields, SRAM contents, ring shift registers) are
@@ -604,12 +606,11 @@ the ring again.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-The core keeps running and its shadow copies keep their values. ``ring_busy`` is high from R0 until the cycle after R2
-at the earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when
-no acknowledge is pending. A
-handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
-high for at least one ``clk_ring`` cycle (at least four ``clk_core`` cycles), which its synchronizer always catches, so
-the core loads the unchanged shift register once.
+The core keeps running and its shadow copies keep their values. ``ring_busy`` and the edges that take ``ring_shift`` and
+``ring_update`` around the reset are given in the interface chapter, section Ring reset. A handshake that was in
+progress is cut short on the ring side. If the core had not yet seen the request, the request was high for at least one
+``clk_ring`` cycle (at least four ``clk_core`` cycles), which its synchronizer always catches, so the core loads the
+unchanged shift register once.
 
 When both resets overlap a handshake, the shadow copies end with either their reset values or the shift register
 contents, and the order is free. Update the ring after such a reset.

@@ -101,8 +101,8 @@ These checks run in every run, from the first edge after the core reset has acte
   ``l0_ready`` high in the cycle after E3.
 * The ring: every bit that leaves on ``ring_out`` while shifting is compared with the bit shifted in earlier, so each
   write reads back the previous image. ``ring_busy`` must rise after every update, fall within 24 ring cycles, follow a
-  core reset two ring edges late in both directions, and stay high from R0 to R2 of a ring reset. No shift or update is
-  taken at R0 to R2.
+  core reset two ring edges late in both directions, and stay high from R0 to R2 of a ring reset. No update is taken at
+  R0 to R2, and no shift at R1 and R2.
 
 Flush window
 ~~~~~~~~~~~~
