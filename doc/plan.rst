@@ -344,8 +344,9 @@ address is taken at a rising edge, the macro drives its data after the following
 word is never read in the cycle it is written.
 
 The top registers each partition's ``hit_valid`` and ``hit_data`` beside the partition, and the FIFO write control takes
-the registered word, one edge after the partition put it out. The room check shares the read pointer with the scanners in
-the east strip, so the register keeps the crossing of the SRAM block out of the partition's output budget.
+the registered word at the next edge, so a word on ``hit_data`` in cycle ``c`` is registered at edge ``c`` and taken by
+the write control at edge ``c+1``. The room check shares the read pointer with the scanners in the east strip, so the
+register keeps the crossing of the SRAM block out of the partition's output budget.
 
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
 
@@ -356,8 +357,8 @@ The write control checks each group at its marker. With ``n`` hit words and ``ro
   written.
 
 ``room`` is 1,024 minus the words between the scanner's read pointer and the write pointer. The read pointer is the
-address of the oldest word that has been neither read nor skipped, so prefetched words are already free. Keeping one word
-free after every written group guarantees room for the loss marker. The loss marker holds the first
+marker of the oldest group that the scanner has neither skipped nor read to its last word. Keeping one word free after
+every written group guarantees room for the loss marker. The loss marker holds the first
 lost crossing, and the next written marker ends the range, so the range of lost crossings is exactly known.
 
 L0 matcher
@@ -457,13 +458,15 @@ Flush
 ~~~~~
 
 If ``rd_valid`` is high and ``rd_ready`` low at twice the maximum latency plus one consecutive clock edges, the matcher flushes all
-four FIFOs at the last of those edges, and the count starts again. Every read pointer moves to its write pointer, a group
+four FIFOs at the last of those edges, and the count starts again. A ``max_latency`` lowered during a stall is covered
+in the interface chapter, section Flush. Every read pointer moves to its write pointer, a group
 being written is cut off and the rest of its words are dropped, and every scanner enters a loss range. The word held on
 ``rd_data`` at the flush is still delivered, and every later hit word of the response in progress is a void word
 (``32'h0000_0001``), so that the response still has the length its header announced. The next header sent has the flushed bit
-set. Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits
-and all four lost bits set. A request accepted later is served from the FIFOs, and a crossing up to the next marker that
-a FIFO writes after the flush is flagged as lost in that FIFO, even one that had no hits, because the FIFO cannot tell.
+set. Every request accepted at or before the flush edge, other than a retired or order request, is answered with no hits,
+all four lost bits set and its dropped bits clear. A request accepted later is served from the FIFOs, and a crossing up
+to the next marker that a FIFO writes after the flush is flagged as lost in that FIFO, even one that had no hits, because
+the FIFO cannot tell.
 
 Register ring
 -------------
@@ -527,11 +530,14 @@ side then drops the request, the core drops the acknowledge, and the node is idl
 back. A node is busy while its request or its synchronized acknowledge is high.
 
 ``ring_busy`` is high while any node is busy, while the ring is in reset, and while the core is in reset (``rst_core_n``
-is brought into ``clk_ring`` at the top by a two-flop synchronizer for this). The top gates ``ring_shift`` and
-``ring_update`` with ``ring_busy`` before they reach any node, so both are ignored while ``ring_busy`` is high, an update
-cannot start, and the chain cannot move, while a shadow copy may still load. When ``ring_shift`` and ``ring_update`` are
-high at the same edge, both are taken, and the shadow copies load the shifted contents. The partition's own
-``ring_busy`` shows its node's handshake only. A change of settings takes effect from the cycle after its node loads.
+is brought into ``clk_ring`` at the top by a two-flop synchronizer without reset for this). The top gates ``ring_shift``
+and ``ring_update`` before they reach any node, and the gate takes its enable from ``clk_ring`` registers only: every
+node's busy, the core-in-reset flag from that synchronizer, and a register that samples the first stage of the ring
+reset synchronizer. Both are therefore ignored while ``ring_busy`` is high, except that edge R0 of a ring reset still
+takes a shift (interface chapter, section Ring reset), so an update cannot start, and the chain cannot move, while a
+shadow copy may still load. When ``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the
+shadow copies load the shifted contents. The partition's own ``ring_busy`` shows its node's handshake only. A change of
+settings takes effect from the cycle after its node loads.
 
 Each node has its own synchronizers, so nodes can load one ``clk_core`` cycle apart. In those cycles a strip uses
 its own node's settings, and the neighbor flag that it receives from another partition was computed with that partition's
@@ -543,8 +549,8 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low. Each has a two-flop reset synchronizer at the top in
 its own clock domain, which asserts at once and releases on the second clock edge. Its output is the synchronous reset
-of every register of that domain at both levels. ``rst_core_n`` also has a second synchronizer into ``clk_ring``. Both
-clocks must run while a reset is low.
+of every register of that domain at both levels. ``rst_core_n`` also has a second synchronizer into ``clk_ring``, which
+has no reset. Both clocks must run while a reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -553,14 +559,13 @@ clocks must run while a reset is low.
      - Minimum low time
      - What it clears
    * - ``rst_core_n``
-     - 8 cycles of ``clk_core``
+     - 8 cycles of ``clk_core``, and at least one ``clk_ring`` cycle plus 6 ns
      - every control register on ``clk_core``: phase and counters, pipeline flags, windows, hit buffers, group queues,
        FIFO pointers and loss ranges, request queue, response in progress, the core side of each ring handshake, and the
        shadow copies (to their reset values, all strips masked)
    * - ``rst_ring_n``
      - 4 cycles of ``clk_ring``
-     - the ring side of each handshake and the top's ring-domain flags; the shift registers and shadow copies keep their
-       contents
+     - the ring side of each handshake; the shift registers and shadow copies keep their contents
 
 Eight core cycles cover the synchronizer, and four ring cycles let a pending acknowledge from the core come back through
 its synchronizer. Data pipelines (sample registers, shaper history, hit fields, SRAM contents, ring shift registers) are
@@ -601,12 +606,11 @@ the ring again.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-The core keeps running and its shadow copies keep their values. ``ring_busy`` is high from R0 until the cycle after R2
-at the earliest. Edges R0 to R2 take no ``ring_shift`` or ``ring_update``, and the first edge that takes them is R3 when
-no acknowledge is pending. A
-handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, the request was
-high for at least one ``clk_ring`` cycle (four ``clk_core`` cycles), which its synchronizer always catches, so the core
-loads the unchanged shift register once.
+The core keeps running and its shadow copies keep their values. ``ring_busy`` and the edges that take ``ring_shift`` and
+``ring_update`` around the reset are given in the interface chapter, section Ring reset. A handshake that was in
+progress is cut short on the ring side. If the core had not yet seen the request, the request was high for at least one
+``clk_ring`` cycle (at least four ``clk_core`` cycles), which its synchronizer always catches, so the core loads the
+unchanged shift register once.
 
 When both resets overlap a handshake, the shadow copies end with either their reset values or the shift register
 contents, and the order is free. Update the ring after such a reset.

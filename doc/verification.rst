@@ -101,17 +101,17 @@ These checks run in every run, from the first edge after the core reset has acte
   ``l0_ready`` high in the cycle after E3.
 * The ring: every bit that leaves on ``ring_out`` while shifting is compared with the bit shifted in earlier, so each
   write reads back the previous image. ``ring_busy`` must rise after every update, fall within 24 ring cycles, follow a
-  core reset two ring edges late in both directions, and stay high from R0 to R2 of a ring reset. No shift or update is
-  taken at R0 to R2.
+  core reset two ring edges late in both directions, and stay high from R0 to R2 of a ring reset. No update is taken at
+  R0 to R2, and no shift at R1 and R2.
 
 Flush window
 ~~~~~~~~~~~~
 
 The matcher sets its flush register at the flush edge F, the last of the ``2 * max_latency + 1`` stalled edges, and the
 register acts at edge F+1. At that edge every read pointer moves to its write pointer, which counts the words written up
-to edge F, and every scanner enters a loss range. The FIFO write control takes each word at the edge after the one that
-put it on the partition's ``hit_data``, since the top registers the word beside the partition first, so a group of
-partition ``k`` fares as follows by the edge ``m`` at which the write control takes its marker.
+to edge F, and every scanner enters a loss range. A word on the partition's ``hit_data`` in cycle ``c`` is registered
+beside the partition at edge ``c`` and taken by the FIFO write control at edge ``c+1``, so a group of partition ``k``
+fares as follows by the edge ``m`` at which the write control takes its marker.
 
 .. list-table::
    :header-rows: 1
