@@ -73,6 +73,12 @@ Two counters advance at every phase-0 sample:
 The top and all four partitions hold their own copies of the phase and the two counters. They see the same
 ``sample_bcr`` in the same cycle and leave reset in the same cycle, so the copies are always equal.
 
+The top also keeps a 24-bit crossing count, whose low 12 bits are the crossing count and whose high bits count its
+wraps. Ages, order, readiness and retirement are compared on the 24-bit count, so they stay right however long a request waits and whatever span of
+crossings a FIFO holds while retirement is held. The longest such span is bounded by the flush: a request waits at most
+for seven responses of up to 65 words, each word stalled for at most twice the maximum latency, about 466,000
+crossings in all, far inside the count's half range of 8,388,608 crossings.
+
 After a core reset both counters and the phase are 0. The sample captured at the first clock edge after the core leaves
 reset (edge E3 in the reset section) is phase 0 of crossing number 0 with crossing count 0. A ``sample_bcr`` captured
 before E3 is ignored. Samples captured before E3 still pass through the data pipeline, but a valid flag that reset clears
@@ -240,7 +246,8 @@ Hit word (partition ``hit_data``, FIFO contents and readout):
    * - 0
      - void: 1 only in the filler words of a flushed response, whose other bits are all 0
 
-Marker word (partition ``hit_data`` and FIFO contents, never on the readout port):
+Marker word (partition ``hit_data`` and FIFO contents, never on the readout port). In the FIFO, bits 30:19 hold bits
+23:12 of the top's 24-bit crossing count of the group in place of the crossing number:
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +257,9 @@ Marker word (partition ``hit_data`` and FIFO contents, never on the readout port
    * - 31
      - 1 (marker)
    * - 30:19
-     - crossing number
+     - crossing number on ``hit_data``, high bits of the 24-bit crossing count in the FIFO
    * - 18:7
-     - crossing count
+     - crossing count (its low 12 bits in the FIFO)
    * - 6:2
      - number of hit words that follow (0 to 16)
    * - 1
@@ -345,7 +352,9 @@ word is never read in the cycle it is written.
 
 The top registers each partition's ``hit_valid`` and ``hit_data`` beside the partition, and the FIFO write control takes
 the registered word at the next edge, so a word on ``hit_data`` in cycle ``c`` is registered at edge ``c`` and taken by
-the write control at edge ``c+1``. The room check shares the read pointer with the scanners in the east strip, so the
+the write control at edge ``c+1``. The write control writes a marker with the high bits of its 24-bit crossing count,
+found from the top's count: a marker arrives less than 4,096 crossings after its crossing, so its 12-bit count is above
+the top's only when the top's count has wrapped since. The room check shares the read pointer with the scanners in the east strip, so the
 register keeps the crossing of the SRAM block out of the partition's output budget.
 
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
