@@ -67,7 +67,9 @@
       "+test=flush_edge",
       "+test=low_latency",
       "+test=masked_neighbor",
-      "+test=masked_boundary"
+      "+test=masked_boundary",
+      "+test=request_ages",
+      "+test=long_waits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,7 +13,7 @@ mkdir -p "$object_dir" "$log_dir"
 
 # resets_random repeats the reset run from a random start state; the partition_* runs use the partition bench.
 runs=(workload backpressure l0_edges hits ring resets resets_random partition_traffic partition_resets flush_edge
-      low_latency masked_neighbor masked_boundary partition_masked_edge)
+      low_latency masked_neighbor masked_boundary request_ages long_waits partition_masked_edge)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
