@@ -30,10 +30,11 @@ compiled from ``$PDK_ROOT``, with a 1 ns/1 ps time scale, four build jobs and on
 ``resets_random`` repeats the reset run from a random start of every register, and ``partition_traffic`` and
 ``partition_resets`` are the runs of the partition bench. ``flush_edge`` and ``low_latency`` found two faults of the frozen
 RTL, which was corrected for them (see Faults found after the freeze). ``masked_neighbor``, ``masked_boundary`` and
-``partition_masked_edge`` cover the masked strips of release 1.2 (see Masked strips). ``BENCH_RTL_PATCH`` builds both
+``partition_masked_edge`` cover the masked strips of release 1.2 (see Masked strips). ``request_ages`` and
+``long_waits`` found the faults of release 1.3 (see Faults found in release 1.3). ``BENCH_RTL_PATCH`` builds both
 benches on a copy of the RTL with that patch applied, which is how the checks below were seen to fail. The official
-check is ``signoff run signoff/tpg_top.toml --only design,bench``, which runs the ten runs listed in
-``designs/tpg_top.json``. The partition's configuration runs the same ten runs on the top bench, with the partition at
+check is ``signoff run signoff/tpg_top.toml --only design,bench``, which runs the twelve runs listed in
+``designs/tpg_top.json``. The partition's configuration runs the first ten of them on the top bench, with the partition at
 ``dut.u_part0``, and the three runs of the partition bench.
 
 Every run takes these plusargs:
@@ -310,6 +311,23 @@ Runs
        the masked ones alone, each crossing requested, then random traffic on the three strips each side of every
        boundary.
      - C-1
+   * - ``request_ages``
+     - Requests at the edge that captures ``sample_bcr``, after an orbit of 70 and then of 150 crossings (served with
+       ``L`` 150, retired with ``L`` 70); after an orbit of 100 and a wrap, requests at the wrap edge and 10 and 20
+       crossings after it (served from the old orbit) and one for crossing 69 (retired); ``l0_bcid`` 4095 at E3 + 1
+       after a core reset, also with ``sample_bcr`` on the E3 sample (retired); a request at the present age of a served
+       one plus 5 after ``max_latency`` is raised from 60 to 600 (order); a 4-cycle ring reset against a 16-cycle core
+       reset falling from 15 core cycles before to 5 after the ring reset's release, and inside a 40-cycle core reset,
+       at two release phases, with ``ring_busy`` checked at every ring edge against the two reset rules and an update
+       offered wherever the core reset alone keeps it high; ``rst_ring_n`` falling 10 ns before R0 with ``ring_shift``
+       high at R0 to R2, where the whole chain must move by exactly one position.
+     - Faults found in release 1.3
+   * - ``long_waits``
+     - Five requests at ages 777 to 737 with ``max_latency`` 800, and at 677 to 637 with 700, one hit per crossing in
+       every partition and every word held 300 edges by ``rd_ready``; with ``max_latency`` 1023 and one hit per
+       partition in every 16th crossing, a 16-word crossing of FIFO 0 requested at age 1,000 and streamed slowly, and a
+       second request 1,250 crossings later, 2,128 counts past FIFO 0's next group.
+     - Faults found in release 1.3
 
 A marker word carries crossing number bits 9:6 in bits 28:25, where a hit word carries its local strip number, so a
 strip buffer that were freed by any word with a matching strip field would be freed early by a marker. The ``hits``
@@ -421,6 +439,39 @@ takes a ``max_latency`` below D as D where it leaves the ring node, for all thre
    ERROR [core 6626] request 0 (bcid 3279, age 20): header e6780008 flags retired or order
    ERROR [core 6698] request 1 (bcid 3303, age 32): header e7380008 flags retired or order
    ERROR [core 6916] request 3 (bcid 3376, count 3376, age 5): response differs from the model: word 1 (FIFO 1) 00000001, expected 261a5244
+
+Faults found in release 1.3
+---------------------------
+
+The two runs ``request_ages`` and ``long_waits`` failed on release 1.3's RTL, and the RTL was corrected for them.
+
+* The orbit length ``L`` was taken one edge late, never from a wrap, and as 4096 after a reset, so a request at the
+  edge that ends an orbit used the orbit before it, a request just after a wrap that followed a ``sample_bcr`` used the
+  old length, and ``l0_bcid`` 4095 right after a reset was served.
+* Readiness, retirement and the scanners compared 12-bit crossing counts, so a request that waited more than about
+  2,048 crossings behind stalled responses read as not ready and its groups were retired, and a FIFO that held more than
+  2,048 crossings read an old group as a newer one. The top now compares 24-bit counts.
+* The last served request was forgotten once retirement passed it, so after ``max_latency`` was raised a request at or
+  beyond its present age was served instead of answered as order.
+* The synchronizer of ``rst_core_n`` into ``clk_ring`` was reset by the ring reset, so ``ring_busy`` fell for two ring
+  cycles when a ring reset ended inside a core reset.
+* The shift clock gates took the ring reset into their enable at any time within a ``clk_ring`` cycle. Their enable now
+  comes from ``clk_ring`` registers, and edge R0 takes a shift presented there.
+
+.. code-block:: text
+
+   case 1a: l0_bcid 120 at the edge of sample_bcr, L 150: header 83c00008, expected 83c01000
+   case 1b: l0_bcid 69 21 crossings after the wrap: header 82281000, expected 82280008
+   case 1c: l0_bcid 4095 at E3 + 1: header fff80000, expected fff80008
+   case 3: request at the present age 174 of the served one plus 5: header 81480000, expected 81480004
+   case 4.2: ring_busy seen 0111111011 at the ring edges, the reset rules give 0111111100
+   case 5: chain not moved by exactly one position at R0
+   case 2a: request 5 at age 737: hit word 0 is 0012e130, expected 0c12c030
+   case 2a2: request 5 at age 637: header 82a00f00, expected 82a04000
+   case 2b: request more than 2,048 counts past FIFO 0's next group: header c4003000, expected c4004000
+
+The bound on the reset assertion (the constraints' part of the same faults) leaves nothing to see in a simulation
+without delays, and is checked by the sign-off's timing.
 
 What the benches cannot see
 ---------------------------
