@@ -283,8 +283,8 @@ Runs
        the second back, and an update during traffic at the partition boundaries.
      - DR-4, DR-11
    * - ``resets``
-     - The first ring write with a core reset and a ring reset in the middle and ``ring_shift`` held high, so that the
-       first edge free of ``ring_busy`` takes the next bit; a ring reset alone in traffic (the core goes on unchanged); a
+     - The first ring write with a core reset and a ring reset in the middle and ``ring_shift`` held high, so that
+       edge R0 of the ring reset and then the first edge free of ``ring_busy`` take the next bits; a ring reset alone in traffic (the core goes on unchanged); a
        core reset alone in traffic, with one request at E0 (discarded) and one held through the reset (taken at E3 + 1),
        then traffic with no new update (no ``tp_valid``, no hit words); both resets together; a core reset at every
        ``clk_core`` offset from 8 cycles before to 39 cycles after an update edge; a ring reset at every ``clk_ring``
