@@ -23,6 +23,32 @@ set_max_delay 6.0 -ignore_clock_latency -from $resets -to $reset_synchronizers
 # The asynchronous resets need no hold check.
 set_false_path -hold -from $resets -to $reset_synchronizers
 
+# Reset assertion
+# OpenSTA leaves the clear and preset arcs of flops out of its timing graph unless this is set, and past the
+# synchronizers the assertion runs only through their clear.
+set ::sta_preset_clear_arcs_enabled 1
+set core_reset_outputs [get_pins -of_objects [crossing_registers u_core_reset.* 2] -filter "direction == output"]
+set ring_reset_outputs [get_pins -of_objects [crossing_registers u_ring_reset.* 2] -filter "direction == output"]
+
+# E0 is the first clk_core edge at the pin at least 6 ns after rst_core_n falls, and every clk_core register and
+# clock-gate enable, the partitions' included, must see the fall before E0 reaches its clock pin. Bound the fall
+# through the synchronizer's clear to 6.0 ns with the capture clock's latency counted, so that each endpoint gets
+# 6.0 ns plus its own latency less its setup.
+set_max_delay 6.0 -from [get_ports rst_core_n] -through $core_reset_outputs
+# A fall less than 6 ns before an edge may act there, so the assertion has no hold check.
+set_false_path -hold -from [get_ports rst_core_n] -through $core_reset_outputs
+
+# R0 is defined alike on clk_ring, so the ring reset gets the same bound into every clk_ring register and
+# clock-gate enable.
+set_max_delay 6.0 -from [get_ports rst_ring_n] -through $ring_reset_outputs
+# A fall less than 6 ns before an edge may act there, so the assertion has no hold check.
+set_false_path -hold -from [get_ports rst_ring_n] -through $ring_reset_outputs
+
+# ring_busy follows the ring reset through gates alone, and 6.0 ns less its 25 ns output delay would leave it
+# nothing. Hold it to its port budget instead, one ring period less the output delay.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \
+    -to [get_ports ring_busy]
+
 # Crossings in the top's ring node, which holds 11 settings bits
 set crossing_bound 12.475
 set ring_node u_ring_node

@@ -71,9 +71,10 @@ set_output_delay {*}$ring_clock -max 25.0 $ring_out
 set_output_delay {*}$ring_clock -min 0.0 $ring_out
 
 # Resets: asynchronous, so no budget. A zero delay on each one's own clock
-# keeps every input constrained; the set_max_delay on each bounds them. The
-# delay counts from the clock edge at the port and not from the registers,
-# because the bound ignores clock latency and the tree's 5 ns would count
-# against the wire.
+# keeps every input constrained; the set_max_delay exceptions bound them. The
+# delay counts from the clock edge at the port and not from the registers:
+# the bound to the synchronizers ignores clock latency, so the tree's 5 ns
+# would count against the wire, and the bound through them adds each
+# register's own latency, since E0 and R0 are edges at the clock port.
 set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]

@@ -212,9 +212,13 @@ either reset is low.
      - 4 cycles of ``clk_ring`` (200 ns)
      - the ring side of each update handshake, while the settings keep their values
 
-The constraints bound the wire from each reset pin to its synchronizer to 6.0 ns and check no hold there. After a core
-reset the strips stay masked until you load the register ring again with ``ring_update``. The first and last transfer at
-every port around each reset are given in Cukai-TPG interface, section Resets.
+The constraints bound the wire from each reset pin to its synchronizer to 6.0 ns. They also bound the assertion from the
+pin through the synchronizer's clear to every register and clock-gate enable of its domain, the partitions' included, to
+6.0 ns plus the clock latency of that register, so that the reset acts by the first clock edge at least 6 ns after the
+fall (E0 and R0). Neither path has a hold check. The ring reset also reaches ``ring_busy`` through gates alone, and that
+path is held to one ring period less the port's output delay. After a core reset the strips stay masked until you load
+the register ring again with ``ring_update``. The first and last transfer at every port around each reset are given in
+Cukai-TPG interface, section Resets.
 
 Scan and test mode
 ------------------

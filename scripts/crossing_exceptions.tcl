@@ -167,4 +167,73 @@ foreach {launch capture from to} $listed {
     }
     incr index
 }
+
+# Reset assertion: reset pin, its synchronizer's registers, the partition pin that the synchronized reset drives
+set reset_domains {
+    rst_core_n u_core_reset.* rst_core_n
+    rst_ring_n u_ring_reset.* rst_ring_n
+}
+check {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} \
+    "the constraints time the clear arcs of the reset synchronizers (sta_preset_clear_arcs_enabled)"
+
+# Name the kind of a reset endpoint
+proc endpoint_kind {pin} {
+    if {[$pin is_top_level_port]} {
+        return port
+    }
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] eq "tpg_partition"} {
+        return "partition pin"
+    }
+    if {[get_property $cell is_clock_gate]} {
+        return "clock-gate enable"
+    }
+    return register
+}
+
+# Every setup path from a reset pin through its synchronizer's outputs is under a max delay, none has a hold check,
+# and the assertion reaches the reset pin of every partition through the partition's timing view
+foreach {port synchronizer partition_pin} $reset_domains {
+    progress "Searching the assertion paths from $port through $synchronizer"
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_pins -quiet $synchronizer/CLK]] \
+                     -filter "direction == output"]
+    if {![llength $outputs]} {
+        fail "reset $port: no outputs of $synchronizer found"
+        continue
+    }
+    set ends [find_timing_paths -from [get_ports $port] -through $outputs -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set kinds [dict create]
+    set slacks {}
+    set reached {}
+    foreach path_end $ends {
+        set pin [$path_end pin]
+        set slack [format %+.3f [sta::time_sta_ui [$path_end slack]]]
+        if {![$path_end is_path_delay]} {
+            fail "reset $port assertion at [get_full_name $pin] timed as a synchronous path, slack $slack ns"
+            continue
+        }
+        dict incr kinds [endpoint_kind $pin]
+        lappend slacks $slack
+        lappend reached [get_full_name $pin]
+    }
+    if {![llength $slacks]} {
+        fail "reset $port: no assertion path through $synchronizer under a max delay"
+        continue
+    }
+    set counts {}
+    dict for {kind count} $kinds {
+        lappend counts "$kind $count"
+    }
+    pass "reset $port through $synchronizer under a max delay at [llength $slacks] endpoints ([join $counts {, }]),\
+          worst slack [format %+.3f [tcl::mathfunc::min {*}$slacks]] ns"
+    foreach instance {u_part0 u_part1 u_part2 u_part3} {
+        check {"$instance/$partition_pin" in $reached} "reset $port reaches $instance/$partition_pin through its view"
+    }
+    set holds [find_timing_paths -from [get_ports $port] -through $outputs -path_delay min \
+                   -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path_end $holds {
+        fail "reset $port assertion has a hold check at [get_full_name [$path_end pin]]"
+    }
+}
 finish

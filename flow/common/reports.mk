@@ -184,8 +184,9 @@ crossing-exceptions: $(REPORT_WORK)/netlist.tcl
 	done; grep -h '^CROSSING EXCEPTIONS' $(foreach mode,flow func shift,$(REPORT_WORK)/crossing/$(mode).log); exit $$status
 
 # Show the crossing check failing on a top with an unsynchronized register on each clock, while the listed
-# crossings stay excepted, and the constraints stopping on a synchronizer stage that they cannot find
-crossing-exceptions-fails:
+# crossings stay excepted, the constraints stopping on a synchronizer stage that they cannot find, and the reset
+# assertion left untimed by constraints without the clear arcs
+crossing-exceptions-fails: $(REPORT_WORK)/netlist.tcl
 	mkdir -p $(REPORT_FAULTY)/crossing
 	cd $(REPORT_ROOT) && GOOD_DB=$(REPORT_TOP_ODB) UNLISTED_NETLIST=$(REPORT_FAULTY)/crossing/unlisted.v \
 		RENAMED_NETLIST=$(REPORT_FAULTY)/crossing/renamed.v $(REPORT_OPENROAD) tests/cases/crossing_faults.tcl
@@ -203,4 +204,11 @@ crossing-exceptions-fails:
 		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/renamed.v $(REPORT_STA) scripts/crossing_exceptions.tcl
 	grep -q '^FAIL  SDC: .*tpg_top_exceptions.sdc: u_ring_node.u_acknowledge_sync.stage1\* names 0 registers, expected 1' \
 		$(REPORT_FAULTY)/crossing/renamed.log
-	@echo "Crossing check failed on the unlisted registers and the constraints on the renamed stage as they must"
+	$(call report_netlist,$(REPORT_TOP_ODB),$(REPORT_FAULTY)/crossing/tpg_top.v)
+	cd $(REPORT_ROOT) && $(REPORT_SESSION); ! session $(REPORT_FAULTY)/crossing/clear_arcs.log env $(REPORT_CROSSING_INPUTS) \
+		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/tpg_top.v \
+		REPORT_TOP_SDC=tests/cases/tpg_top_no_clear_arcs.sdc $(REPORT_STA) scripts/crossing_exceptions.tcl
+	grep -q '^FAIL  the constraints time the clear arcs' $(REPORT_FAULTY)/crossing/clear_arcs.log
+	grep -q '^FAIL  reset rst_core_n: no assertion path through u_core_reset' $(REPORT_FAULTY)/crossing/clear_arcs.log
+	grep -q '^FAIL  reset rst_ring_n: no assertion path through u_ring_reset' $(REPORT_FAULTY)/crossing/clear_arcs.log
+	@echo "Crossing check failed on the unlisted registers, the constraints on the renamed stage and the reset assertion without clear arcs as they must"

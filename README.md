@@ -137,7 +137,7 @@ make check-floorplan-fails check-logs-fails check-views-fails top-check-floorpla
 make partition-finish partition-views top-finish   # both levels to GDS, with the partition views one corner per session
 make scan-shift-top reset-four-state-top clock-report hold-share flat-timing   # own checks on the final layouts
 make scan-shift-fails reset-four-state-fails clock-report-fails hold-share-fails flat-timing-fails
-make crossing-exceptions crossing-exceptions-fails   # the top's named crossings, and a crossing left out
+make crossing-exceptions crossing-exceptions-fails   # the top's named crossings and reset assertion, and each left out
 make views RUN_NAME=R9                  # the hand-off views from the make signoff build, each read once
 make views-check-fails partition-budgets partition-budgets-fails
 make top-picture-routed                 # runs/tpg_top_routed.png from the routed top
