@@ -679,10 +679,10 @@ the shadow copies, so ``ring_out`` still shows the bits last shifted in.
 
 ``ring_busy`` rises as soon as ``rst_ring_n`` falls, without waiting for a ``clk_ring`` edge, so it can already be high
 at edge R0, and the receiver sees it high by R1 at the latest, because its delay from ``rst_ring_n`` is bounded like
-that of a ``clk_ring`` output. It falls after R2 at the
-earliest. Edge R0 still takes ``ring_shift`` as the edges before the reset do, unless the reset already acted at the
-edge before R0. R0 takes no ``ring_update``, because the ring side of every handshake is in reset there, and R1 and R2
-take neither. The first edge that takes them is R3 when no acknowledge is pending.
+that of a ``clk_ring`` output. It falls after R2 at the earliest. Edge R0 still takes ``ring_shift`` as the edges before
+the reset do, unless the reset already acted at the edge before R0. R0 takes no ``ring_update``, because the ring side
+of every handshake is in reset there, and R1 and R2 take neither. The first edge that takes them is R3 when no
+acknowledge is pending.
 
 A handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, it still loads
 the unchanged shift register once, because the request was high for at least one ``clk_ring`` cycle (at least four
