@@ -37,8 +37,10 @@ proc place_hit_registers {block} {
                 incr moved
             }
         }
-        # Expect a register for every bit the write control reads (hit_data[0] is constant in the partition)
-        if {$moved < 30} {
+        # Expect a register for every bit the write control reads: hit_data[0] is constant in the partition, and bits
+        # 30:29 are not read, because the write control writes the partition number into hit words and the high bits
+        # of the crossing count into markers
+        if {$moved < 29} {
             utl::error FLW 973 "hit registers: $moved registers and buffers found behind the hit pins of u_part$fifo"
         }
         puts "Hit registers: $moved registers and buffers moved beside the hit pins of u_part$fifo"
