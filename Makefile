@@ -17,7 +17,7 @@ PARTITION_STAGES = 1_2_yosys 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floor
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-finish \
 	partition-views partition-check-views partition-report partition-picture partition-check-logs partition-check-floorplan partition-clean \
-	ci-flow check-floorplan-fails check-logs-fails check-views-fails bench-neighbor-or-fails
+	ci-flow check-floorplan-fails check-logs-fails check-views-fails bench-neighbor-or-fails bench-release-1-3-fails
 
 partition-synth:
 	$(PARTITION_FLOW) synth
@@ -147,6 +147,28 @@ bench-neighbor-or-fails:
 	grep -q 'masked local strip 0 is a candidate' $(NEIGHBOR_OR_WORK)/logs/partition_masked_edge.log
 	grep -q 'hit word .* of masked local strip 15, time over threshold 0' $(NEIGHBOR_OR_WORK)/logs/partition_masked_edge.log
 	@echo "Masked-strip runs failed on the release 1.1 neighbor OR as they must"
+
+# Show the runs request_ages and long_waits failing on release 1.3's top RTL
+# The patch takes the RTL back to release 1.3 (git diff a3a0fee bc2d0f0 -- rtl).
+RELEASE_1_3_WORK ?= build/bench_release_1_3
+RELEASE_1_3_PATCH ?= tests/cases/release_1_3_top_faults.patch
+bench-release-1-3-fails:
+	mkdir -p $(RELEASE_1_3_WORK)
+	BENCH_BUILD_DIR=$(RELEASE_1_3_WORK) BENCH_RTL_PATCH=$(RELEASE_1_3_PATCH) bash scripts/run_bench.sh \
+		request_ages long_waits > $(RELEASE_1_3_WORK)/runs.log 2>&1; \
+		status=$$?; cat $(RELEASE_1_3_WORK)/runs.log; test $$status -ne 0
+	grep -q '^request_ages  *FAIL' $(RELEASE_1_3_WORK)/runs.log
+	grep -q '^long_waits  *FAIL' $(RELEASE_1_3_WORK)/runs.log
+	grep -q 'case 1a: l0_bcid 120 at the edge of sample_bcr, L 150: header 83c00008' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 1b: l0_bcid 69 .* header 82281000' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 1c: l0_bcid 4095 at E3 + 1: header fff80000' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 3: .* header 81480000, expected 81480004' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 4\.2: ring_busy seen' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 5: chain not moved by exactly one position at R0' $(RELEASE_1_3_WORK)/logs/request_ages.log
+	grep -q 'case 2a: request 5 at age 737: hit word 0 is 0012e130' $(RELEASE_1_3_WORK)/logs/long_waits.log
+	grep -q 'case 2a2: request 5 at age 637: header 82a00f00' $(RELEASE_1_3_WORK)/logs/long_waits.log
+	grep -q 'case 2b: .* header c4003000, expected c4004000' $(RELEASE_1_3_WORK)/logs/long_waits.log
+	@echo "The runs request_ages and long_waits failed on release 1.3's top RTL as they must"
 
 
 # Top-level targets

@@ -90,7 +90,7 @@ export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 # Leave an overflow after the antenna repair's own reroute to the detailed router. In the first build of run R9 the
 # diodes left one gcell over by one track, beside the ring clock to the lower partitions, and the repair stopped the flow
 # with GRT-0232. The log's overflow table still shows any overflow of the first route.

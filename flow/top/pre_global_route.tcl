@@ -1,0 +1,12 @@
+# Before global routing
+
+source [file join [file dirname [info script]] padding.tcl]
+
+# Lower the routing reserve on met3 to met5
+# The platform keeps 20% of every layer free. In run T32 the first global route left 30 gcells over by one track,
+# 19 of them on met5, in the write channel between FIFO 1 and FIFO 2 at the west pins of the bank 1 macros, and the
+# incremental route after the stage's repair stopped on GRT-0116. met3 to met5 carry 17%, 10% and 8% of their
+# capacity over the die, so they keep less in reserve here; met1 and met2 keep the platform's 20% for pin access.
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met5 0.10
