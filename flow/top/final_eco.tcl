@@ -16,6 +16,7 @@
 #    400, left after one repair). Repair and route again until none is left, at most four times.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] route_overflow.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
