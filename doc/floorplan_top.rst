@@ -298,10 +298,7 @@ Scan chains
 -----------
 
 The top's own flops form chains 0 to 4 in the same way as the partition's: the flow swaps every flop for its scan
-twin after the floorplan and stitches the chains by location after global placement (``flow/common``). The SRAM block
-parts the top's flops into a west side (the logic channel and bank 0's read channels) and an east side (bank 1's read
-channels and the east strip), so the top snakes over each side on its own, split at x = 1,990 um in the channel between
-the SRAM columns, and the chains cross the block only where the snake passes from one side to the other. Chains 0 to 3
+twin after the floorplan and stitches the chains by location after global placement (``flow/common``). Chains 0 to 3
 hold the ``clk_core`` flops, and chain 4 the 19 ``clk_ring`` flops of the top's ring node, the reset synchronizers and the
 ring hold register. The two stages of every synchronizer stay next to each other, so chain 4 ends on the second stage of the
 ring node's acknowledge synchronizer. Chains 5 to 24 run through the partitions only, from ``scan_in[5k+5+i]`` to

@@ -87,8 +87,6 @@ dict for {name entry} $flops {
 }
 
 # Order each clock's groups along a snake of bands two rows high, alternately west to east and east to west
-# Where the level sets ::scan_region_split_um, the groups west of that x come first and each side has its own snake,
-# so that the chains cross between the two sides only where the snake does once.
 set band_height [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set ordered {}
 dict for {name members} $groups {
@@ -96,17 +94,13 @@ dict for {name members} $groups {
     lassign [$first getLocation] x y
     set band [expr {$y / $band_height}]
     set along [expr {$band % 2 ? -$x : $x}]
-    set region 0
-    if {[info exists ::scan_region_split_um] && $x >= $::scan_region_split_um * $dbu} {
-        set region 1
-    }
-    dict lappend ordered [lindex [dict get $flops $name] 1] [list $band $along $name $members $region]
+    dict lappend ordered [lindex [dict get $flops $name] 1] [list $band $along $name $members]
 }
 
 # Cut each clock's snake into its chains and connect them
 set scan_report {}
 dict for {clock chain_numbers} $::chains_by_clock {
-    set sequence [lsort -integer -index 4 [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $ordered $clock]]]]]
+    set sequence [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $ordered $clock]]]]
     set count [llength $chain_numbers]
     set total [llength $sequence]
     for {set index 0} {$index < $count} {incr index} {

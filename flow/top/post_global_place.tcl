@@ -69,12 +69,6 @@ source [file join [file dirname [info script]] .. common spares.tcl]
 insert_spares 34 clk_core 100
 
 # Stitch the top's own chains: 0 to 3 on clk_core, 4 on clk_ring
-# The SRAM block parts the top's flops into the logic channel and bank 0's read channels on the west and bank 1's read
-# channels and the east strip on the east. One snake over the whole width crossed the block in every band that held
-# flops on both sides, and in run T33 such scan hops were among the nets of the gcells that global routing left one
-# track over, where the write channel between FIFO 1 and 2 meets the channel between the SRAM columns. Each side
-# gets its own snake, split in the middle of that column channel.
-set ::scan_region_split_um 1990
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # Buffer the top's own scan ports, which the stitch joined after port buffering
