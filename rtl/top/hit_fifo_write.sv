@@ -6,8 +6,8 @@ module hit_fifo_write #(
     input  logic        clk,
     input  logic        rst_n,
 
-    // first sample of a crossing at the input register
-    input  logic        crossing_first,
+    // crossing count of the sample at the input register
+    input  logic [23:0] crossing_count,
 
     // hit words from the partition
     input  logic        hit_valid,
@@ -34,8 +34,6 @@ module hit_fifo_write #(
     logic        write_word;
     logic        loss_marker;
     logic [10:0] room_sum;
-    logic [23:0] count_previous;
-    logic [23:0] crossing_count;
     logic [11:0] marker_high;
 
     assign is_marker = hit_data[31];
@@ -57,19 +55,6 @@ module hit_fifo_write #(
             in_loss <= ~group_fits;
         end else if (flush) begin
             accepting <= 1'b0;
-        end
-    end
-
-    // Keep a copy of the top's 24-bit crossing count
-    // Each write control counts the crossings itself, from the same reset and the same first-sample strobe as the top's
-    // count, so that no count bus crosses the SRAM block to the write controls.
-    assign crossing_count = count_previous + {23'd0, crossing_first};
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            count_previous <= 24'hffffff;
-        end else begin
-            count_previous <= crossing_count;
         end
     end
 
