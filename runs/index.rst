@@ -544,3 +544,90 @@ Table of runs
      - 0 / 0
      - 240,554 / 175,796 (top's own cells)
      - release 1.3 power recovery
+   * - T32
+     - top
+     - the mended RTL of the top faults from synthesis: stopped after global placement (29 hit registers found, 30
+       asked), then, run again from there, in global routing (30 gcells over, GRT-0116 after the stage's repair)
+     - not read
+     - not read
+     - not read
+     - 30
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T33
+     - top
+     - T32's tree database, global-route reserve of met3 to met5 lowered: first route clean, three gcells over after the
+       stage's repair (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 0, then 3
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T34
+     - top
+     - as T33 with met1's reserve lowered too: six gcells over in the first route, stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 6
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T35
+     - top
+     - from synthesis with one scan snake on each side of the SRAM block and incremental overflow left to the detailed
+       router: first route clean (demand 269,854), -1.28 ns setup at the end of global route on FIFO 2's write path;
+       stopped in detailed routing
+     - -1.28 (global route)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T36
+     - top
+     - T32's tree database with incremental overflow left to the detailed router; stopped in global routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T37
+     - top
+     - from synthesis with the write controls' own crossing counts and T35's split stitch: 2.04 million um of wire at
+       placement (T32 1.68 million), 50 gcells over in the first route; stopped
+     - not read
+     - not read
+     - not read
+     - 50
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T38
+     - top
+     - from synthesis with the write controls' own crossing counts and one snake: 2.24 million um of wire at placement,
+       first global route not converging after four rounds of extra iterations; stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - R10
+     - partition
+     - the partition from an empty folder at the commit of the top's fault mends, to GDS: sign-off PASS, the same
+       figures as R9; the top not built
+     - +0.324
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 240,554
+     - top faults of release 1.3

@@ -1,0 +1,164 @@
+Top faults of release 1.3
+=========================
+
+Release 1.3's top had four faults at its ports and two in its constraints. The RTL and the constraints of the top were
+mended together. The partition's RTL, constraints and layout did not change: built again from an empty folder (R10) it
+gives the same figures as R9's and signs off again. The top was not laid out to the end: seven trials (T32 to T38) of
+the mended top stopped in placement or global routing, and the top's sign-off did not run.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+   * - The orbit length ``L`` was one edge late, never set by a wrap, and 4096 after a reset
+     - ``request_queue.sv`` registered the last orbit's end on the registered ``sample_bcr`` and reset it to 4095
+     - ``L`` is taken from the sample at the input register in the same cycle, by ``sample_bcr`` or by a wrap from
+       4095 to 0, and is 0 after a reset until the first orbit ends after the E3 sample
+   * - A request that waited more than about 2,048 crossings read as not ready, its group was retired, and past 4,096
+       crossings the scanner matched a crossing 4,096 counts newer; a FIFO holding more than 2,048 crossings read an old
+       group as newer
+     - readiness, retirement, the scanners' search and the order check compared 12-bit counts
+     - a 24-bit crossing count at the top, the high bits stamped into each marker by the FIFO write control (in place of
+       the crossing number, which no reader uses), and every compare on 24 bits
+   * - After ``max_latency`` was raised, a request at or beyond the present age of the last served one was served
+     - the last served count was forgotten once retirement passed it
+     - it is forgotten once its present age reaches 2,048 crossings
+   * - ``ring_busy`` fell for two ring cycles when a ring reset ended inside a core reset
+     - the synchronizer of ``rst_core_n`` into ``clk_ring`` was reset by the ring reset
+     - that synchronizer has no reset
+   * - The ring reset reached the enable of every shift clock gate at any time within a ``clk_ring`` cycle
+     - ``ring_busy``, with the asynchronous ``~ring_rst_n``, gated ``ring_shift``
+     - the enable takes only ``clk_ring`` registers, among them ``ring_hold``, which samples the ring reset
+       synchronizer's first stage; edge R0 now takes a ``ring_shift`` presented there
+   * - The reset assertion past the synchronizers was untimed
+     - OpenSTA leaves the flops' clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and the only bound
+       ended at the synchronizers
+     - the top's constraints set the variable and bound each reset from its pin through its synchronizer to every
+       register, clock-gate enable and partition reset pin of its domain at 6.0 ns plus the capture latency
+
+The bench runs ``request_ages`` and ``long_waits`` were written for the first five and fail on release 1.3's RTL
+(``make bench-release-1-3-fails``, which builds the bench on the RTL taken back by
+``tests/cases/release_1_3_top_faults.patch``):
+
+.. code-block:: text
+
+   case 1a: l0_bcid 120 at the edge of sample_bcr, L 150: header 83c00008, expected 83c01000
+   case 1b: l0_bcid 69 21 crossings after the wrap: header 82281000, expected 82280008
+   case 1c: l0_bcid 4095 at E3 + 1: header fff80000, expected fff80008
+   case 3: request at the present age 174 of the served one plus 5: header 81480000, expected 81480004
+   case 4.2: ring_busy seen 0111111011 at the ring edges, the reset rules give 0111111100
+   case 5: chain not moved by exactly one position at R0
+   case 2a: request 5 at age 737: hit word 0 is 0012e130, expected 0c12c030
+   case 2a2: request 5 at age 637: header 82a00f00, expected 82a04000
+   case 2b: request more than 2,048 counts past FIFO 0's next group: header c4003000, expected c4004000
+
+All 16 runs pass on the mended RTL (``scripts/run_bench.sh``). The existing ``resets`` run shifts the ring through a
+ring reset, so the bench's ring model now lets R0 take that shift; its stimulus is unchanged. On the synthesized top
+the new reset bound covers 421 endpoints from ``rst_core_n`` (416 registers, the shadow gate's enable and the four
+partitions' ``rst_core_n`` pins) and 20 from ``rst_ring_n``, where it found none before; the partitions' registers are
+reached through the setup arcs of their timing views, which carry the worst of every register and gate enable inside.
+``make crossing-exceptions`` now fails where the clear arcs are off or a reset path escapes the bound
+(``crossing-exceptions-fails``).
+
+Trials
+------
+
+The mended RTL synthesizes to 15,527 cells at the top against release 1.3's 12,387 (run on the same flow): 264 more
+flops, most of them the wider counts in the request list and the scanners, and about 2,900 more gates for the 24-bit
+compares.
+
+T32 stopped after global placement: the hit-register check of ``flow/top/write_control.tcl`` found 29 registers beside
+each partition where it asked for 30, because the write control no longer reads ``hit_data[30:29]``. The check now asks
+for 29. Run again from there, global routing left 30 gcells one track over (19 on met5), in the write channel between
+FIFO 1 and FIFO 2 at the west pins of the bank 1 macros, and the incremental route after the stage's repair stopped on
+GRT-0116.
+
+T33 lowered the global-route reserve of met3 and met4 to 15% and of met5 to 10% (``flow/top/pre_global_route.tcl``):
+the first route was clean, but the incremental route after the repair left three gcells one track over, where the
+write channel meets the channel between the SRAM columns, and stopped again. A session that repeated the stage on T33's
+tree database showed what the gcells carried: scan hops between the east strip and the logic channel (for example
+``u_fifo0_scanner.head[19]`` to ``u_fifo1_write.write_data[28]``) and bank 1 write data. The scan stitch ordered the
+flops along one snake over the whole die, so every band with flops on both sides of the SRAM block crossed it.
+
+T34 lowered met1's reserve to 15% as well, and the first route then left six gcells over, so met1 went back to 20%.
+Incremental global routes now pass ``-allow_congestion`` like the first one (``flow/top/route_overflow.tcl``), which
+leaves such an overflow to the detailed router.
+
+T35 stitched each side of the SRAM block on its own (split at x = 1,990 um). The first global route was clean, with
+269,854 routing units of demand against T33's 307,462. At the end of global route the worst setup slack was -1.28 ns,
+on ``hit_data_pin[2]`` to the room check to ``u_fifo2_write.write_bank[0]``: the path crossed the SRAM block four
+times, between the hit registers beside the partition, the room check in the east strip with the pointers, the loss
+flags in the logic channel, and the write enable registers in the east strip. T35 was stopped in detailed routing.
+
+T36 ran T32's tree database with the overflow left to the detailed router and the single snake, and was stopped in
+global routing to free the machine for T37.
+
+T37 gave each write control its own copy of the 24-bit count, from the counter's first-sample strobe, so that no count
+bus crosses the block, together with T35's split stitch. Its placement came out with 2.04 million um of wire against
+T32's 1.68 million, 375,571 um of it on scan hops against 239,289 um. Why the split snake came out longer was not found.
+Its first global route left 50 gcells over, and T37 was stopped there. The single snake came back.
+
+T38 kept the write controls' own counts with the single snake. Its placement came out with 2.24 million um of wire, and
+its first global route went through four rounds of 30 extra iterations, taking the non-default rules off the clock
+trunk nets, without reaching a clean route. It was stopped, and the write controls take the top's count again, as in
+T32 to T36, which placed with the least wire.
+
+R10: what was built
+-------------------
+
+R10 is the partition built from an empty folder at the commit of the mends (``make partition-finish partition-views``),
+with its sign-off and own checks, and the top's function checks. The top's layout did not reach routing, so the
+top's sign-off, its own checks on the layout (scan shift, four-state reset, clock report, hold share, flat timing,
+crossing exceptions on the layout) and the hand-off views were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R9
+     - R10
+   * - ``tpg_partition`` sign-off
+     - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS (29 checks), record within 2% of R9's rows
+   * - Partition setup / hold
+     - +0.324 / +0.099 ns
+     - +0.324 / +0.099 ns
+   * - Partition clock slew at tt, port skew
+     - 120.86 ps, 0.263 ns
+     - 120.86 ps, 0.263 ns
+   * - Partition power on the traffic window
+     - 18.03 mW
+     - 18.03 mW
+   * - Partition own checks (scan, reset, clock report ss, hold share)
+     - 5/5, 20/20, 3.005 / 0.439 ns, 3.80%
+     - 5/5, 20/20, 3.005 / 0.439 ns, 3.80%
+   * - Top: bench, coverage, mutants (``--only lock,design,bench,coverage,mutants``)
+     - 14 runs, 263 of 264 branches, mutants 26 of 30
+     - 16 runs pass (12 in the sign-off's bench), coverage passes, mutants 26 of 30 with survivors 7, 8, 10 and 14
+   * - Top cells after synthesis
+     - 12,387
+     - 15,527
+   * - Top layout, sign-off
+     - FAIL on one clock net's slew at ss
+     - not built
+
+The reset bound was measured on the synthesized top with ideal clocks only: at ss the worst endpoint is
+``u_part0/rst_core_n`` at +1.618 ns (0.641 ns arrival against 2.258 ns, the partition view's setup arc being 3.372 ns),
+the worst register +3.130 ns and the shadow gate's enable +3.705 ns; at ff +4.378, +4.804 and +4.997 ns. Routed
+figures need the top's layout.
+
+Not run or open
+---------------
+
+* The top's layout and sign-off. The trials point at two causes: the FIFO write path from the hit registers beside the
+  partitions through the room check in the east strip to the write enable (-1.28 ns at global route in T35, +0.17 ns
+  routed in R9), and routing in the write channel between FIFO 1 and FIFO 2 where it meets the column channel.
+* The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
+* The architecture changes (24-bit counts, ``ring_hold``) were not put through a design review.
+* Why the split scan snake placed with more wire, and why the write controls' own counts placed with more wire, was not
+  found.
