@@ -158,6 +158,9 @@ Not run or open
 * The top's layout and sign-off. The trials point at two causes: the FIFO write path from the hit registers beside the
   partitions through the room check in the east strip to the write enable (-1.28 ns at global route in T35, +0.17 ns
   routed in R9), and routing in the write channel between FIFO 1 and FIFO 2 where it meets the column channel.
+* ``scripts/crossing_exceptions.tcl`` was seen failing on ``tests/cases/tpg_top_no_clear_arcs.sdc`` with the
+  synthesized top; ``make crossing-exceptions`` and ``make crossing-exceptions-fails`` read the routed top and were not
+  run.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
 * The architecture changes (24-bit counts, ``ring_hold``) were not put through a design review.
 * Why the split scan snake placed with more wire, and why the write controls' own counts placed with more wire, was not
