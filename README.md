@@ -45,8 +45,9 @@ corner. Every SRAM figure rests on the kit's typical-only view and is an estimat
 
 Closed: the six faults of release 1.3's top are mended in the RTL and the constraints. Each of the first five has bench
 cases in the new runs `request_ages` and `long_waits`, which fail on release 1.3's RTL and pass now, and every earlier
-run is kept as it was; the sixth is a timing bound that the sign-off's timing reads from the constraints, with
-`make crossing-exceptions` failing where the clear arcs are off or a reset path escapes the bound. The interface chapter
+run is kept as it was; the sixth is a timing bound that the sign-off's timing reads from the constraints, and the crossing check
+(`scripts/crossing_exceptions.tcl`) fails where the clear arcs are off or a reset path escapes the bound (seen on the
+synthesized top). The interface chapter
 states the new R0 rule for `ring_shift`, `ring_busy` at R0 and R1, the bounded reset assertion, and eight points that it
 had left open (the flush boundary in `hit_data` cycles, the `clk_ring` period and when it may stop, the dropped bits of
 a flushed request, the header's timing, room that depends on retirement, and the stall count after a `max_latency`
