@@ -620,6 +620,17 @@ Table of runs
      - not routed
      - not read
      - top faults of release 1.3
+   * - T39
+     - top
+     - the final commit's top from synthesis: placement equal to T32's (1,675,584 um after detailed placement), first
+       global route clean (demand 307,462); stopped in the global route stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top faults of release 1.3
    * - R10
      - partition
      - the partition from an empty folder at the commit of the top's fault mends, to GDS: sign-off PASS, the same

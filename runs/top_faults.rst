@@ -4,7 +4,8 @@ Top faults of release 1.3
 Release 1.3's top had four faults at its ports and two in its constraints. The RTL and the constraints of the top were
 mended together. The partition's RTL, constraints and layout did not change: built again from an empty folder (R10) it
 gives the same figures as R9's and signs off again. The top was not laid out to the end: seven trials (T32 to T38) of
-the mended top stopped in placement or global routing, and the top's sign-off did not run.
+the mended top stopped in placement or global routing, a last one (T39) was stopped in global routing, and the top's
+sign-off did not run.
 
 Faults and mends
 ----------------
@@ -107,6 +108,11 @@ T38 kept the write controls' own counts with the single snake. Its placement cam
 its first global route went through four rounds of 30 extra iterations, taking the non-default rules off the clock
 trunk nets, without reaching a clean route. It was stopped, and the write controls take the top's count again, as in
 T32 to T36, which placed with the least wire.
+
+T39 ran the final commit's top from synthesis (the top's count bus, one snake, the lower reserve and the overflow left
+to the detailed router). Its placement repeated T32's exactly (1,675,584 um of wire after detailed placement), and the
+first global route was clean (demand 307,462). It was still in the global route stage's repairs when this record was
+written, and was stopped there.
 
 R10: what was built
 -------------------
