@@ -15,7 +15,7 @@ edge that ends an orbit, after a wrap and after a reset; requests that wait long
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
 core reset; the ring reset's path into the shift clock gates, which now take their enable from `clk_ring` registers
 (edge R0 takes a `ring_shift`); and the reset assertion, now bounded from each reset pin through its synchronizer to
-every register and clock-gate enable of its domain. Seven trials of the mended top (T32 to T38) stopped in placement
+every register and clock-gate enable of its domain. Eight trials of the mended top (T32 to T39) stopped in placement
 or global routing. Figures below come from R10 at commit 2027d06 unless they name another run.
 
 | Target | Limit | Measured | Run |
@@ -27,7 +27,7 @@ or global routing. Figures below come from R10 at commit 2027d06 unless they nam
 | Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items (12 runs), coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at the mends' RTL |
 | Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency, ss and ff | worst +1.618 ns at ss (`u_part0/rst_core_n`), +4.378 ns at ff, on the synthesized top with ideal clocks; not measured routed | synthesized top, commit d31ff5a |
 | Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.324 ns, hold +0.099 ns | R10 |
-| Top sign-off, partitions through their views | SIGNOFF PASS | not run: the mended top has no layout (R9, release 1.3's top, failed on one clock net's slew at ss) | T32 to T38 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | not run: the mended top has no layout (R9, release 1.3's top, failed on one clock net's slew at ss) | T32 to T39 |
 | Clock slew at tt | at most 150 ps (135 ps with 10% margin) | partition 120.86 ps; top not built | R10 |
 | Partition clock latency and skew (own script) | at most 6.0 and 0.7 ns | 3.005 and 0.439 ns at ss, 1.157 and 0.167 ns at ff | R10 |
 | Hold buffers, partition (own script) | under 8% of cell area | 3.80% | R10 |
