@@ -49,6 +49,15 @@ set_false_path -hold -from [get_ports rst_ring_n] -through $ring_reset_outputs
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \
     -to [get_ports ring_busy]
 
+# A scan chain stitched in the flow may end on a synchronizer's last register, whose output then drives its
+# scan_out port directly (run T39: chain 4 ends on the ring reset synchronizer). No register or clock-gate enable
+# lies behind the port, so hold it to its port budget like any other scan output, one cycle of its chain's clock
+# less the output delay.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -through $core_reset_outputs \
+    -to $core_scan_out
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \
+    -to $ring_scan_out
+
 # Crossings in the top's ring node, which holds 11 settings bits
 set crossing_bound 12.475
 set ring_node u_ring_node
