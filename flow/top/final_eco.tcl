@@ -308,6 +308,65 @@ proc repeat_along_route {name step} {
     return $cells
 }
 
+# Size up the driver of every clock net whose slowest pin lies within a margin of the slew limit
+# The final ECO's slew repair leaves clock nets to the tree, and in run R9 one net ahead of a leaf's delay cells, with
+# an antenna diode of the global route's repair on it, saw 1.344 ns of slew at ss (limit 1 ns). A larger cell of the
+# driver's own family keeps the tree's structure; the timer judges each step on this round's extracted parasitics.
+proc size_up_clock_drivers {threshold} {
+    set block [ord::get_db_block]
+    set sized 0
+    puts [format "Final ECO: clock drivers sized up where a clock net's slew passes %.3f ns" $threshold]
+    for {set step 1} {$step <= 3} {incr step} {
+        set over {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set worst 0.0
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set slew [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst > $threshold} {
+                lappend over $net $worst
+            }
+        }
+        if {![llength $over]} {
+            break
+        }
+        foreach {net worst} $over {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                puts [format "Final ECO: clock net %s at %.3f ns of slew has no cell driver" [$net getName] $worst]
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set larger ""
+            if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
+                foreach candidate {2 4 6 8 12 16} {
+                    if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+                        set larger $family$candidate
+                        break
+                    }
+                }
+            }
+            if {$larger eq ""} {
+                puts [format "Final ECO: clock net %s at %.3f ns of slew, no larger cell than %s" [$net getName] $worst $master]
+                continue
+            }
+            replace_cell [$inst getName] $larger
+            incr sized
+            puts [format "Final ECO: clock net %s at %.3f ns of slew, %s sized from %s to %s" [$net getName] $worst \
+                [$inst getName] $master $larger]
+        }
+    }
+    puts "Final ECO: $sized clock drivers sized up"
+}
+
 proc eco_report {label} {
     puts "Final ECO, $label:"
     report_worst_slack -max
@@ -338,6 +397,8 @@ set signatures [net_signatures]
 global_route -start_incremental
 repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
+# The limit at the worst pin, which is the constraints' design-wide max transition
+size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]
 global_connect
 # The resizer judges a net by its Steiner estimate, which does not see a detour of the detailed route. In run R6
 # each such net ran from the logic channel to a bank-1 SRAM along the write channel, whose tracks along the SRAM pin
