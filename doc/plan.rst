@@ -76,8 +76,9 @@ The top and all four partitions hold their own copies of the phase and the two c
 The top also keeps a 24-bit crossing count, whose low 12 bits are the crossing count and whose high bits count its
 wraps. Ages, order, readiness and retirement are compared on the 24-bit count, so they stay right however long a request waits and whatever span of
 crossings a FIFO holds while retirement is held. The longest such span is bounded by the flush: a request waits at most
-for seven responses of up to 65 words, each word stalled for at most twice the maximum latency, about 466,000
-crossings in all, far inside the count's half range of 8,388,608 crossings.
+for the rest of the response in progress (up to 64 words), seven responses of up to 65 words and its own 65 words, each
+word stalled for at most 2,047 edges, about 598,000 crossings in all, far inside the count's half range of 8,388,608
+crossings.
 
 After a core reset both counters and the phase are 0. The sample captured at the first clock edge after the core leaves
 reset (edge E3 in the reset section) is phase 0 of crossing number 0 with crossing count 0. A ``sample_bcr`` captured
@@ -360,7 +361,8 @@ register keeps the crossing of the SRAM block out of the partition's output budg
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
 
 * when the FIFO is not in a loss range, the group is written if ``room >= n + 2``. Otherwise it is dropped, a *loss
-  marker* is written in its place (the dropped group's crossing number and count, hit count 0, dropped 0, loss start 1),
+  marker* is written in its place (the dropped group's high count bits and count, hit count 0, dropped 0, loss start 1,
+as every marker in the FIFO),
   and the FIFO enters a loss range;
 * in a loss range, a group is written if ``room >= n + 2``, which ends the range. Otherwise it is dropped and nothing is
   written.
