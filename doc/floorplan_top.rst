@@ -166,14 +166,6 @@ still crosses the SRAM block to the room check and back to the word registers, b
 register, so it is a path of the top's own logic with a whole cycle. The extra register adds one cycle between a partition and its FIFO, which the completion bound D of 32
 crossings absorbs (9 cycles of margin), and changes neither the trigger-primitive latency nor the readout.
 
-The placer does not always keep the write control's decision beside its check: in run T40 it left FIFO 2's
-``in_loss``, ``accepting`` and one ``write_bank`` register in the logic channel, with the gates that combine them, and
-the hit word then crossed the SRAM block four times within one cycle (-1.64 ns at global route). After global placement
-``flow/top/write_control.tcl`` therefore also moves every state register of each write control (``room``,
-``write_pointer``, ``write_bank``, ``in_loss``, ``accepting``), and every gate of their input cones, that lies outside
-the east strip to the middle of its ``room`` registers. The walk back from the registers stops at registers, macros,
-port buffers and nets of more than 40 loads.
-
 Keep-outs
 ---------
 

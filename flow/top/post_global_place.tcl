@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # Register each hit word beside its partition pin
 source [file join [file dirname [info script]] write_control.tcl]
 place_hit_registers $block
-place_write_decisions $block
 
 # Place each SRAM read-data capture register at its dout1 pin
 # The read is a half cycle from the falling edge and must leave room for the 3 ns of the simulation model. The
