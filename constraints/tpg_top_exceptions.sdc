@@ -52,11 +52,27 @@ set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $
 # A scan chain stitched in the flow may end on a synchronizer's last register, whose output then drives its
 # scan_out port directly (run T39: chain 4 ends on the ring reset synchronizer). No register or clock-gate enable
 # lies behind the port, so hold it to its port budget like any other scan output, one cycle of its chain's clock
-# less the output delay.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -through $core_reset_outputs \
-    -to $core_scan_out
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \
-    -to $ring_scan_out
+# less the output delay. Only ports that such a path reaches get the bound, since an exception must match a path:
+# the synthesized netlist has no chains yet.
+proc reset_scan_outputs {reset outputs ports} {
+    set reached {}
+    foreach port $ports {
+        if {[llength [find_timing_paths -from [get_ports $reset] -through $outputs -to $port -path_delay max]]} {
+            lappend reached $port
+        }
+    }
+    return $reached
+}
+set core_reset_scan_out [reset_scan_outputs rst_core_n $core_reset_outputs $core_scan_out]
+if {[llength $core_reset_scan_out]} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -through $core_reset_outputs \
+        -to $core_reset_scan_out
+}
+set ring_reset_scan_out [reset_scan_outputs rst_ring_n $ring_reset_outputs $ring_scan_out]
+if {[llength $ring_reset_scan_out]} {
+    set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \
+        -to $ring_reset_scan_out
+}
 
 # Crossings in the top's ring node, which holds 11 settings bits
 set crossing_bound 12.475
