@@ -110,6 +110,3 @@ export TPG_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Slew margin of the final ECO, in percent: every pin over 0.8 ns at ss is repaired, which leaves room for the
 # antenna diodes of its last round
 export TPG_ECO_SLEW_MARGIN = 20
-# Setup margin of the final ECO's repair on the extracted routed database, which leaves 0.1 ns for the difference
-# between the flow's extraction and sign-off's
-export TPG_ECO_SETUP_MARGIN = 0.1

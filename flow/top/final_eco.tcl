@@ -7,13 +7,11 @@
 #    from its leaf buffer gets a clock buffer beside it. In run R6 the ring reset synchronizer's two registers sat
 #    at the west end of a 739 um met1 leaf, 217 um from its clkbuf_16, and saw 144.4 ps of clock slew at tt: the
 #    worst clock pin of the top, against 135 ps asked (10% under the 150 ps limit).
-# 2. Slew, setup and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
+# 2. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
 #    came out of detailed routing 3.2 to 4.9 mm long on met1 and met2 (0.69 pF on the worst), and their far pins
 #    saw up to 4.70 ns of slew at ss (limit 1 ns); global route had shown no slew miss. After round 1, eight
 #    scan shift paths into u_fifo3_scanner missed hold by up to 0.036 ns at ff. Both are repaired here on the
-#    parasitics of this routed database, with the flow's hold margin and a slew margin of its own. Setup is
-#    repaired there too: the write-control paths across the SRAM block missed by up to 1.64 ns at global route in
-#    run T40, and the global route's estimate of such detoured wires is not the routed one.
+#    parasitics of this routed database, with the flow's hold margin and a slew margin of its own.
 # 3. Antennas: each detailed route can leave a net over its ratio (run R6: net9338 on met1, ratio 1293 against
 #    400, left after one repair). Repair and route again until none is left, at most four times.
 
@@ -398,7 +396,6 @@ set masters [cell_masters]
 set signatures [net_signatures]
 global_route -start_incremental
 repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(TPG_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
 # The limit at the worst pin, which is the constraints' design-wide max transition
 size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]
@@ -420,7 +417,7 @@ foreach name $detoured {
     lappend repeaters {*}[repeat_along_route $name 800.0]
 }
 global_connect
-eco_route "round 2, slew, setup and hold" $masters $signatures $repeaters
+eco_route "round 2, slew and hold" $masters $signatures $repeaters
 
 # Round 3: antennas
 for {set round 1} {1} {incr round} {
