@@ -631,6 +631,49 @@ Table of runs
      - not routed
      - not read
      - top faults of release 1.3
+   * - T40
+     - top
+     - the mended top from synthesis with the scan-output reset bound, to GDS; sign-off (timing and layout groups) FAIL
+       on setup in FIFO 2's write control, one clock net's slew and the clock skew at ss; DRC and LVS not run
+     - -2.677
+     - -46.78
+     - +0.101
+     - 34
+     - 0
+     - 224,250 (sign-off's cell area)
+     - top faults of release 1.3
+   * - T41
+     - top
+     - T40 with the write controls' state registers and input cones west of the SRAM block moved to their checks;
+       stopped after placement, reset paths at ideal clocks misread as the move's effect
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T42
+     - top
+     - T41's move with the walk stopped at port buffers: worst functional path +0.14 ns at placement; stopped
+     - +0.14
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T43
+     - top
+     - every write-control state register and cone gate outside the east strip moved to its check: +1.39 ns at
+       placement, first route 23 gcells over, incremental route not ending after 100 minutes; stopped, move taken back
+     - +1.39
+     - not read
+     - not read
+     - 23
+     - not routed
+     - not read
+     - top faults of release 1.3
    * - R10
      - partition
      - the partition from an empty folder at the commit of the top's fault mends, to GDS: sign-off PASS, the same

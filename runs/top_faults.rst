@@ -3,9 +3,10 @@ Top faults of release 1.3
 
 Release 1.3's top had four faults at its ports and two in its constraints. The RTL and the constraints of the top were
 mended together. The partition's RTL, constraints and layout did not change: built again from an empty folder (R10) it
-gives the same figures as R9's and signs off again. The top was not laid out to the end: seven trials (T32 to T38) of
-the mended top stopped in placement or global routing, a last one (T39) was stopped in global routing, and the top's
-sign-off did not run.
+gives the same figures as R9's and signs off again. Eight trials of the mended top (T32 to T39) stopped in placement or
+global routing. T40 laid it out to GDS and fails the top's sign-off on setup in FIFO 2's write control, on one clock
+net's slew and on the clock skew at ss; three more trials (T41 to T43) that held the write controls beside their checks
+did not route.
 
 Faults and mends
 ----------------
@@ -114,6 +115,84 @@ to the detailed router). Its placement repeated T32's exactly (1,675,584 um of w
 first global route was clean (demand 307,462). It was still in the global route stage's repairs when this record was
 written, and was stopped there.
 
+T40 ran the same top again from synthesis in a later session, with one constraint mended. T39's tree stage had met
+its worst setup at ``scan_out[4]``, -5.98 ns: the stitch ends chain 4 on the ring reset synchronizer's last register,
+so the new reset bound of 6.0 ns also covered that scan output, whose output delay of 5.6 ns left 0.03 ns. A scan output
+has no register or gate enable behind it, so a reset path into one now gets one cycle of its chain's clock less the
+output delay, and only where a stitched chain makes such a path (an exception that matches no path fails sign-off, and
+the synthesized netlist has no chains). T40's placement repeated T39's (1,675,584 um). Its first global route left 34
+gcells over (18 on met3, 10 on met4), which the detailed router took. At the end of the global route stage the worst
+setup slack was -1.641 ns, again at ``u_fifo2_write.write_bank[0]``, with FIFO 2's ``room`` and ``write_pointer`` behind
+it: the placer had left FIFO 2's ``in_loss``, ``accepting`` and ``write_bank[0]`` registers in the logic channel with the
+gates that combine them, while ``room`` and ``write_pointer`` sat in the east strip, so the hit word went east to the
+check, west to those gates, east to the pointer bit and west again, each time about 2.5 ns of buffered wire round the
+SRAM rows. In FIFO 0 and FIFO 1 every state register of the write control lay in the east strip. The next worst was the
+marker's high count bits into ``u_fifo0_write.write_data[27]``, from the crossing counter in the east strip through the
+compare with the hit register in the logic channel to the data registers along the south SRAM pins (-0.80 ns on
+placement parasitics over the global route's tree).
+
+T41 to T43 moved, after global placement, the write controls' state registers and the gates of their input cones to
+the middle of each FIFO's ``room`` registers. T41 moved what lay west of the SRAM block, and was stopped after placement,
+where the clk_core group's worst paths read -2.8 ns: those were reset assertion paths, which at placement have ideal
+clocks and so no capture latency on top of the 6.0 ns bound, and were taken for the move's effect by mistake. T42, the
+same move with the walk stopped at port buffers, moved the same cells; its worst functional path at placement was
++0.14 ns on ``u_fifo1_write.write_pointer[10]``, through a gate left in the write channel 1,000 um from its check. T43
+moved every such register and gate outside the east strip (0, 0, 3 and 3 registers; 19, 21, 23 and 59 gates): the worst
+functional path at placement was +1.39 ns (FIFO 1's pointer, one crossing; T40 +1.85 ns), and the first repair of the
+global route stage left -0.285 ns at ``u_fifo0_write.write_data[27]``. But the first global route took 741 s and left
+23 gcells over, and the incremental route after the far registers' clock buffers had not ended after 100 minutes, with
+the router taking the non-default rules off the clock trunk nets to reduce congestion. T43 was stopped and the move was
+taken back, so that the flow is T40's.
+
+T40 went on to GDS from the global route database. Detailed routing ended clean, with three rounds of antenna repair.
+The final ECO's first try stopped the finish stage: its new setup repair on the routed database ended with RSZ-0074
+(no tree from the global routes for a net of the FIFO 2 write path) and was taken back, and the stage ran again with
+the slew and hold rounds only. Extracted before the ECO's second round, the worst setup slack was -2.67 ns and the worst
+hold slack 0.00 ns; after it, -2.67 and +0.10 ns. The ECO's new sizing of clock drivers found one clock net over its
+limit, ``clknet_1_1__leaf_u_ring_node.shift_clk`` at 1.907 ns, already driven by the largest clock buffer, and left it.
+
+T40: what was measured
+----------------------
+
+``signoff run signoff/tpg_top.toml --only timing,layout`` on T40's final database, with the constraints of the final
+commit (whose scan-output bound gives the same bound on the same path as the form T40 was built with), and the own
+checks on the same layout. DRC and LVS were not run: the finish stage's final report was still running when this record
+was written, and the merged GDS did not exist. The function checks ran at the same RTL in R10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Sign-off, timing and layout groups
+     - FAIL: 12 checks passed (placement, antenna, grid, parasitics, corners, routing, constrained, exceptions, sdc,
+       macros, power, ir); slack, electrical and clocks failed
+   * - Setup at ss
+     - -2.677 ns, ``hit_data_pin[2][5]`` to ``u_fifo2_write.write_bank[0]``; 45 of 5,845 endpoints miss, 46.78 ns in all
+   * - Hold at ff
+     - +0.101 ns
+   * - Slew
+     - ``u_ring_node.shift_register[0]/CLK`` 1.912 ns at ss (limit 1), 1.318 ns at tt (clock slew limit 150 ps; 38 of
+       2,397 clock pins over)
+   * - Exceptions
+     - 16, 1,848 excepted endpoints; every one matches a path
+   * - Power on the window, tt (estimate)
+     - 175.4 mW
+   * - Crossing check (``make crossing-exceptions``, ``crossing-exceptions-fails``)
+     - PASS: ``rst_core_n`` under its bound at 424 endpoints (419 registers, 4 partition pins, the shadow gate's enable),
+       worst +2.870 ns; ``rst_ring_n`` at 15 (9 registers, ``ring_busy`` and ``scan_out[4]``, 4 partition pins), worst
+       +2.711 ns; the check fails on its bad inputs
+   * - Clock report (own script)
+     - FAIL at ss: ``clk_core`` insertion 6.051 ns (limit 6.0) at ``spare_6_flop``, skew 1.105 ns (limit 0.7), from
+       ``u_fifo2_scanner.bank1_word[9]`` at 4.946 ns; PASS at ff (2.424 and 0.420 ns)
+   * - Hold share, scan shift, four-state reset (own scripts)
+     - PASS: top 0.39%, 3.16% in all; 25 chains (26 items); 16 of 16
+
+The three failures have causes that the trials found: the FIFO 2 write control placed across the SRAM block (above);
+the spare flop given a far clock buffer of its own behind a leaf that the padding had raised, 0.6 ns after the other
+leaves, with the scanner's earliest leaf 0.46 ns before the mean; and the top's ring shift-clock leaf, one
+``clkbuf_16`` whose routed net gives 1.9 ns of slew at ss.
+
 R10: what was built
 -------------------
 
@@ -161,13 +240,20 @@ figures need the top's layout.
 Not run or open
 ---------------
 
-* The top's layout and sign-off. The trials point at two causes: the FIFO write path from the hit registers beside the
-  partitions through the room check in the east strip to the write enable (-1.28 ns at global route in T35, +0.17 ns
-  routed in R9), and routing in the write channel between FIFO 1 and FIFO 2 where it meets the column channel.
-* ``scripts/crossing_exceptions.tcl`` was seen failing on ``tests/cases/tpg_top_no_clear_arcs.sdc`` with the
-  synthesized top; ``make crossing-exceptions`` and ``make crossing-exceptions-fails`` read the routed top and were not
+* The top's sign-off: T40 fails setup (-2.677 ns, FIFO 2's write control across the SRAM block), the slew of the top's
+  ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). Holding each write control beside its
+  check (T41 to T43) shortened the path but did not route, and no further layout was run. T40's DRC and LVS were not
   run.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
-* The architecture changes (24-bit counts, ``ring_hold``) were not put through a design review.
+* The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
+  simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the
+  same test gave 116,761 errors on release 1.3's RTL) and of ring and core resets (0 errors). Those test benches were
+  scratch files and are not in the project. No fault was found in the mends. Open from that review: a
+  ring reset that falls less than 6 ns before an edge carrying ``ring_update`` can let some ring nodes take the update
+  and not others, since each node's request register takes the asynchronous assertion on its own (found by reasoning,
+  older than the mends; the interface chapter does not ask for a new update after a ring reset); the core reset
+  synchronizer into ``clk_ring`` still sets a reset value that has no effect; the partitions still count and queue a
+  12-bit crossing number that the top no longer reads (about 250 flops each); and the scanners' skip loop now compares
+  24 bits, whose timing was not looked at apart from sign-off's.
 * Why the split scan snake placed with more wire, and why the write controls' own counts placed with more wire, was not
   found.

@@ -5,18 +5,21 @@ Four hardened 16-strip partitions subtract pedestals, shape the samples, find hi
 per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
 keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
 
-<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run R9, before the fault mends">
+<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run T40, the mended top (not signed off)">
 
-**Status: the top's fault mends are in the RTL and the constraints (commit 2027d06), the partition is signed off
-(build R10), and the mended top has no layout yet.** Release 1.2 (run R8) stays the released design; release 1.3 (run
-R9, the picture above) is not released.
+**Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R10), and the
+mended top is laid out (run T40) but not signed off: setup misses by 2.68 ns in FIFO 2's write control, one clock
+net's slew is over its limit, and the clock skew at ss is over the specification's.** Release 1.2 (run R8) stays the
+released design; release 1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
 core reset; the ring reset's path into the shift clock gates, which now take their enable from `clk_ring` registers
 (edge R0 takes a `ring_shift`); and the reset assertion, now bounded from each reset pin through its synchronizer to
-every register and clock-gate enable of its domain. Eight trials of the mended top (T32 to T39) stopped in placement
-or global routing. Figures below come from R10 at commit 2027d06 unless they name another run.
+every register and clock-gate enable of its domain. Figures below come from R10 (partition, function checks) at
+commit 2027d06, whose RTL is the present one, and from T40 (top layout) at commit dc072e6, unless they name another
+run. T40's constraints gave the scan-output reset bound in an earlier form with the same bound on the same path; the
+top has not been built again at the present commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,16 +28,20 @@ or global routing. Figures below come from R10 at commit 2027d06 unless they nam
 | Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | R10, bench |
 | Mended faults | bench cases fail on release 1.3's RTL and pass now | `request_ages` and `long_waits` fail on release 1.3's top (9 cases) and pass; all 16 runs pass | `make bench-release-1-3-fails`, `scripts/run_bench.sh` |
 | Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items (12 runs), coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at the mends' RTL |
-| Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency, ss and ff | worst +1.618 ns at ss (`u_part0/rst_core_n`), +4.378 ns at ff, on the synthesized top with ideal clocks; not measured routed | synthesized top, commit d31ff5a |
+| Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency | worst +2.870 ns (`rst_core_n`, 424 endpoints) and +2.711 ns (`rst_ring_n`, 15 endpoints) on the routed top | T40, `make crossing-exceptions` |
 | Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.324 ns, hold +0.099 ns | R10 |
-| Top sign-off, partitions through their views | SIGNOFF PASS | not run: the mended top has no layout (R9, release 1.3's top, failed on one clock net's slew at ss) | T32 to T39 |
-| Clock slew at tt | at most 150 ps (135 ps with 10% margin) | partition 120.86 ps; top not built | R10 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | FAIL (timing and layout groups): setup -2.677 ns at ss (`hit_data_pin[2][5]` to `u_fifo2_write.write_bank[0]`, 45 endpoints), slew 1.912 ns at ss on `u_ring_node.shift_register[0]/CLK`; hold +0.101 ns; 12 checks pass; DRC and LVS not run | T40 |
+| Clock slew at tt | at most 150 ps (135 ps with 10% margin) | partition 120.86 ps; top 1,318 ps at `u_ring_node.shift_register[0]/CLK` (38 of 2,397 pins over) | R10, T40 |
 | Partition clock latency and skew (own script) | at most 6.0 and 0.7 ns | 3.005 and 0.439 ns at ss, 1.157 and 0.167 ns at ff | R10 |
+| Top clock latency and skew, `clk_core` (own script) | at most 6.0 and 0.7 ns | 6.051 and 1.105 ns at ss (latest `spare_6_flop`), 2.424 and 0.420 ns at ff | T40 |
 | Hold buffers, partition (own script) | under 8% of cell area | 3.80% | R10 |
+| Hold buffers, top and in all (own script) | under 8% of cell area | 0.39% and 3.16% | T40 |
+| Scan shift and four-state reset, top (own scripts) | every chain, no unknown control output | 25 chains (26 items), 16 of 16 items | T40 |
 | Scan shift and four-state reset, partition (own scripts) | every chain, no unknown control output | 5 of 5 chains, 20 of 20 items | R10 |
 | Partition power on the traffic window, tt (estimate) | reported | 18.03 mW | R10 |
+| Top power on the traffic window, tt, partitions through their views (estimate) | reported | 175.4 mW | T40 |
 | Partition outline | at most 456,600 um2 | 993.14 x 459.68 um (456,527 um2) | R10 |
-| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um, fixed in the floorplan | R9 |
+| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um, fixed in the floorplan | T40 |
 | Cells per partition (plan 14,000) | | 16,625 after synthesis | R10 |
 | Top's own cells (plan 9,000) | | 15,527 after synthesis (release 1.3: 12,387) | R10 synthesis |
 
@@ -46,8 +53,9 @@ corner. Every SRAM figure rests on the kit's typical-only view and is an estimat
 Closed: the six faults of release 1.3's top are mended in the RTL and the constraints. Each of the first five has bench
 cases in the new runs `request_ages` and `long_waits`, which fail on release 1.3's RTL and pass now, and every earlier
 run is kept as it was; the sixth is a timing bound that the sign-off's timing reads from the constraints, and the crossing check
-(`scripts/crossing_exceptions.tcl`) fails where the clear arcs are off or a reset path escapes the bound (seen on the
-synthesized top). The interface chapter
+(`scripts/crossing_exceptions.tcl`) fails where the clear arcs are off or a reset path escapes the bound. On the routed
+top (T40) every reset path is under its bound, a scan output that a chain ends on a synchronizer included, and the
+check fails on its bad inputs. The interface chapter
 states the new R0 rule for `ring_shift`, `ring_busy` at R0 and R1, the bounded reset assertion, and eight points that it
 had left open (the flush boundary in `hit_data` cycles, the `clk_ring` period and when it may stop, the dropped bits of
 a flushed request, the header's timing, room that depends on retirement, and the stall count after a `max_latency`
@@ -55,19 +63,22 @@ cut). The partition did not change; built again from an empty folder it gives R9
 
 Open:
 
-* The mended top has no layout, so its sign-off, its own checks on the layout and the hand-off views were not run. In
-  T35 the FIFO write path from the hit registers beside the partitions through the room check in the east strip to the
-  write enable crossed the SRAM block four times and missed setup by 1.28 ns at global route (R9: +0.17 ns routed), and
-  the write channel between FIFO 1 and FIFO 2 overflowed by one track where it meets the column channel (T32 to T34).
-  Two flow changes stay: a lower global-route reserve on met3 to met5, and incremental global routes that leave their
-  overflow to the detailed router. Two others were tried and taken back: scan chains stitched on each side of the SRAM
-  block (T37) and write controls that count crossings themselves (T37, T38), both of which placed with more wire.
+* The mended top is laid out (T40) but fails its sign-off: setup in FIFO 2's write control, where the placer left the
+  write decision's registers in the logic channel and the hit word crosses the SRAM block four times in one cycle
+  (-2.677 ns routed, 45 endpoints); the slew of the top's ring shift-clock leaf (1.912 ns at ss, already driven by the
+  largest clock buffer); and the `clk_core` skew at ss (1.105 ns, the spare flop's far clock buffer behind a padded
+  leaf). Holding each write control beside its check shortened the path at placement but did not route (T41 to T43),
+  and was taken back. T40's DRC and LVS and the hand-off views were not run. A setup repair in the final ECO stopped on
+  RSZ-0074 and was taken back.
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
-* The reset bound was measured on the synthesized netlist only.
 * The formal comparison with release 1.2 covers the partition (26 steps, R9's RTL, unchanged); the top's ports now
   differ by design, and its comparison was not run again.
-* The 24-bit counts and the ring hold register were not put through a design review.
+* The 24-bit counts, the ring hold register and the orbit length were reviewed by reading, with short simulations that
+  are not in the project; no fault was found in the mends. Found by reasoning and not mended: a ring reset that falls
+  less than 6 ns before an edge carrying `ring_update` can let some ring nodes take the update and not others, and the
+  interface chapter does not ask for a new update after a ring reset. The partitions still count a 12-bit crossing
+  number that the top no longer reads.
 * Mutants at the top stay at the bar, 26 of 30, with survivors 7, 8, 10 and 14. Survivor 8, `tail[4]` stuck at 0 in one
   group queue entry's write comparison, needs 16 waiting groups that no input found reaches; the others are argued in
   the mutants record. The top's cell count is above the plan, and every SRAM figure is an estimate.
