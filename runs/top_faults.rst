@@ -156,8 +156,8 @@ T40: what was measured
 
 ``signoff run signoff/tpg_top.toml --only timing,layout`` on T40's final database, with the constraints of the final
 commit (whose scan-output bound gives the same bound on the same path as the form T40 was built with), and the own
-checks on the same layout. DRC and LVS were not run: the finish stage's final report was still running when this record
-was written, and the merged GDS did not exist. The function checks ran at the same RTL in R10.
+checks on the same layout. DRC and LVS were not run: the finish stage's final report was still saving its images when
+this record was written, 45 minutes in, and the merged GDS did not exist. The function checks ran at the same RTL in R10.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,8 @@ was written, and the merged GDS did not exist. The function checks ran at the sa
        ``u_fifo2_scanner.bank1_word[9]`` at 4.946 ns; PASS at ff (2.424 and 0.420 ns)
    * - Hold share, scan shift, four-state reset (own scripts)
      - PASS: top 0.39%, 3.16% in all; 25 chains (26 items); 16 of 16
+   * - Flat timing over both levels (own script, flow extraction)
+     - FAIL at ss in func: setup -2.162 ns, -30.189 ns in all; shift at ss +1.082 ns; hold +0.086 ns at ff in both modes
 
 The three failures have causes that the trials found: the FIFO 2 write control placed across the SRAM block (above);
 the spare flop given a far clock buffer of its own behind a leaf that the padding had raised, 0.6 ns after the other

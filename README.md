@@ -37,6 +37,7 @@ top has not been built again at the present commit.
 | Hold buffers, partition (own script) | under 8% of cell area | 3.80% | R10 |
 | Hold buffers, top and in all (own script) | under 8% of cell area | 0.39% and 3.16% | T40 |
 | Scan shift and four-state reset, top (own scripts) | every chain, no unknown control output | 25 chains (26 items), 16 of 16 items | T40 |
+| Flat timing over both levels (own script, flow extraction) | no negative slack | setup -2.162 ns at ss (func), +1.082 ns (shift); hold +0.086 ns at ff | T40 |
 | Scan shift and four-state reset, partition (own scripts) | every chain, no unknown control output | 5 of 5 chains, 20 of 20 items | R10 |
 | Partition power on the traffic window, tt (estimate) | reported | 18.03 mW | R10 |
 | Top power on the traffic window, tt, partitions through their views (estimate) | reported | 175.4 mW | T40 |
