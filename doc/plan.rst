@@ -77,8 +77,9 @@ The top also keeps a 24-bit crossing count, whose low 12 bits are the crossing c
 wraps. Ages, order, readiness and retirement are compared on the 24-bit count, so they stay right however long a request waits and whatever span of
 crossings a FIFO holds while retirement is held. The longest such span is bounded by the flush: a request waits at most
 for the rest of the response in progress (up to 64 words), seven responses of up to 65 words and its own 65 words, each
-word stalled for at most 2,047 edges, about 598,000 crossings in all, far inside the count's half range of 8,388,608
-crossings.
+word stalled for at most 2,047 edges while ``max_latency`` stays unchanged, about 598,000 crossings in all; each update
+that lowers ``max_latency`` below a running stall count lets that stall go on for up to 2,048 more edges (interface
+chapter, Flush). Such waits lie far inside the count's half range of 8,388,608 crossings.
 
 After a core reset both counters and the phase are 0. The sample captured at the first clock edge after the core leaves
 reset (edge E3 in the reset section) is phase 0 of crossing number 0 with crossing count 0. A ``sample_bcr`` captured
