@@ -166,6 +166,15 @@ still crosses the SRAM block to the room check and back to the word registers, b
 register, so it is a path of the top's own logic with a whole cycle. The extra register adds one cycle between a partition and its FIFO, which the completion bound D of 32
 crossings absorbs (9 cycles of margin), and changes neither the trigger-primitive latency nor the readout.
 
+The placer does not always keep the write control's decision beside its check: in run T40 it left FIFO 2's
+``in_loss``, ``accepting`` and one ``write_bank`` register in the logic channel, with the gates that combine them, and
+the hit word then crossed the SRAM block four times within one cycle (-1.64 ns at global route, -2.68 ns routed). After
+global placement ``flow/top/write_control.tcl`` therefore also moves every state register of each write control
+(``room``, ``write_pointer``, ``write_bank``, ``in_loss``, ``accepting``), and every gate of their input cones, that lies
+outside the east strip to the middle of its ``room`` registers. The walk back from the registers stops at registers,
+macros, port buffers and nets of more than 40 loads. Moving these cells only for the write controls that had a state
+register outside the east strip (trial T45) left the first global route unfinished after 30 minutes.
+
 Keep-outs
 ---------
 
@@ -344,6 +353,12 @@ behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins a
    pin and SRAM pin more than 0.1 ns early is padded up to it through a ``clkbuf_8`` of its own, one delay cell at a time
    and measured after each.
 
+Before the tree is built, the registers of each clock gate are kept together: after global placement
+``flow/top/write_control.tcl`` moves every register of a top clock gate that lies more than 100 um from the middle of the
+gate's registers (the median in x and in y) to that middle. In run T40 the placer left the ring node's first shift
+register, which takes ``ring_in`` from the south-west pin, 630 um from the other ten in the read channel between the
+SRAM rows; its leaf then ran about 800 um round the SRAMs, and its clock pin saw 1.91 ns of slew at ss.
+
 The script prints every group before and after padding. After the tree of run T7, with placement parasitics:
 
 .. list-table::
@@ -373,17 +388,25 @@ balance has to be done again on the routed wires.
 The flow now does so in three more places, each described with its runs in the top closure record. At global route
 (``flow/top/post_global_route.tcl``) it gives a clock buffer of its own to every register more than 250 um from its
 leaf buffer, pads the early leaves and gates on global-route parasitics in two rounds, and brings the partition and
-SRAM pins to the register tree, the partitions aimed 0.30 ns early for their smaller routed offset. Each SRAM's read
-port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. The final ECO
-(``flow/top/final_eco.tcl``, at the start of the final report stage) then changes the routed database in three
+SRAM pins to the register tree, the partitions aimed 0.30 ns early for their smaller routed offset. The far register's
+buffer hangs on the net ahead of its leaf's delay cells, beside the leaf's own buffer, so that its net is padded like
+any other leaf: hung behind the leaf buffer, a spare flop came out 0.6 ns after the other leaves (run T40). Each SRAM's
+read port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. The final ECO
+(``flow/top/final_eco.tcl``, at the start of the final report stage) then changes the routed database in four
 rounds, each routing again only the nets whose pins it changed or moved:
 
 * Clock leaves. Each read leaf is split in two (``flow/top/read_leaf_eco.tcl``): a second ``clkbuf_16`` on the same
   upper net, with a copy of the leaf's delay cells, takes the half of the registers away from the read pin's buffer.
   One ``clkbuf_16`` for the whole leaf saw up to 190.69 ps of clock slew at tt in run R4, against the 150 ps limit.
-  Every ``clk_ring`` register more than 150 um from its leaf buffer gets a ``clkbuf_4`` beside it: in run R6 the ring
-  reset synchronizer sat 217 um from its buffer at the west end of a 739 um met1 leaf and saw 144.44 ps at tt, the
-  worst clock pin of the top.
+  Every ``clk_ring`` register more than 150 um from its leaf buffer, behind the ring node's shift clock gate too, gets a
+  ``clkbuf_4`` beside it: in run R6 the ring reset synchronizer sat 217 um from its buffer at the west end of a 739 um
+  met1 leaf and saw 144.44 ps at tt, the worst clock pin of the top.
+* Clock skew, on parasitics extracted from the routed database. Global-route parasitics overestimate the top's
+  many-pin leaves more than the partitions' few long branches: in run T40 the routed arrivals at ss came out 0.35 ns
+  below the global-route estimate at the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, and the
+  earliest top flop lay 1.0 ns before the latest partition flop (limit 0.7 ns). Every leaf and clock gate whose
+  earliest register lies more than 0.5 ns before the latest partition flop gets delay cells ahead of its buffer, by
+  the amount that brings that register to 0.5 ns before it.
 * Slew and hold, on parasitics extracted from the routed database with the kit's maximum and minimum rules.
   ``repair_design`` with a 20% slew margin, then ``repair_timing -hold`` with the flow's 0.1 ns margin. A net still
   over its slew limit after that is one whose detailed route took a detour that the resizer's Steiner estimate does

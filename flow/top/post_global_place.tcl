@@ -7,6 +7,15 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # Register each hit word beside its partition pin
 source [file join [file dirname [info script]] write_control.tcl]
 place_hit_registers $block
+place_write_decisions $block
+
+# Keep the registers of each clock gate together
+# The ring node's first shift register takes ring_in from the south-west pin and feeds the next shift register in the
+# east strip, and the placer left it 630 um from the other ten, in the read channel between the SRAM rows. Its clock
+# leaf then ran about 800 um round the SRAMs, and its clock pin saw 1.91 ns of slew at ss (run T40; limit 1 ns, and
+# 150 ps at tt). Every register of a clock gate more than 100 um from the middle of the gate's registers moves to that
+# middle; its data input is a port or register path of the ring clock's whole period, which the repair buffers.
+place_gated_banks $block 100
 
 # Place each SRAM read-data capture register at its dout1 pin
 # The read is a half cycle from the falling edge and must leave room for the 3 ns of the simulation model. The

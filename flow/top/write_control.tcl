@@ -46,3 +46,167 @@ proc place_hit_registers {block} {
         puts "Hit registers: $moved registers and buffers moved beside the hit pins of u_part$fifo"
     }
 }
+
+# Place each write control's decision beside its room check
+# The room check, the pointers and the write address sit in the east strip beside the scanners. The placer left
+# FIFO 2's in_loss, accepting and one write_bank register in the logic channel beside the hit registers, with the
+# gates that combine them, so that the hit word went east to the check, west to those gates, east to the pointer
+# bits and west again to write_bank: four crossings of the SRAM block and -1.64 ns at global route (run T40), against
+# one crossing in FIFO 0 and 1. Moving only what lay west of the block left a gate of FIFO 1 in the write channel
+# between the SRAM rows, 1,000 um from its check (trial T42). So every state register of a write control, and every
+# gate of their input cones, that lies outside the east strip moves to the middle of the room registers; the hit
+# word then crosses the block once.
+proc place_write_decisions {block} {
+    set east ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match u_fifo* [$inst getName]]} {
+            set x [[$inst getBBox] xMax]
+            if {$east eq "" || $x > $east} {
+                set east $x
+            }
+        }
+    }
+    if {$east eq ""} {
+        utl::error FLW 977 "write decisions: no SRAM found"
+    }
+    foreach fifo {0 1 2 3} {
+        set prefix u_fifo${fifo}_write
+        set room {}
+        set states {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match $prefix.* $name] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            if {[string match $prefix.room* $name]} {
+                lappend room $inst
+            }
+            foreach state {room write_pointer write_bank in_loss accepting} {
+                if {[string match $prefix.$state* $name]} {
+                    lappend states $inst
+                }
+            }
+        }
+        if {[llength $room] != 11} {
+            utl::error FLW 978 "write decisions: [llength $room] room registers found in $prefix, expected 11"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach inst $room {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / 11}]
+        set y [expr {$sum_y / 11}]
+        # Walk back from the D pins of the state registers through gates, stopping at registers, macros, port buffers
+        # and broadcast nets
+        set seen [dict create]
+        set open {}
+        foreach inst $states {
+            lappend open [[$inst findITerm D] getNet]
+        }
+        set moved_registers 0
+        set moved_gates 0
+        foreach inst $states {
+            lassign [$inst getLocation] ix iy
+            if {$ix < $east} {
+                $inst setLocation $x $y
+                incr moved_registers
+            }
+        }
+        while {[llength $open]} {
+            set net [lindex $open 0]
+            set open [lrange $open 1 end]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 40} {
+                continue
+            }
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} {
+                    continue
+                }
+                set gate [$term getInst]
+                set master [$gate getMaster]
+                if {[dict exists $seen [$gate getName]] || [$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                dict set seen [$gate getName] 1
+                # A port's buffer stays at its port, and the walk ends there
+                set at_port 0
+                foreach input [$gate getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                        set at_port 1
+                    }
+                }
+                if {$at_port} {
+                    continue
+                }
+                lassign [$gate getLocation] gx gy
+                if {$gx < $east} {
+                    $gate setLocation $x $y
+                    incr moved_gates
+                }
+                foreach input [$gate getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend open [$input getNet]
+                    }
+                }
+            }
+        }
+        puts "Write decisions: $moved_registers registers and $moved_gates of [dict size $seen] gates of $prefix moved\
+            beside its room check"
+    }
+}
+
+# Move every register of a top clock gate that lies more than limit um from the middle of the gate's registers to
+# that middle (the median in x and in y, so that one far register does not move the middle)
+proc place_gated_banks {block limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set registers {}
+        foreach term [$net getITerms] {
+            set register [$term getInst]
+            if {![$term isOutputSignal] && [[$register getMaster] isSequential] \
+                    && ![string match *dlclkp* [[$register getMaster] getName]]} {
+                lappend registers $register
+            }
+        }
+        if {[llength $registers] < 3} {
+            continue
+        }
+        incr gates
+        set xs {}
+        set ys {}
+        foreach register $registers {
+            lassign [$register getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set middle [expr {[llength $registers] / 2}]
+        set x [lindex [lsort -integer $xs] $middle]
+        set y [lindex [lsort -integer $ys] $middle]
+        set moved 0
+        foreach register $registers {
+            lassign [$register getLocation] rx ry
+            set distance [expr {(abs($rx - $x) + abs($ry - $y)) / double($dbu)}]
+            if {$distance > $limit} {
+                puts [format "Gated banks: %s %.0f um from the middle of the registers of %s, moved there" \
+                    [$register getName] $distance [$inst getName]]
+                $register setLocation $x $y
+                incr moved
+            }
+        }
+        puts [format "Gated banks: %s, %d registers, %d moved" [$inst getName] [llength $registers] $moved]
+    }
+    if {!$gates} {
+        utl::error FLW 979 "gated banks: no clock gate with registers found"
+    }
+}
