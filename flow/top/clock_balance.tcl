@@ -104,8 +104,6 @@ proc clock_tree_nets {} {
         foreach term [$net getITerms] {
             if {[is_register_clock $term]} {
                 incr flops
-            } elseif {![$term isOutputSignal] && [string match clock_far_buffer_* [[$term getInst] getName]]} {
-                incr flops
             } elseif {![$term isOutputSignal] && [string match *clk*buf* [[[$term getInst] getMaster] getName]]} {
                 incr buffers
             }
@@ -351,16 +349,15 @@ proc print_leaves {title leaves} {
     }
 }
 
-# Put a clock buffer beside every register more than limit um (Manhattan) from its leaf buffer
-# The buffer's load counts as a register of its leaf, so that the leaf is still padded as one.
-# Give every clk_ring register far from its leaf buffer a clock buffer of its own
+# Give every clk_ring register more than limit um (Manhattan) from its leaf buffer a clock buffer of its own, on the
+# ring tree and on the ring node's gated shift clock
 # The ring tree is small, and in run T21 one of its leaf buffers beside the ring reset synchronizer at the west edge
 # also drove u_core_reset_ring.stage1 in the logic channel, 740 um away: 260.79 ps of clock slew at tt.
 proc buffer_far_ring_registers {limit {buffer_prefix clock_ring_far_buffer} {net_prefix clock_ring_far}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![string match *clk_ring_top* [$net getName]]} {
+        if {![string match *clk_ring_top* [$net getName]] && ![string match *u_ring_node.shift_clk* [$net getName]]} {
             continue
         }
         set driver [driver_of $net]
@@ -389,6 +386,7 @@ proc buffer_far_ring_registers {limit {buffer_prefix clock_ring_far_buffer} {net
     puts "Clock: $count clk_ring registers given a clock buffer of their own"
 }
 
+# Give every clk_core register far from its leaf buffer a clock buffer of its own, beside the register
 proc buffer_far_registers {limit} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
@@ -407,8 +405,15 @@ proc buffer_far_registers {limit} {
             }
             set pin [get_pins "[[$term getInst] getName]/CLK"]
             incr count
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin -location [pin_location $pin] \
-                -buffer_name "clock_far_buffer_$count" -net_name "clock_far_$count"
+            set buffer [get_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+                -location [pin_location $pin] -buffer_name "clock_far_buffer_$count" -net_name "clock_far_$count"]]
+            # Hang the new buffer beside the leaf's buffer, on the net ahead of the leaf's delay cells, so that its
+            # own net is padded up to the target like any other leaf. Behind the leaf buffer, a spare flop came out
+            # 0.6 ns after the other leaves, since the leaf was padded already (run T40: 6.051 ns at ss, the
+            # latest clock pin of clk_core).
+            set input [[[ord::get_db_block] findInst $buffer] findITerm A]
+            $input disconnect
+            $input connect [net_ahead_of $net]
             puts [format "Clock: %s %.0f um from its leaf buffer on %s, given clock_far_buffer_%d" \
                 [[$term getInst] getName] $distance [$net getName] $count]
         }

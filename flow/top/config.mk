@@ -104,9 +104,12 @@ export MAX_ROUTING_LAYER = met5
 # Finish: the final ECO on the routed database, ahead of the final report: clock leaves, then slew and hold on
 # extracted parasitics, then antennas
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_eco.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/post_final_report.tcl
 # The final report's session no longer carries FILL_CELLS and HOLD_SLACK_MARGIN
 export TPG_FILL_CELLS = $(FILL_CELLS)
 export TPG_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Slew margin of the final ECO, in percent: every pin over 0.8 ns at ss is repaired, which leaves room for the
 # antenna diodes of its last round
 export TPG_ECO_SLEW_MARGIN = 20
+# Setup margin of the final ECO, in ns, on the sign-off's extraction rules
+export TPG_ECO_SETUP_MARGIN = 0.05

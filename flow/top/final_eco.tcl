@@ -1,18 +1,20 @@
 # Final ECO on the routed database, ahead of the final report
 #
-# Three rounds, each routing again only the nets whose pins it changed or moved; every other wire and cell stays
+# Five rounds, each routing again only the nets whose pins it changed or moved; every other wire and cell stays
 # where the routed flow put it.
 #
 # 1. Clock: each SRAM's read leaf is split in two (flow/top/read_leaf_eco.tcl), and every clk_ring register far
 #    from its leaf buffer gets a clock buffer beside it. In run R6 the ring reset synchronizer's two registers sat
 #    at the west end of a 739 um met1 leaf, 217 um from its clkbuf_16, and saw 144.4 ps of clock slew at tt: the
 #    worst clock pin of the top, against 135 ps asked (10% under the 150 ps limit).
-# 2. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
+# 2. Clock skew: early leaves of clk_core padded on extracted parasitics (below).
+# 3. Setup on extracted parasitics (below).
+# 4. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
 #    came out of detailed routing 3.2 to 4.9 mm long on met1 and met2 (0.69 pF on the worst), and their far pins
 #    saw up to 4.70 ns of slew at ss (limit 1 ns); global route had shown no slew miss. After round 1, eight
 #    scan shift paths into u_fifo3_scanner missed hold by up to 0.036 ns at ff. Both are repaired here on the
 #    parasitics of this routed database, with the flow's hold margin and a slew margin of its own.
-# 3. Antennas: each detailed route can leave a net over its ratio (run R6: net9338 on met1, ratio 1293 against
+# 5. Antennas: each detailed route can leave a net over its ratio (run R6: net9338 on met1, ratio 1293 against
 #    400, left after one repair). Repair and route again until none is left, at most four times.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -111,6 +113,26 @@ proc extract_corners {label} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
     }
+    file delete $copy
+}
+
+# Parasitics of the routed database with the flow's own extraction rules, which the final report writes and the own
+# clock report reads, into every corner
+proc extract_flow_rules {label} {
+    set copy $::env(RESULTS_DIR)/eco_extract.odb
+    set script $::env(RESULTS_DIR)/eco_extract.tcl
+    write_db $copy
+    set channel [open $script w]
+    puts $channel "read_db $copy"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $channel "write_spef $::env(RESULTS_DIR)/eco_flow.spef"
+    close $channel
+    set log $::env(LOG_DIR)/6_eco_extract_$label.log
+    if {[catch {exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script > $log 2>@1} message]} {
+        utl::error FLW 980 "Final ECO: extraction failed ($message), see $log"
+    }
+    read_spef $::env(RESULTS_DIR)/eco_flow.spef
     file delete $copy
 }
 
@@ -389,9 +411,88 @@ mark_clock_nets
 global_connect
 eco_route "round 1, clock leaves" $masters $signatures $moved
 
-# Round 2: slew and hold on the extracted routed database
-extract_corners round2
-eco_report "before round 2"
+# Round 2: clk_core skew on the extracted routed database, with the flow's rules as the own clock report reads it
+# The tree is balanced on global-route parasitics, which overestimate the top's many-pin leaves more than the
+# partitions' few long branches. In run T40 the routed arrivals came out 0.35 ns below the global-route estimate at
+# the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, so that the earliest top flop lay 1.0 ns before
+# the latest partition flop at ss (limit 0.7 ns). Every leaf and clock gate whose earliest register lies more than
+# 0.5 ns before the latest partition flop gets delay cells ahead of its buffer, by the amount that brings that
+# register to 0.5 ns before it; the delay cells come in steps of 0.27 ns and more, which leaves up to 0.14 ns short.
+# Hold is repaired in the next round.
+proc earliest_register {net} {
+    set earliest ""
+    foreach term [$net getITerms] {
+        if {![is_register_clock $term]} {
+            continue
+        }
+        set arrival [get_property [get_pins "[[$term getInst] getName]/CLK"] arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+extract_flow_rules balance
+partition_latency
+set groups [clock_groups]
+print_groups "routed, before the final balance" $groups
+set partition_late 0
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+    set partition_late [expr {max($partition_late, [lindex [dict get $groups $part] 1])}]
+}
+# The arrivals carry the constraints' late derate of 5% on cells and nets, which the own clock report leaves out
+set bound [expr {$partition_late - 0.5 * 1.05}]
+puts [format "Final ECO: latest partition flop %.3f ns at ss, leaves padded up to %.3f ns" $partition_late $bound]
+set masters [cell_masters]
+set signatures [net_signatures]
+global_route -start_incremental
+set padded 0
+lassign [clock_tree_nets] leaves mixed
+foreach leaf $leaves {
+    set net [lindex $leaf 0]
+    set earliest [earliest_register $net]
+    if {$earliest eq "" || $bound - $earliest < 0.13} {
+        continue
+    }
+    set count [pad_pin [get_pins "[[[driver_of $net] getInst] getName]/A"] "final_[$net getName]" [expr {$bound - $earliest}]]
+    puts [format "Final ECO: leaf %s from %.3f ns, %d delay cells" [$net getName] $earliest $count]
+    incr padded $count
+}
+dict for {gate entry} [gate_groups] {
+    lassign $entry clock net
+    set earliest [earliest_register $net]
+    if {$earliest eq "" || $bound - $earliest < 0.13} {
+        continue
+    }
+    set count [pad_pin $clock "final_[regsub -all {[^A-Za-z0-9]+} $gate _]" [expr {$bound - $earliest}]]
+    puts [format "Final ECO: gate %s registers from %.3f ns, %d delay cells" $gate $earliest $count]
+    incr padded $count
+}
+puts "Final ECO: $padded delay cells ahead of early leaves"
+mark_clock_nets
+global_connect
+eco_route "round 2, clock skew" $masters $signatures {}
+
+# Round 3: setup on the extracted routed database
+# The flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the
+# routed one (run T40: -1.76 ns at global route, -2.68 ns routed). In T40 a setup repair in the same round as the slew
+# repair stopped on RSZ-0074, on a net that the slew repair had just made and that had no global route yet, so setup
+# has a round of its own, ahead of hold, in which every net has its route. Should the repair still stop, the stage
+# goes on with what it changed, and the message stands in the log.
+extract_corners setup
+eco_report "before round 3"
+set masters [cell_masters]
+set signatures [net_signatures]
+global_route -start_incremental
+if {[catch {repair_timing -setup -setup_margin $::env(TPG_ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+    utl::warn FLW 981 "Final ECO: the setup repair stopped: $message"
+}
+global_connect
+eco_route "round 3, setup" $masters $signatures {}
+
+# Round 4: slew and hold on the extracted routed database
+extract_corners round4
+eco_report "before round 4"
 set masters [cell_masters]
 set signatures [net_signatures]
 global_route -start_incremental
@@ -417,9 +518,9 @@ foreach name $detoured {
     lappend repeaters {*}[repeat_along_route $name 800.0]
 }
 global_connect
-eco_route "round 2, slew and hold" $masters $signatures $repeaters
+eco_route "round 4, slew and hold" $masters $signatures $repeaters
 
-# Round 3: antennas
+# Round 5: antennas
 for {set round 1} {1} {incr round} {
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
     puts "Final ECO, antenna round $round: $violations nets over their ratio"
