@@ -405,8 +405,9 @@ rounds, each routing again only the nets whose pins it changed or moved:
   many-pin leaves more than the partitions' few long branches: in run T40 the routed arrivals at ss came out 0.35 ns
   below the global-route estimate at the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, and the
   earliest top flop lay 1.0 ns before the latest partition flop (limit 0.7 ns). Every leaf and clock gate whose
-  earliest register lies more than 0.5 ns before the latest partition flop gets delay cells ahead of its buffer, by
-  the amount that brings that register to 0.5 ns before it.
+  earliest register lies more than 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by
+  the amount that brings that register to 0.4 ns before it. The arrivals come from the flow's own extraction rules,
+  as the own clock report reads them, and the partition flops from the partition's slow view.
 * Slew and hold, on parasitics extracted from the routed database with the kit's maximum and minimum rules.
   ``repair_design`` with a 20% slew margin, then ``repair_timing -hold`` with the flow's 0.1 ns margin. A net still
   over its slew limit after that is one whose detailed route took a detour that the resizer's Steiner estimate does

@@ -416,9 +416,10 @@ eco_route "round 1, clock leaves" $masters $signatures $moved
 # partitions' few long branches. In run T40 the routed arrivals came out 0.35 ns below the global-route estimate at
 # the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, so that the earliest top flop lay 1.0 ns before
 # the latest partition flop at ss (limit 0.7 ns). Every leaf and clock gate whose earliest register lies more than
-# 0.5 ns before the latest partition flop gets delay cells ahead of its buffer, by the amount that brings that
-# register to 0.5 ns before it; the delay cells come in steps of 0.27 ns and more, which leaves up to 0.14 ns short.
-# Hold is repaired in the next round.
+# 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by the amount that brings that
+# register to 0.4 ns before it. The delay cells come in steps of 0.27 ns and more, which leaves up to 0.13 ns short, and
+# the partition flops are read through the partition's slow view, whose latency lay 0.11 ns below the flat one of the
+# own clock report on T40's layout; the 0.4 ns leave room for both. Hold and setup are repaired in later rounds.
 proc earliest_register {net} {
     set earliest ""
     foreach term [$net getITerms] {
@@ -441,7 +442,7 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     set partition_late [expr {max($partition_late, [lindex [dict get $groups $part] 1])}]
 }
 # The arrivals carry the constraints' late derate of 5% on cells and nets, which the own clock report leaves out
-set bound [expr {$partition_late - 0.5 * 1.05}]
+set bound [expr {$partition_late - 0.4 * 1.05}]
 puts [format "Final ECO: latest partition flop %.3f ns at ss, leaves padded up to %.3f ns" $partition_late $bound]
 set masters [cell_masters]
 set signatures [net_signatures]
