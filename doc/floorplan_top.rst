@@ -392,7 +392,7 @@ SRAM pins to the register tree, the partitions aimed 0.30 ns early for their sma
 buffer hangs on the net ahead of its leaf's delay cells, beside the leaf's own buffer, so that its net is padded like
 any other leaf: hung behind the leaf buffer, a spare flop came out 0.6 ns after the other leaves (run T40). Each SRAM's
 read port and its 29 read capture registers hang on a leaf of their own from the clock tree step on. The final ECO
-(``flow/top/final_eco.tcl``, at the start of the final report stage) then changes the routed database in four
+(``flow/top/final_eco.tcl``, at the start of the final report stage) then changes the routed database in five
 rounds, each routing again only the nets whose pins it changed or moved:
 
 * Clock leaves. Each read leaf is split in two (``flow/top/read_leaf_eco.tcl``): a second ``clkbuf_16`` on the same
@@ -408,6 +408,9 @@ rounds, each routing again only the nets whose pins it changed or moved:
   earliest register lies more than 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by
   the amount that brings that register to 0.4 ns before it. The arrivals come from the flow's own extraction rules,
   as the own clock report reads them, and the partition flops from the partition's slow view.
+* Setup, on parasitics extracted with the kit's maximum rules, by sizing gates and swapping their pins only. The
+  flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the routed
+  one; buffering builds its trees from the global routes and stopped on RSZ-0074 on T40's routed database.
 * Slew and hold, on parasitics extracted from the routed database with the kit's maximum and minimum rules.
   ``repair_design`` with a 20% slew margin, then ``repair_timing -hold`` with the flow's 0.1 ns margin. A net still
   over its slew limit after that is one whose detailed route took a detour that the resizer's Steiner estimate does

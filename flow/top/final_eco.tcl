@@ -8,7 +8,7 @@
 #    at the west end of a 739 um met1 leaf, 217 um from its clkbuf_16, and saw 144.4 ps of clock slew at tt: the
 #    worst clock pin of the top, against 135 ps asked (10% under the 150 ps limit).
 # 2. Clock skew: early leaves of clk_core padded on extracted parasitics (below).
-# 3. Setup on extracted parasitics (below).
+# 3. Setup on extracted parasitics, by sizing (below).
 # 4. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
 #    came out of detailed routing 3.2 to 4.9 mm long on met1 and met2 (0.69 pF on the worst), and their far pins
 #    saw up to 4.70 ns of slew at ss (limit 1 ns); global route had shown no slew miss. After round 1, eight
@@ -476,16 +476,18 @@ eco_route "round 2, clock skew" $masters $signatures {}
 
 # Round 3: setup on the extracted routed database
 # The flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the
-# routed one (run T40: -1.76 ns at global route, -2.68 ns routed). In T40 a setup repair in the same round as the slew
-# repair stopped on RSZ-0074, on a net that the slew repair had just made and that had no global route yet, so setup
-# has a round of its own, ahead of hold, in which every net has its route. Should the repair still stop, the stage
-# goes on with what it changed, and the message stands in the log.
+# routed one (run T40: -1.76 ns at global route, -2.68 ns routed). Here gates are only sized and their pins swapped:
+# buffering builds its trees from the global routes, and on T40's routed database it stopped on RSZ-0074 (a net whose
+# global route reached one of its two pins), beside the slew repair and in a round of its own alike. Sizing alone took
+# T40 from -2.16 to -1.99 ns on the flow's extraction and its misses from 48 to 28 endpoints. Should the repair still
+# stop, the stage goes on with what it changed, and the message stands in the log.
 extract_corners setup
 eco_report "before round 3"
 set masters [cell_masters]
 set signatures [net_signatures]
 global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin $::env(TPG_ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin $::env(TPG_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
     utl::warn FLW 981 "Final ECO: the setup repair stopped: $message"
 }
 global_connect
