@@ -7,13 +7,13 @@
 #    from its leaf buffer gets a clock buffer beside it. In run R6 the ring reset synchronizer's two registers sat
 #    at the west end of a 739 um met1 leaf, 217 um from its clkbuf_16, and saw 144.4 ps of clock slew at tt: the
 #    worst clock pin of the top, against 135 ps asked (10% under the 150 ps limit).
-# 2. Clock skew: early leaves of clk_core padded on extracted parasitics (below).
-# 3. Setup on extracted parasitics, by sizing (below).
-# 4. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
+# 2. Slew and hold on extracted parasitics. In run R6 four write-channel nets of 680 to 750 um between their pins
 #    came out of detailed routing 3.2 to 4.9 mm long on met1 and met2 (0.69 pF on the worst), and their far pins
 #    saw up to 4.70 ns of slew at ss (limit 1 ns); global route had shown no slew miss. After round 1, eight
 #    scan shift paths into u_fifo3_scanner missed hold by up to 0.036 ns at ff. Both are repaired here on the
 #    parasitics of this routed database, with the flow's hold margin and a slew margin of its own.
+# 3. Clock skew: early leaves of clk_core padded on extracted parasitics (below).
+# 4. Setup by sizing, then hold again, on extracted parasitics (below).
 # 5. Antennas: each detailed route can leave a net over its ratio (run R6: net9338 on met1, ratio 1293 against
 #    400, left after one repair). Repair and route again until none is left, at most four times.
 
@@ -411,7 +411,40 @@ mark_clock_nets
 global_connect
 eco_route "round 1, clock leaves" $masters $signatures $moved
 
-# Round 2: clk_core skew on the extracted routed database, with the flow's rules as the own clock report reads it
+# Round 2: slew and hold on the extracted routed database
+# This round's repairs build their trees from the global routes, and they did so only in the first round after the
+# clock leaves: on T40's routed database, after two or three earlier rounds, both the setup repair and the slew repair
+# stopped on RSZ-0074 (a net whose global route reached one of its two pins). So they come right after round 1.
+extract_corners round2
+eco_report "before round 2"
+set masters [cell_masters]
+set signatures [net_signatures]
+global_route -start_incremental
+repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_ECO_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
+# The limit at the worst pin, which is the constraints' design-wide max transition
+size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]
+global_connect
+# The resizer judges a net by its Steiner estimate, which does not see a detour of the detailed route. In run R6
+# each such net ran from the logic channel to a bank-1 SRAM along the write channel, whose tracks along the SRAM pin
+# edges were full, so that the router took it round the whole north SRAM bank; routed again alone it took the same
+# way (trial T22a). A net still over its limit here gets a repeater every 800 um along its routed path, so that each
+# piece is routed between points of that path.
+set detoured [slew_violator_nets]
+puts "Final ECO: [llength $detoured] nets over their slew limit after repair: $detoured"
+set repeaters {}
+foreach name $detoured {
+    # Leave a net that this round's repair made to the router: it has no routed path to follow yet (net9550 in R9)
+    if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
+        puts "Final ECO: $name is new in this round and has no routed wire, left to the router"
+        continue
+    }
+    lappend repeaters {*}[repeat_along_route $name 800.0]
+}
+global_connect
+eco_route "round 2, slew and hold" $masters $signatures $repeaters
+
+# Round 3: clk_core skew on the extracted routed database, with the flow's rules as the own clock report reads it
 # The tree is balanced on global-route parasitics, which overestimate the top's many-pin leaves more than the
 # partitions' few long branches. In run T40 the routed arrivals came out 0.35 ns below the global-route estimate at
 # the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, so that the earliest top flop lay 1.0 ns before
@@ -419,7 +452,7 @@ eco_route "round 1, clock leaves" $masters $signatures $moved
 # 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by the amount that brings that
 # register to 0.4 ns before it. The delay cells come in steps of 0.27 ns and more, which leaves up to 0.13 ns short, and
 # the partition flops are read through the partition's slow view, whose latency lay 0.11 ns below the flat one of the
-# own clock report on T40's layout; the 0.4 ns leave room for both. Hold and setup are repaired in later rounds.
+# own clock report on T40's layout; the 0.4 ns leave room for both. The delay cells go in by insert_buffer, which needs no global route; hold is repaired again in round 4.
 proc earliest_register {net} {
     set earliest ""
     foreach term [$net getITerms] {
@@ -472,9 +505,9 @@ dict for {gate entry} [gate_groups] {
 puts "Final ECO: $padded delay cells ahead of early leaves"
 mark_clock_nets
 global_connect
-eco_route "round 2, clock skew" $masters $signatures {}
+eco_route "round 3, clock skew" $masters $signatures {}
 
-# Round 3: setup on the extracted routed database
+# Round 4: setup and hold on the extracted routed database
 # The flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the
 # routed one (run T40: -1.76 ns at global route, -2.68 ns routed). Here gates are only sized and their pins swapped:
 # buffering builds its trees from the global routes, and on T40's routed database it stopped on RSZ-0074 (a net whose
@@ -482,7 +515,7 @@ eco_route "round 2, clock skew" $masters $signatures {}
 # T40 from -2.16 to -1.99 ns on the flow's extraction and its misses from 48 to 28 endpoints. Should the repair still
 # stop, the stage goes on with what it changed, and the message stands in the log.
 extract_corners setup
-eco_report "before round 3"
+eco_report "before round 4"
 set masters [cell_masters]
 set signatures [net_signatures]
 global_route -start_incremental
@@ -490,38 +523,13 @@ if {[catch {repair_timing -setup -setup_margin $::env(TPG_ECO_SETUP_MARGIN) -rep
         -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
     utl::warn FLW 981 "Final ECO: the setup repair stopped: $message"
 }
-global_connect
-eco_route "round 3, setup" $masters $signatures {}
-
-# Round 4: slew and hold on the extracted routed database
-extract_corners round4
-eco_report "before round 4"
-set masters [cell_masters]
-set signatures [net_signatures]
-global_route -start_incremental
-repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
-# The limit at the worst pin, which is the constraints' design-wide max transition
-size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]
-global_connect
-# The resizer judges a net by its Steiner estimate, which does not see a detour of the detailed route. In run R6
-# each such net ran from the logic channel to a bank-1 SRAM along the write channel, whose tracks along the SRAM pin
-# edges were full, so that the router took it round the whole north SRAM bank; routed again alone it took the same
-# way (trial T22a). A net still over its limit here gets a repeater every 800 um along its routed path, so that each
-# piece is routed between points of that path.
-set detoured [slew_violator_nets]
-puts "Final ECO: [llength $detoured] nets over their slew limit after repair: $detoured"
-set repeaters {}
-foreach name $detoured {
-    # Leave a net that this round's repair made to the router: it has no routed path to follow yet (net9550 in R9)
-    if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
-        puts "Final ECO: $name is new in this round and has no routed wire, left to the router"
-        continue
-    }
-    lappend repeaters {*}[repeat_along_route $name 800.0]
+# Hold again after the skew round's delay cells, which delay the capture clock of the early leaves. The repair buffers,
+# so it may meet RSZ-0074 as above; should it stop, the stage goes on, and the message stands in the log.
+if {[catch {repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)} message]} {
+    utl::warn FLW 984 "Final ECO: the hold repair after the skew round stopped: $message"
 }
 global_connect
-eco_route "round 4, slew and hold" $masters $signatures $repeaters
+eco_route "round 4, setup and hold" $masters $signatures {}
 
 # Round 5: antennas
 for {set round 1} {1} {incr round} {

@@ -4,6 +4,23 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 partition_latency
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Take the non-default rules off the clock nets once the first route has placed them
+# The tree builder gives the upper nets of its clock tree a non-default rule. Where such a net meets congestion, the
+# global router takes the rule off that one net and starts its whole overflow loop again (OpenROAD issue 8466). With
+# the write controls' decisions beside their checks, the first route of run T44 took 20 minutes and dropped the rule on
+# two nets, and the incremental route after the first round of leaf padding had not ended after 27 minutes (T43: 100).
+# With the rules taken off before the first route, that route took 6 minutes, but one branch of the register tree
+# came out 1.2 ns later at global route, and the padding then raised every leaf to it (run T44b). The first route
+# therefore keeps the rules, and the incremental routes after it route without them.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Clock: non-default rules taken off $ndr_nets nets after the first global route"
+
 # Route the cells that an edit added or moved
 proc reroute {} {
     global_route -start_incremental
@@ -126,7 +143,17 @@ reroute
 # Repair antennas with diodes while the routes are still global
 # No repair can follow in this session: after the antenna repair the resizer stops with EST-0104. The long-wire
 # split above keeps the diodes off nets long enough to break the slew limit, as the 1.7 mm nets of run T8 did.
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair routes again after each round of diodes without the overflow allowance of the flow's own routes, and in
+# runs T44b and T44c, with the write controls' decisions beside their checks, it stopped on GRT-0232 (congestion too
+# high) or ended without global routes (EST-0005 at the next estimate). The stage then routes the whole design again
+# with the allowance, so that the guides of the detailed route exist.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+    utl::warn FLW 982 "Antenna repair at global route stopped: $message"
+}
+if {![grt::have_routes]} {
+    utl::warn FLW 983 "No global routes after the antenna repair; routing the design again"
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
