@@ -674,6 +674,71 @@ Table of runs
      - not routed
      - not read
      - top faults of release 1.3
+   * - T44
+     - top
+     - from synthesis with the write controls' decisions beside their checks and each clock gate's registers kept
+       together: first route 20 minutes without overflow; the incremental route after leaf padding not ending after
+       27 minutes (non-default rules dropped one net at a time); stopped
+     - +0.297 (margin 0.3, first repair)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T44b
+     - top
+     - T44's tree with the clock nets' non-default rules off before the first route: one tree branch 1.2 ns later,
+       leaves padded to 6.667 ns, antenna repair stopped on GRT-0232
+     - not read
+     - not read
+     - not read
+     - 43
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T44c
+     - top
+     - T44's tree, rules off after the first route: padding to 5.640 ns, worst setup at FIFO 0's marker bits;
+       antenna repair left no global routes (EST-0005)
+     - -0.804
+     - -7.9
+     - not read
+     - 0
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T44d
+     - top
+     - T44c with a global route again after the antenna repair: global route stage ended
+     - -0.92
+     - not read
+     - -0.07
+     - 0
+     - see the record
+     - not read
+     - top faults of release 1.3
+   * - T45
+     - top
+     - T44 with the cells moved only for FIFOs 2 and 3, 4 threads: first route not ended after 30 minutes; stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T40e
+     - top
+     - the new final ECO on T40's routed database: skew round 23 delay cells, setup sizing 91 gates; the slew repair
+       after them stopped on RSZ-0074; run again with the rounds reordered
+     - see the record
+     - not read
+     - not read
+     - routed
+     - see the record
+     - not read
+     - top faults of release 1.3
    * - R10
      - partition
      - the partition from an empty folder at the commit of the top's fault mends, to GDS: sign-off PASS, the same

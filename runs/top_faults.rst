@@ -6,7 +6,8 @@ mended together. The partition's RTL, constraints and layout did not change: bui
 gives the same figures as R9's and signs off again. Eight trials of the mended top (T32 to T39) stopped in placement or
 global routing. T40 laid it out to GDS and fails the top's sign-off on setup in FIFO 2's write control, on one clock
 net's slew and on the clock skew at ss; three more trials (T41 to T43) that held the write controls beside their checks
-did not route.
+did not route. A later session changed the top flow for those three causes; its run from synthesis (T44 to T44d) got
+through global routing and was not finished or signed off in that session.
 
 Faults and mends
 ----------------
@@ -195,6 +196,50 @@ the spare flop given a far clock buffer of its own behind a leaf that the paddin
 leaves, with the scanner's earliest leaf 0.46 ns before the mean; and the top's ring shift-clock leaf, one
 ``clkbuf_16`` whose routed net gives 1.9 ns of slew at ss.
 
+T44: the write controls beside their checks
+-------------------------------------------
+
+The next session changed the top flow for the three causes above and ran the top again from synthesis (T44, 8
+threads), with trials beside it. The partition, the RTL and the constraints did not change.
+
+* After global placement the write controls' state registers and the gates of their input cones that lie outside the
+  east strip move to the middle of their ``room`` registers, as in T43 (19, 21, 23 and 59 gates; 0, 0, 3 and 3
+  registers), and every register of a top clock gate more than 100 um from the median of the gate's registers moves
+  there: the ring node's shift registers 0, 1 and 10, 1,029, 172 and 260 um away.
+* A far register's clock buffer hangs on the net ahead of its leaf's delay cells, so that the padding treats its net as
+  a leaf of its own; the ring far-buffer rule covers the ring node's gated shift clock too.
+* The final ECO gains a skew round, which pads every early ``clk_core`` leaf and gate up to 0.4 ns before the latest
+  partition flop on the flow's own extraction, and a setup round that only sizes gates and swaps their pins. The final
+  report's session ends before the flow's images.
+
+T44 placed and built its tree as T43 did. Its first global route took 20 minutes, dropping the non-default rule on two
+clock nets of the register tree, and ended without overflow; the stage's repair then left 0.297 ns at
+``u_fifo0_write.write_data[27]`` (margin 0.3 ns), but the incremental route after the first round of leaf padding had
+not ended after 27 minutes, in the global router's loop that drops a clock net's non-default rule and starts its
+overflow iterations again. It was stopped.
+
+T44b ran T44's tree database with the rules taken off all 14 clock nets before the first route: 6 minutes and 43 gcells
+over, but one branch of the register tree (the south-east leaves and the read leaves of FIFO 0 and 1 bank 1) came out
+1.2 ns later at global route than with the rules, the padding raised 161 of 169 leaves to 6.667 ns, and the antenna
+repair's own route stopped on GRT-0232 (congestion too high). T44c kept the rules for the first route (20 minutes, no
+overflow) and took them off after it: the incremental routes took seconds, the leaves were padded to 5.640 ns, and the
+worst setup after the stage's repair was -0.804 ns at ``u_fifo0_write.write_data[27]`` (25 endpoints), the marker's high
+count bits from the crossing counter; FIFO 2's write control no longer led. Its antenna repair then ended without global
+routes (EST-0005). T44d is T44c with a global route of the whole design after an antenna repair that leaves none: the
+stage ended without overflow, with -0.92 ns of setup, -0.07 ns of hold and three pins over the slew limit on
+global-route parasitics, and a clock spread of 1.078 ns at ss over all ``clk_core`` sinks (global-route estimate). T45,
+beside T44 at 4 threads, moved the cells only for the write controls that had a state register outside the east strip
+(FIFOs 2 and 3); its first route had not ended after 30 minutes and it was stopped.
+
+T40e applied the new final ECO to T40's routed database (``make do-finish`` on a copy, 3 threads). The skew round
+found the latest partition flop at 6.137 ns on the flow's extraction with derates, padded 23 leaves with one delay cell
+each, and routed them again; the setup round sized 91 gates without stopping. With the setup round ahead of the slew
+and hold round, the slew repair then stopped on RSZ-0074, and an earlier try with a buffering setup repair stopped the
+same way: on this database the repairs that build trees from the global routes worked only in the round right after
+the clock leaves, as in T40 itself. The ECO's rounds were put in that order (slew and hold second, then skew, then
+setup by sizing with hold again, that last hold repair allowed to stop with a warning), and T40e was started again in
+that order.
+
 R10: what was built
 -------------------
 
@@ -243,9 +288,10 @@ Not run or open
 ---------------
 
 * The top's sign-off: T40 fails setup (-2.677 ns, FIFO 2's write control across the SRAM block), the slew of the top's
-  ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). Holding each write control beside its
-  check (T41 to T43) shortened the path but did not route, and no further layout was run. T40's DRC and LVS were not
-  run.
+  ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). T40's DRC and LVS were not run. The
+  changed flow's run T44d left -0.92 ns of setup at global route on the marker's high count bits into FIFO 0's write
+  data, a path that the write controls' move does not shorten; it was not finished and not signed off. The final ECO's
+  reordered rounds were not run to the end on any database.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
 * The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
   simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the

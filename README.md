@@ -8,9 +8,11 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 <img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run T40, the mended top (not signed off)">
 
 **Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R10), and the
-mended top is laid out (run T40) but not signed off: setup misses by 2.68 ns in FIFO 2's write control, one clock
-net's slew is over its limit, and the clock skew at ss is over the specification's.** Release 1.2 (run R8) stays the
-released design; release 1.3 (run R9) is not released.
+mended top is not signed off.** Its last layout run to the end, T40, misses setup by 2.68 ns in FIFO 2's write control,
+one clock net's slew and the clock skew at ss. The top flow has since been changed for those three causes, and its run
+from synthesis on the changed flow (T44d) got through global routing with -0.92 ns of setup left at FIFO 0's marker
+bits; that run was not finished or signed off (run record Top faults of release 1.3, section T44). Release 1.2 (run
+R8) stays the released design; release 1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
@@ -18,8 +20,8 @@ core reset; the ring reset's path into the shift clock gates, which now take the
 (edge R0 takes a `ring_shift`); and the reset assertion, now bounded from each reset pin through its synchronizer to
 every register and clock-gate enable of its domain. Figures below come from R10 (partition, function checks) at
 commit 2027d06, whose RTL is the present one, and from T40 (top layout) at commit dc072e6, unless they name another
-run. T40's constraints gave the scan-output reset bound in an earlier form with the same bound on the same path; the
-top has not been built again at the present commit.
+run. T40's constraints gave the scan-output reset bound in an earlier form with the same bound on the same path, and
+T40 ran the top flow as it stood before the changes of T44; no top layout of the present commit has been finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,13 +66,18 @@ cut). The partition did not change; built again from an empty folder it gives R9
 
 Open:
 
-* The mended top is laid out (T40) but fails its sign-off: setup in FIFO 2's write control, where the placer left the
-  write decision's registers in the logic channel and the hit word crosses the SRAM block four times in one cycle
-  (-2.677 ns routed, 45 endpoints); the slew of the top's ring shift-clock leaf (1.912 ns at ss, already driven by the
-  largest clock buffer); and the `clk_core` skew at ss (1.105 ns, the spare flop's far clock buffer behind a padded
-  leaf). Holding each write control beside its check shortened the path at placement but did not route (T41 to T43),
-  and was taken back. T40's DRC and LVS and the hand-off views were not run. A setup repair in the final ECO stopped on
-  RSZ-0074 and was taken back.
+* The mended top is not signed off. T40 (commit dc072e6) fails setup in FIFO 2's write control, where the placer
+  left the write decision's registers in the logic channel and the hit word crosses the SRAM block four times in one
+  cycle (-2.677 ns routed, 45 endpoints); the slew of the top's ring shift-clock leaf (1.912 ns at ss), whose first
+  register the placer left 630 um from the others; and the `clk_core` skew at ss (1.105 ns). T40's DRC and LVS and
+  the hand-off views were not run. The flow now moves each write control's decision beside its check and keeps each
+  clock gate's registers together after global placement, pads far-register leaves like the others, and its final ECO
+  pads early leaves on the routed database and sizes gates for setup. T44d, the top from synthesis on that flow,
+  passed global routing with -0.92 ns of setup (the marker's high count bits from the crossing counter into FIFO 0's
+  write data, which the move does not shorten), -0.07 ns of hold and three slew misses on global-route parasitics; it
+  was not finished in the session, and no sign-off ran on it. On T40's routed database the final ECO's repairs that
+  buffer stopped on RSZ-0074 when they followed other rounds (trial T40e), so the flow orders them first; that order
+  was not run to the end.
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
 * The formal comparison with release 1.2 covers the partition (26 steps, R9's RTL, unchanged); the top's ports now
