@@ -238,7 +238,10 @@ and hold round, the slew repair then stopped on RSZ-0074, and an earlier try wit
 same way: on this database the repairs that build trees from the global routes worked only in the round right after
 the clock leaves, as in T40 itself. The ECO's rounds were put in that order (slew and hold second, then skew, then
 setup by sizing with hold again, that last hold repair allowed to stop with a warning), and T40e was started again in
-that order.
+that order (4 threads): the slew and hold round left no net over its slew limit, the skew round padded 23 leaves, and
+the setup and hold round sized 89 gates and repaired hold without stopping. Its detailed route of that round had not
+ended when the session stopped, so the order has not been run to the end, and no figure of the ECO's result was read.
+T44d was in detailed routing at the same time.
 
 R10: what was built
 -------------------
@@ -291,7 +294,7 @@ Not run or open
   ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). T40's DRC and LVS were not run. The
   changed flow's run T44d left -0.92 ns of setup at global route on the marker's high count bits into FIFO 0's write
   data, a path that the write controls' move does not shorten; it was not finished and not signed off. The final ECO's
-  reordered rounds were not run to the end on any database.
+  reordered rounds ran through their repairs on T40's database without stopping (T40e), but not to the end.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
 * The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
   simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the

@@ -76,8 +76,8 @@ Open:
   passed global routing with -0.92 ns of setup (the marker's high count bits from the crossing counter into FIFO 0's
   write data, which the move does not shorten), -0.07 ns of hold and three slew misses on global-route parasitics; it
   was not finished in the session, and no sign-off ran on it. On T40's routed database the final ECO's repairs that
-  buffer stopped on RSZ-0074 when they followed other rounds (trial T40e), so the flow orders them first; that order
-  was not run to the end.
+  buffer stopped on RSZ-0074 when they followed other rounds (trial T40e), so the flow orders them first; in that
+  order T40e ran every repair without stopping, but its last detailed route had not ended when the session stopped.
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
 * The formal comparison with release 1.2 covers the partition (26 steps, R9's RTL, unchanged); the top's ports now
