@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] write_control.tcl]
 place_hit_registers $block
 place_write_decisions $block
+place_tree_output $block
 
 # Keep the registers of each clock gate together
 # The ring node's first shift register takes ring_in from the south-west pin and feeds the next shift register in the

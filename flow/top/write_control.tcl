@@ -47,6 +47,52 @@ proc place_hit_registers {block} {
     }
 }
 
+# The gates of the input cones of the registers' D pins
+# The walk goes back through gates and stops at registers, macros, port buffers and broadcast nets of more than 40 pins.
+proc input_cone_gates {registers} {
+    set seen [dict create]
+    set gates {}
+    set open {}
+    foreach inst $registers {
+        lappend open [[$inst findITerm D] getNet]
+    }
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} {
+                continue
+            }
+            set gate [$term getInst]
+            set master [$gate getMaster]
+            if {[dict exists $seen [$gate getName]] || [$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            dict set seen [$gate getName] 1
+            # A port's buffer stays at its port, and the walk ends there
+            set at_port 0
+            foreach input [$gate getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+                    set at_port 1
+                }
+            }
+            if {$at_port} {
+                continue
+            }
+            lappend gates $gate
+            foreach input [$gate getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend open [$input getNet]
+                }
+            }
+        }
+    }
+    return $gates
+}
+
 # Place each write control's decision beside its room check
 # The room check, the pointers and the write address sit in the east strip beside the scanners. The placer left
 # FIFO 2's in_loss, accepting and one write_bank register in the logic channel beside the hit registers, with the
@@ -99,13 +145,6 @@ proc place_write_decisions {block} {
         }
         set x [expr {$sum_x / 11}]
         set y [expr {$sum_y / 11}]
-        # Walk back from the D pins of the state registers through gates, stopping at registers, macros, port buffers
-        # and broadcast nets
-        set seen [dict create]
-        set open {}
-        foreach inst $states {
-            lappend open [[$inst findITerm D] getNet]
-        }
         set moved_registers 0
         set moved_gates 0
         foreach inst $states {
@@ -115,45 +154,15 @@ proc place_write_decisions {block} {
                 incr moved_registers
             }
         }
-        while {[llength $open]} {
-            set net [lindex $open 0]
-            set open [lrange $open 1 end]
-            if {$net eq "NULL" || [llength [$net getITerms]] > 40} {
-                continue
-            }
-            foreach term [$net getITerms] {
-                if {![$term isOutputSignal]} {
-                    continue
-                }
-                set gate [$term getInst]
-                set master [$gate getMaster]
-                if {[dict exists $seen [$gate getName]] || [$master isBlock] || [$master isSequential]} {
-                    continue
-                }
-                dict set seen [$gate getName] 1
-                # A port's buffer stays at its port, and the walk ends there
-                set at_port 0
-                foreach input [$gate getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
-                        set at_port 1
-                    }
-                }
-                if {$at_port} {
-                    continue
-                }
-                lassign [$gate getLocation] gx gy
-                if {$gx < $east} {
-                    $gate setLocation $x $y
-                    incr moved_gates
-                }
-                foreach input [$gate getITerms] {
-                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                        lappend open [$input getNet]
-                    }
-                }
+        set gates [input_cone_gates $states]
+        foreach gate $gates {
+            lassign [$gate getLocation] gx gy
+            if {$gx < $east} {
+                $gate setLocation $x $y
+                incr moved_gates
             }
         }
-        puts "Write decisions: $moved_registers registers and $moved_gates of [dict size $seen] gates of $prefix moved\
+        puts "Write decisions: $moved_registers registers and $moved_gates of [llength $gates] gates of $prefix moved\
             beside its room check"
     }
 }
@@ -209,4 +218,83 @@ proc place_gated_banks {block limit} {
     if {!$gates} {
         utl::error FLW 979 "gated banks: no clock gate with registers found"
     }
+}
+
+# Place the trigger-primitive output registers at their pins, and the second merge level beside the first
+# The first merge level's registers sit in the logic channel beside the partitions, and the tp_word pins on the east
+# edge at mid-height. The placer left some tp_word registers in the logic channel and others at the east edge, and
+# split the merge gates that they share between both, so that the path from the first level crossed the SRAM block
+# three times in one cycle (-0.64 ns at global route in run T44d, placement parasitics). So each output register
+# moves beside its pin, which leaves it 6.9 ns of the cycle after the output budget for the pin, and every gate of the
+# registers' input cones moves to the middle of the first level's registers: the merged word then crosses the block
+# once, with the whole cycle for it.
+proc place_tree_output {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set outputs {}
+    set level1 {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        if {[string match u_tree.tp_word* $name] || [string match u_tree.tp_valid* $name]} {
+            lappend outputs $inst
+        } elseif {[string match u_tree.level1_* $name]} {
+            lappend level1 $inst
+        }
+    }
+    if {[llength $outputs] != 41 || [llength $level1] != 48} {
+        utl::error FLW 985 "tree output: [llength $outputs] output and [llength $level1] first-level registers found,\
+            expected 41 and 48"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $level1 {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle_x [expr {$sum_x / [llength $level1]}]
+    set middle_y [expr {$sum_y / [llength $level1]}]
+    # Each output register drives its port directly or through buffers: the port's own and the placer's repair
+    set placed 0
+    foreach inst $outputs {
+        set pin_y ""
+        set nets [list [[$inst findITerm Q] getNet]]
+        for {set depth 0} {$depth < 8 && $pin_y eq "" && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach bterm [$net getBTerms] {
+                    lassign [$bterm getFirstPinLocation] found px pin_y
+                }
+                foreach term [$net getITerms] {
+                    if {[$term isInputSignal] && [regexp {__(clk)?buf_} [[[$term getInst] getMaster] getName]]} {
+                        foreach output [[$term getInst] getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+        if {$pin_y eq ""} {
+            utl::error FLW 986 "tree output: no port found behind [$inst getName]"
+        }
+        set x [expr {[$core xMax] - 30 * $dbu}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        incr placed
+    }
+    set gates [input_cone_gates $outputs]
+    foreach gate $gates {
+        $gate setLocation $middle_x $middle_y
+    }
+    puts [format "Tree output: %d output registers moved beside their pins, %d gates to the first level's middle\
+        (%.0f, %.0f)" $placed [llength $gates] [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
 }

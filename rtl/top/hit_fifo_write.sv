@@ -35,6 +35,8 @@ module hit_fifo_write #(
     logic        loss_marker;
     logic [10:0] room_sum;
     logic [11:0] marker_high;
+    logic [23:0] previous_count;
+    logic [11:0] previous_high_less;
 
     assign is_marker = hit_data[31];
     assign hit_count = hit_data[6:2];
@@ -61,7 +63,15 @@ module hit_fifo_write #(
     // Extend the marker's crossing count to the top's 24 bits
     // A marker reaches the write control less than 4096 crossings after its crossing, so its count is at most one wrap
     // behind the top's. The high bits take the place of the crossing number, which no reader of the FIFO uses.
-    assign marker_high = (hit_data[18:7] > crossing_count[11:0]) ? crossing_count[23:12] - 12'd1 : crossing_count[23:12];
+    // The extension uses the count of the previous cycle, held here beside the write register: a marker leaves the
+    // partition several cycles after the top's counter took its crossing's first sample, so its count is never above
+    // that count either, and both counts give the same high bits.
+    always_ff @(posedge clk) begin
+        previous_count <= crossing_count;
+        previous_high_less <= crossing_count[23:12] - 12'd1;
+    end
+
+    assign marker_high = (hit_data[18:7] > previous_count[11:0]) ? previous_high_less : previous_count[23:12];
 
     // Register the write at the macro pins
     always_ff @(posedge clk) begin

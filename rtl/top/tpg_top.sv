@@ -49,6 +49,8 @@ module tpg_top (
     logic        count_wrap;
     logic [11:0] count_high;
     logic [11:0] count_high_next;
+    logic [11:0] count_high_inc;
+    logic        count_full;
     logic [23:0] crossing_count_wide;
 
     logic        ring_enable;
@@ -160,15 +162,21 @@ module tpg_top (
     // Ages and order are compared on this count, whose half range is far beyond the longest time that a request can
     // wait or that a FIFO can hold a group while retirement is held. The high bits reset to all ones, like the
     // counter's own reset state, so that the first sample after a reset has count 0.
-    assign count_wrap = crossing_first & (crossing_count == 12'd0);
-    assign count_high_next = count_high + {11'd0, count_wrap};
+    // The wrap and the incremented high bits come from registers, so that the wide count is a mux behind the counter:
+    // the counter's next first sample counts 0 exactly when its count was 4095 at the last edge or a reset came.
+    assign count_wrap = crossing_first & count_full;
+    assign count_high_next = count_wrap ? count_high_inc : count_high;
     assign crossing_count_wide = {count_high_next, crossing_count};
 
     always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
             count_high <= 12'hfff;
+            count_high_inc <= 12'h000;
+            count_full <= 1'b1;
         end else begin
             count_high <= count_high_next;
+            count_high_inc <= count_high_next + 12'd1;
+            count_full <= (crossing_count == 12'hfff);
         end
     end
 
