@@ -66,7 +66,7 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 # The placer's largest step on the density penalty, below the stock 1.05: with 1.05 the top of commit 503b2ab
-# commit (run T46) diverged in its last 11 iterations, after the second timing-driven round had removed 6,230 buffers,
+# (run T46) diverged in its last 11 iterations, after the second timing-driven round had removed 6,230 buffers,
 # and ended at 2.33 million um of wire against 1.44 million (T44d); with 1.03 it took 738 iterations against 411 and
 # ended at 1.35 million (T47a), and with 1.01 at 1.41 million after 1,963 iterations (T47b).
 export MAX_PLACE_STEP_COEF = 1.03
