@@ -175,6 +175,23 @@ outside the east strip to the middle of its ``room`` registers. The walk back fr
 macros, port buffers and nets of more than 40 loads. Moving these cells only for the write controls that had a state
 register outside the east strip (trial T45) left the first global route unfinished after 30 minutes.
 
+A marker's high count bits came from the top's crossing counter through its combinational count, a 12-bit zero test
+and an incrementer, across the die to each write control's compare and decrement (-0.90 ns at FIFO 0 on run T44d's
+placement). The wrap test and the incremented high bits now come from registers beside the counter, and each write
+control holds the previous cycle's count and its high bits less one in registers of its own, so that the crossing of the
+die has a whole cycle and the compare works on local registers.
+
+The tree arbiter's first level sits in the logic channel beside the partitions and its output pins at mid-height on the
+east edge. The placer split the ``tp_word`` registers between the two and the second merge level's gates with them, so
+that the path from the first level crossed the SRAM block three times (-0.64 ns on T44d's placement). After global
+placement ``flow/top/write_control.tcl`` moves each ``tp_word`` and ``tp_valid`` register 30 um inside the east edge at its
+pin's height, and every gate of their input cones to the middle of the first level's registers; the merged word then
+crosses the block once, and the register keeps 6.9 ns to its pin after the output budget. On run T47a's placement no
+path other than the reset bounds had under 0.6 ns of slack (placement parasitics, before the clock tree).
+
+Global placement takes a largest density-penalty step of 1.03 (stock 1.05), since the placement of run T46 diverged in
+its last iterations with the stock step and ended with 60% more wire.
+
 Keep-outs
 ---------
 

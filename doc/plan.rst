@@ -355,8 +355,9 @@ word is never read in the cycle it is written.
 The top registers each partition's ``hit_valid`` and ``hit_data`` beside the partition, and the FIFO write control takes
 the registered word at the next edge, so a word on ``hit_data`` in cycle ``c`` is registered at edge ``c`` and taken by
 the write control at edge ``c+1``. The write control writes a marker with the high bits of its 24-bit crossing count,
-found from the top's count: a marker arrives less than 4,096 crossings after its crossing, so its 12-bit count is above
-the top's only when the top's count has wrapped since. The room check shares the read pointer with the scanners in the east strip, so the
+found from the top's count of the previous cycle, which the write control holds beside its write register: a marker
+arrives less than 4,096 crossings after its crossing and several cycles after the top's counter took its crossing's
+first sample, so its 12-bit count is above that count's only when the count has wrapped since. The room check shares the read pointer with the scanners in the east strip, so the
 register keeps the crossing of the SRAM block out of the partition's output budget.
 
 The write control checks each group at its marker. With ``n`` hit words and ``room`` free words:
