@@ -100,6 +100,39 @@ foreach pin $::spare_clock_pins {
 }
 puts "Clock: [llength $::spare_clock_pins] spare flops on their nearest leaf"
 
+# Place each clock gate among its registers
+# The placer left the ring node's shadow gate in the logic channel, 1.7 mm west of its eleven registers in the east
+# strip, and hung there, the gated clock ran that far to the gate's clock buffer among the registers, which came out
+# 0.76 ns after the latest other top flop at ss (run T47a's tree, 6.03 against 5.28 ns). A gate more than 100 um from
+# the middle of its registers moves there before it is hung; its enable comes from a register of the gate's own clock
+# and has the whole cycle for the way. The legalization below takes it from there.
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $::gate_clock_pins {
+    set gate [$pin getInst]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[is_register_clock $term]} {
+            lassign [[$term getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 987 "clock gate [$gate getName] drives no register"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
+    if {$distance > 100} {
+        $gate setLocation $x $y
+        puts [format "Clock: %s moved %.0f um to the middle of its %d registers" [$gate getName] $distance $count]
+    }
+}
+
 # Hang each clock gate on the net ahead of the nearest leaf buffer
 # The gate then stands in for a leaf buffer, and its registers are padded like a leaf below.
 foreach pin $::gate_clock_pins {
