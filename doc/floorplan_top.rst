@@ -363,7 +363,9 @@ behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins a
    u_ring_node.shift_clk``), so the trunk is not buffered again.
 #. Each SRAM clock pin goes on the nearest leaf of the register tree that has no SRAM yet, and the clock gate on the net
    ahead of its nearest leaf buffer, so that the gated registers see about the leaf level. The gate is an
-   ``sdlclkp_4``, since the ``sdlclkp_2`` of run T7 gave its eleven registers 216 ps of clock slew at tt.
+   ``sdlclkp_4``, since the ``sdlclkp_2`` of run T7 gave its eleven registers 216 ps of clock slew at tt. A gate more
+   than 100 um from the middle of its registers first moves there: in run T47a the placer left the ring node's shadow
+   gate 1,786 um west of its registers, which then came out 0.76 ns after the latest other top flop.
 #. Every leaf earlier than the latest one gets clock delay cells ahead of its buffer, picked by their slow-corner delay,
    and registers on nets that also drive clock buffers get a ``clkbuf_4`` and delay cells of their own.
 #. The target arrival is the middle of the later of the partition flops and the top flops at ss, and every partition

@@ -710,7 +710,8 @@ Table of runs
      - top faults of release 1.3
    * - T44d
      - top
-     - T44c with a global route again after the antenna repair: global route stage ended
+     - T44c with a global route again after the antenna repair: global route stage ended; detailed routing restarted in
+       a later session and stopped before its end to give T47a the cores
      - -0.92
      - not read
      - -0.07
@@ -736,6 +737,40 @@ Table of runs
      - not read
      - not read
      - routed
+     - see the record
+     - not read
+     - top faults of release 1.3
+   * - T46
+     - top
+     - from synthesis with the count extension from registers and the tree's output registers at their pins: global
+       placement diverged in its last iterations (2.33 million um of wire, T44d 1.44 million); stopped in the tree step
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T47b
+     - top
+     - T46's floorplan, largest density-penalty step 1.01: 1,963 iterations, 1.70 million um after legalization;
+       not taken on
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - top faults of release 1.3
+   * - T47a
+     - top
+     - T46's floorplan, largest density-penalty step 1.03: 1.54 million um after legalization, no functional path under
+       0.6 ns at placement; tree again with the clock gates among their registers; global route stage stopped on
+       GRT-0232 and run again (see the record)
+     - see the record
+     - not read
+     - not read
+     - 18
      - see the record
      - not read
      - top faults of release 1.3

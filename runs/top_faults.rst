@@ -243,6 +243,60 @@ the setup and hold round sized 89 gates and repaired hold without stopping. Its 
 ended when the session stopped, so the order has not been run to the end, and no figure of the ECO's result was read.
 T44d was in detailed routing at the same time.
 
+T46 and T47: the count extension and the tree's output registers
+-----------------------------------------------------------------
+
+The next session restarted T44d's detailed route from its global route database and read its placed and routed
+paths. With placement parasitics its placed database (3_place) and its global route database gave:
+
+* -0.90 ns at ``u_fifo0_write.write_data[27]`` from ``sample_bcr_q``: the counter's combinational count, its 12-bit
+  zero test and the incrementer of the high bits, then the die-wide wire to FIFO 0's write control, its compare and the
+  decrement, with the gates split between the logic channel and the east strip (the path crossed the SRAM block twice);
+  -0.29 ns at ``count_high`` itself.
+* -0.64 ns at ``u_tree.tp_word[19]`` from ``u_tree.level1_south_valid[2]``: the placer had left 40 ``tp_word``
+  registers spread from x = 1,187 to 3,180 um, and the second merge level's shared gates with them, so that the path
+  from the first level (x = 1,050 um) crossed the SRAM block three times.
+
+Three changes followed (commit 503b2ab): the wrap test and the incremented high bits come from registers beside the
+counter; each write control extends a marker's count from the previous cycle's count and high bits less one, held in
+registers of its own (a marker leaves its partition several cycles after the top's counter took its crossing's first
+sample, so both counts give the same high bits; the bench's 16 runs and the top's function checks pass, mutants with
+the same four survivors); and after global placement each ``tp_word`` and ``tp_valid`` register moves 30 um inside the
+east edge at its pin's height, and the gates of their input cones to the middle of the first level's registers.
+
+T46 ran that commit from synthesis (7 threads). Its global placement diverged in its last 11 iterations, after the
+second timing-driven round had removed 6,230 buffers: the wire went from 1.44 to 2.33 million um (T44d ended at 1.44
+million), the resize step found 4,554 slew misses (T44d 1,643), and the cell moves after placement were not the cause
+(the scan hops added 0.11 of the 0.9 million um). It was stopped in the tree step. The tool names a smaller largest
+step on the density penalty as the remedy for divergence. T47a (1.03) and T47b (1.01) ran global placement from T46's
+floorplan side by side at 4 threads: 738 iterations and 1.35 million um, and 1,963 iterations and 1.41 million um;
+after legalization 1.54 and 1.70 million um (T44d 1.66). The flow takes 1.03 (commit 94af82a). On T47a's placement no
+path other than the reset bounds had under 0.6 ns of slack (placement parasitics, ideal clocks).
+
+T47a's first tree put the ring node's shadow registers at 6.03 ns at ss, 0.76 ns after the latest other top flop: the
+placer had left their clock gate in the logic channel, 1,786 um west of them, and the gated clock ran that far to the
+gate's clock buffer among them. Each ``clk_core`` gate more than 100 um from the middle of its registers now moves
+there before it is hung on the tree (commit 8dfa2ca); the tree step run again on T47a's placement ended with every
+sink between 4.373 and 4.972 ns (spread 0.599 ns after the group padding; T44d 0.507). The global route stage then
+routed first with 18 gcells one track over (met1 to met5, all at the east strip's mouth at mid-height, where the
+scanners' entries, FIFO 0's new count registers and the SRAM write addresses meet), left one endpoint under the 0.3 ns
+setup margin after its repair, and stopped on GRT-0232 in the parasitic update after the far registers' clock buffers:
+``global_route`` sets the router's congestion setting at every call, and the update reroutes with that of the last
+``-start_incremental``, which had none. The flow now allows the congestion on ``-start_incremental`` too (commit
+e515215), and T47a's global route stage was run again (8 threads): the same first route (18 gcells over, 936 s), the
+stage's first repair left one endpoint under the 0.3 ns margin and repaired hold at 70 endpoints, two rounds of leaf
+padding raised 172 and then 97 of the 175 leaves to 6.235 and 6.353 ns at ss on global-route parasitics (the latest top
+flops lay at 6.235 ns, against 4.892 to 5.089 ns at the partitions' latest flops), and the last setup repair took the
+worst slack from -0.918 ns (``u_requests.kind_count[22]``, 156 endpoints) to +0.219 ns, with ``scan_out[10]`` the only
+endpoint under the margin, and hold at 46 endpoints. The antenna repair then inserted 936 diodes, spent 47 minutes in
+its incremental route (``repairAntennas``, ``updateDirtyRoutes``, maze routing) and stopped on GRT-0232 in its next
+round, so the stage routed the whole design again; at its end the worst setup was -0.52 ns and hold +0.05 ns on
+global-route parasitics, all ``clk_core`` sinks lay between 5.920 and 6.683 ns at ss (spread 0.763 ns), and 22 pins
+were over the 1.0 ns slew limit by up to 0.25 ns, most of them the leaf buffers on one upper clock net that carries
+antenna diodes. Its detailed route was then started again at 14 threads. The latency after the padding lies above the own clock report's 6.0 ns on global-route
+parasitics; T40's routed arrivals came out 0.5 to 1.0 ns below their global-route estimate at the top's flops, which
+the final ECO's skew round reads.
+
 R10: what was built
 -------------------
 
@@ -292,9 +346,11 @@ Not run or open
 
 * The top's sign-off: T40 fails setup (-2.677 ns, FIFO 2's write control across the SRAM block), the slew of the top's
   ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). T40's DRC and LVS were not run. The
-  changed flow's run T44d left -0.92 ns of setup at global route on the marker's high count bits into FIFO 0's write
-  data, a path that the write controls' move does not shorten; it was not finished and not signed off. The final ECO's
-  reordered rounds ran through their repairs on T40's database without stopping (T40e), but not to the end.
+  marker's count extension and the tree's output registers, which T44d left at -0.90 and -0.64 ns on placement
+  parasitics, were mended (T46 and T47); T47a, from synthesis on the present flow, did not get past its global route
+  stage's antenna repair in the session and was not routed or signed off. Its leaves were padded to 6.353 ns on
+  global-route parasitics. The final ECO's reordered rounds ran through their repairs on T40's database without
+  stopping (T40e), but not to the end.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
 * The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
   simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the

@@ -9,27 +9,31 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 
 **Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R10), and the
 mended top is not signed off.** Its last layout run to the end, T40, misses setup by 2.68 ns in FIFO 2's write control,
-one clock net's slew and the clock skew at ss. The top flow has since been changed for those three causes, and its run
-from synthesis on the changed flow (T44d) got through global routing with -0.92 ns of setup left at FIFO 0's marker
-bits; that run was not finished or signed off (run record Top faults of release 1.3, section T44). Release 1.2 (run
-R8) stays the released design; release 1.3 (run R9) is not released.
+one clock net's slew and the clock skew at ss. The top flow has since been changed for those causes and for the next
+ones found on the placed top (the marker's count extension, now taken from registers beside each write control, and
+the trigger-primitive output registers, now placed at their pins); its run from synthesis on the present flow (T47a)
+placed with no functional path under 0.6 ns of slack, built its tree with a spread of 0.599 ns, and was in the
+global route stage's antenna repair when the session ended, so no layout of the present commit is finished or signed
+off (run record Top faults of release 1.3, sections T44 and T46 and T47). Release 1.2 (run R8) stays the released
+design; release 1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
 core reset; the ring reset's path into the shift clock gates, which now take their enable from `clk_ring` registers
 (edge R0 takes a `ring_shift`); and the reset assertion, now bounded from each reset pin through its synchronizer to
-every register and clock-gate enable of its domain. Figures below come from R10 (partition, function checks) at
-commit 2027d06, whose RTL is the present one, and from T40 (top layout) at commit dc072e6, unless they name another
-run. T40's constraints gave the scan-output reset bound in an earlier form with the same bound on the same path, and
-T40 ran the top flow as it stood before the changes of T44; no top layout of the present commit has been finished.
+every register and clock-gate enable of its domain. Figures below come from R10 (partition) at commit 2027d06, from
+the top's function checks at commit 503b2ab, whose RTL is the present one, and from T40 (top layout) at commit
+dc072e6, unless they name another run. T40's RTL extended the marker's count from the counter's combinational count,
+its constraints gave the scan-output reset bound in an earlier form with the same bound on the same path, and it ran
+the top flow as it stood before the changes of T44; no top layout of the present commit has been finished.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sample-to-address latency | at most 12 cycles | 11 cycles | R10, bench `workload` |
-| Readout rate within a response | at least 1.0 word per cycle | 1.0 | R10, bench `workload` |
-| Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | R10, bench |
+| Sample-to-address latency | at most 12 cycles | 11 cycles | top function checks at 503b2ab, bench `workload` |
+| Readout rate within a response | at least 1.0 word per cycle | 1.0 | top function checks at 503b2ab, bench `workload` |
+| Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | top function checks at 503b2ab, bench |
 | Mended faults | bench cases fail on release 1.3's RTL and pass now | `request_ages` and `long_waits` fail on release 1.3's top (9 cases) and pass; all 16 runs pass | `make bench-release-1-3-fails`, `scripts/run_bench.sh` |
-| Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items (12 runs), coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at the mends' RTL |
+| Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items, coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at commit 503b2ab |
 | Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency | worst +2.870 ns (`rst_core_n`, 424 endpoints) and +2.711 ns (`rst_ring_n`, 15 endpoints) on the routed top | T40, `make crossing-exceptions` |
 | Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.324 ns, hold +0.099 ns | R10 |
 | Top sign-off, partitions through their views | SIGNOFF PASS | FAIL (timing and layout groups): setup -2.677 ns at ss (`hit_data_pin[2][5]` to `u_fifo2_write.write_bank[0]`, 45 endpoints), slew 1.912 ns at ss on `u_ring_node.shift_register[0]/CLK`; hold +0.101 ns; 12 checks pass; DRC and LVS not run | T40 |
@@ -70,14 +74,18 @@ Open:
   left the write decision's registers in the logic channel and the hit word crosses the SRAM block four times in one
   cycle (-2.677 ns routed, 45 endpoints); the slew of the top's ring shift-clock leaf (1.912 ns at ss), whose first
   register the placer left 630 um from the others; and the `clk_core` skew at ss (1.105 ns). T40's DRC and LVS and
-  the hand-off views were not run. The flow now moves each write control's decision beside its check and keeps each
-  clock gate's registers together after global placement, pads far-register leaves like the others, and its final ECO
-  pads early leaves on the routed database and sizes gates for setup. T44d, the top from synthesis on that flow,
-  passed global routing with -0.92 ns of setup (the marker's high count bits from the crossing counter into FIFO 0's
-  write data, which the move does not shorten), -0.07 ns of hold and three slew misses on global-route parasitics; it
-  was not finished in the session, and no sign-off ran on it. On T40's routed database the final ECO's repairs that
-  buffer stopped on RSZ-0074 when they followed other rounds (trial T40e), so the flow orders them first; in that
-  order T40e ran every repair without stopping, but its last detailed route had not ended when the session stopped.
+  the hand-off views were not run. The flow now moves each write control's decision beside its check, the tree's
+  output registers to their pins and each clock gate's registers together after global placement, and each `clk_core`
+  clock gate among its registers before the tree; it pads far-register leaves like the others, and its final ECO pads
+  early leaves on the routed database and sizes gates for setup. The marker's count extension now comes from
+  registers (T44d had -0.90 ns there on placement parasitics). T47a, the top from synthesis on that flow, first
+  stopped in the global route stage on GRT-0232 (its first route left 18 gcells one track over at the east strip's
+  mouth at mid-height, and the parasitic update after an edit rerouted without the congestion allowance); run again
+  with the allowance on every incremental route, its padding raised the leaves to 6.353 ns on global-route parasitics
+  (the own clock report's limit is 6.0 ns on extracted ones), the stage's last setup repair took the worst slack from
+  -0.918 to +0.219 ns on global-route parasitics (one endpoint, `scan_out[10]`, under the 0.3 ns margin) and repaired
+  hold, and its antenna repair's incremental route had run for over 40 minutes when the session ended. No detailed route or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
+  database (trial T40e).
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
 * The formal comparison with release 1.2 covers the partition (26 steps, R9's RTL, unchanged); the top's ports now
