@@ -12,10 +12,10 @@ mended top is not signed off.** Its last layout run to the end, T40, misses setu
 one clock net's slew and the clock skew at ss. The top flow has since been changed for those causes and for the next
 ones found on the placed top (the marker's count extension, now taken from registers beside each write control, and
 the trigger-primitive output registers, now placed at their pins); its run from synthesis on the present flow (T47a)
-placed with no functional path under 0.6 ns of slack, built its tree with a spread of 0.599 ns, and was in the
-global route stage's antenna repair when the session ended, so no layout of the present commit is finished or signed
-off (run record Top faults of release 1.3, sections T44 and T46 and T47). Release 1.2 (run R8) stays the released
-design; release 1.3 (run R9) is not released.
+placed with no functional path under 0.6 ns of slack on placement parasitics, built its tree with a spread of
+0.599 ns, and was in detailed routing when the session ended, so no layout of the present commit is finished or
+signed off (run record Top faults of release 1.3, sections T44 to T47). Release 1.2 (run R8) stays the released design;
+release 1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
@@ -84,7 +84,10 @@ Open:
   with the allowance on every incremental route, its padding raised the leaves to 6.353 ns on global-route parasitics
   (the own clock report's limit is 6.0 ns on extracted ones), the stage's last setup repair took the worst slack from
   -0.918 to +0.219 ns on global-route parasitics (one endpoint, `scan_out[10]`, under the 0.3 ns margin) and repaired
-  hold, and its antenna repair's incremental route had run for over 40 minutes when the session ended. No detailed route or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
+  hold; its antenna repair then stopped on GRT-0232 after 47 minutes, the stage routed the design again and ended
+  with -0.52 ns of setup, +0.05 ns of hold, a `clk_core` spread of 0.763 ns and 22 pins over the slew limit by up to
+  0.25 ns. Its detailed route (14 threads) began with 21,546 violations, twice T44d's, and had not ended when the
+  session ended; no final ECO or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
   database (trial T40e).
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
