@@ -293,7 +293,9 @@ its incremental route (``repairAntennas``, ``updateDirtyRoutes``, maze routing) 
 round, so the stage routed the whole design again; at its end the worst setup was -0.52 ns and hold +0.05 ns on
 global-route parasitics, all ``clk_core`` sinks lay between 5.920 and 6.683 ns at ss (spread 0.763 ns), and 22 pins
 were over the 1.0 ns slew limit by up to 0.25 ns, most of them the leaf buffers on one upper clock net that carries
-antenna diodes. Its detailed route was then started again at 14 threads. The latency after the padding lies above the own clock report's 6.0 ns on global-route
+antenna diodes. Its detailed route was then started again at 14 threads: 21,546 violations after the first pass
+(T44d 10,279), 5,348 after the fourth, 444 after the tenth, 65 minutes in; it had not ended when the session had to
+end, so no routed figure of T47a was read. The latency after the padding lies above the own clock report's 6.0 ns on global-route
 parasitics; T40's routed arrivals came out 0.5 to 1.0 ns below their global-route estimate at the top's flops, which
 the final ECO's skew round reads.
 

@@ -86,8 +86,8 @@ Open:
   -0.918 to +0.219 ns on global-route parasitics (one endpoint, `scan_out[10]`, under the 0.3 ns margin) and repaired
   hold; its antenna repair then stopped on GRT-0232 after 47 minutes, the stage routed the design again and ended
   with -0.52 ns of setup, +0.05 ns of hold, a `clk_core` spread of 0.763 ns and 22 pins over the slew limit by up to
-  0.25 ns. Its detailed route (14 threads) began with 21,546 violations, twice T44d's, and had not ended when the
-  session ended; no final ECO or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
+  0.25 ns. Its detailed route (14 threads) began with 21,546 violations, twice T44d's, was at 444 after ten passes,
+  and had not ended when the session ended; no final ECO or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
   database (trial T40e).
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
