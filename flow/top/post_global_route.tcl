@@ -143,11 +143,12 @@ reroute
 # Repair antennas with diodes while the routes are still global
 # No repair can follow in this session: after the antenna repair the resizer stops with EST-0104. The long-wire
 # split above keeps the diodes off nets long enough to break the slew limit, as the 1.7 mm nets of run T8 did.
-# The repair routes again after each round of diodes without the overflow allowance of the flow's own routes, and in
-# runs T44b and T44c, with the write controls' decisions beside their checks, it stopped on GRT-0232 (congestion too
-# high) or ended without global routes (EST-0005 at the next estimate). The stage then routes the whole design again
-# with the allowance, so that the guides of the detailed route exist.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+# The repair routes again after each round of diodes. Without the overflow allowance of the flow's own routes it
+# stopped on GRT-0232 (congestion too high) in runs T44b, T44c and T47a (after 47 minutes in T47a, whose first route
+# had left 18 gcells one track over) or ended without global routes (EST-0005 at the next estimate), so it now takes
+# the allowance too. Should it still stop, the stage routes the whole design again with the allowance, so that the
+# guides of the detailed route exist.
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
     utl::warn FLW 982 "Antenna repair at global route stopped: $message"
 }
 if {![grt::have_routes]} {
