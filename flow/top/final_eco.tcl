@@ -19,6 +19,9 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] route_overflow.tcl]
+# The final report's session does not load the flow's cells to avoid, and in run T48 the setup sizing of round 4 took
+# a probe_p_8 and a probec_p_8 as buffers, whose met5 pin the power grid does not reach (PSM-0069 in the final report).
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
