@@ -192,6 +192,54 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] connect $gated
     puts [format "Clock: %d registers of %s behind %s" [llength $registers] [$inst getName] $name]
 }
+
+# Place each tree buffer ahead of the leaves among its loads
+# The tree builder places its buffers on the points of its H-tree, which the SRAM block and the legalization push
+# away from the leaves they drive. In run T48 the buffer of clknet_4_3__leaf_clk_core_top stood at the crossing of the
+# SRAM block's channels, about 800 um west of its 18 leaf buffers in the east strip; after routing that net saw
+# 1.30 ns of slew at ss (limit 1.0 ns), its leaves were the tree's latest, and every other leaf was padded up to
+# them, so that the top's flops came out at 5.77 to 6.64 ns at ss (own limits 6.0 ns of latency and 0.7 ns of skew).
+# Three more such buffers stood 300 to 1,400 um from their loads. A buffer of the tree more than 200 um from the
+# middle of its loads moves there, so that its many-pin net stays short and the long way lies on the net ahead of
+# it, which has only the tree's few buffers as loads. The legalization below takes it from there.
+set upper_nets {}
+foreach leaf $register_leaves {
+    set upper [net_ahead_of [lindex $leaf 0]]
+    if {$upper ni $upper_nets} {
+        lappend upper_nets $upper
+    }
+}
+set moved_buffers 0
+foreach net $upper_nets {
+    set buffer [[driver_of $net] getInst]
+    if {![string match clkbuf_* [$buffer getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            lassign [$term getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        utl::error FLW 988 "clock buffer [$buffer getName] drives no load"
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+    if {$distance > 200} {
+        $buffer setLocation $x $y
+        incr moved_buffers
+        puts [format "Clock: %s moved %.0f um to the middle of its %d loads" [$buffer getName] $distance $count]
+    }
+}
+puts "Clock: $moved_buffers tree buffers ahead of the leaves moved among their loads"
 global_connect
 estimate_parasitics -placement
 
