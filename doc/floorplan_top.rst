@@ -366,6 +366,11 @@ behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins a
    ``sdlclkp_4``, since the ``sdlclkp_2`` of run T7 gave its eleven registers 216 ps of clock slew at tt. A gate more
    than 100 um from the middle of its registers first moves there: in run T47a the placer left the ring node's shadow
    gate 1,786 um west of its registers, which then came out 0.76 ns after the latest other top flop.
+#. Each tree buffer that drives leaf buffers moves to the middle of its loads when it stands more than 200 um from it.
+   The tree builder places those buffers on the points of its H-tree, which the SRAM block and the legalization push
+   away from the leaves: in run T48 one stood at the crossing of the SRAM block's channels, about 800 um from its 18
+   leaf buffers in the east strip, its routed net saw 1.30 ns of slew at ss, and the padding raised every other leaf to
+   its leaves. The long way then lies on the net ahead of the buffer, which has only the tree's few buffers as loads.
 #. Every leaf earlier than the latest one gets clock delay cells ahead of its buffer, picked by their slow-corner delay,
    and registers on nets that also drive clock buffers get a ``clkbuf_4`` and delay cells of their own.
 #. The target arrival is the middle of the later of the partition flops and the top flops at ss, and every partition
@@ -440,6 +445,12 @@ rounds, each routing again only the nets whose pins it changed or moved:
   3.2 to 4.9 mm round the north SRAM bank, because the write channel's tracks along the SRAM pin edges were full.
   Each such net gets a ``buf_4`` every 800 um along its routed path.
 * Antennas: repair and route again until ``check_antennas`` finds none, at most four times.
+
+The final ECO sets the flow's list of cells to avoid in its own session, since the final report's session does not:
+without it, the setup sizing of run T48 took two probe cells as buffers, whose met5 pins the power grid does not reach.
+The antenna repair at global route takes the same congestion allowance as the stage's other incremental routes: without
+it, it stopped on GRT-0232 in runs T44b, T44c and T47a, and with it, in T48, it placed 1,226 diodes in five rounds and
+left no net over its ratio.
 
 Running the flow
 ----------------

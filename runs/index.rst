@@ -785,3 +785,35 @@ Table of runs
      - 0
      - 240,554
      - top faults of release 1.3
+   * - R11
+     - partition
+     - the partition from an empty folder at commit c6ada3f, to GDS: sign-off PASS, the same figures as R10
+     - +0.324
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 240,554
+     - top faults of release 1.3
+   * - T48
+     - top
+     - from an empty folder at commit c6ada3f to GDS, final report stage again at 8a9469b: sign-off FAIL on slack
+       (reset-bound diodes and functional paths), slew at ss, crossings (``ring_hold``) and record; DRC and LVS pass
+     - -0.382
+     - -3.485
+     - +0.099
+     - 18
+     - 0
+     - 223,399 (sign-off's cell area)
+     - top faults of release 1.3
+   * - T49
+     - top
+     - T48's placement from the tree step with the tree buffers moved among their loads: global route stage ended
+       with -1.58 ns of setup on global-route parasitics; see the record
+     - see the record
+     - not read
+     - +0.05
+     - 50
+     - see the record
+     - not read
+     - top faults of release 1.3

@@ -299,6 +299,73 @@ end, so no routed figure of T47a was read. The latency after the padding lies ab
 parasitics; T40's routed arrivals came out 0.5 to 1.0 ns below their global-route estimate at the top's flops, which
 the final ECO's skew round reads.
 
+R11, T48 and T49: both levels again from an empty folder
+--------------------------------------------------------
+
+The machine of the session that ran T47a was replaced, and its build folder with it: T47a's databases were lost before
+its detailed route ended, and no routed figure of it exists. The next session built both levels again from an empty
+folder at commit c6ada3f, which adds one change to the flow of T47a: the antenna repair of the global route stage
+takes the congestion allowance of the stage's other incremental routes.
+
+R11 is the partition (``make partition-finish partition-views``, 4 threads, 2,302 s to GDS), with its sign-off and
+own checks: SIGNOFF PASS (29 checks), and every figure equal to R10's (setup +0.324 ns, hold +0.099 ns, clock slew
+120.86 ps at tt, port skew 0.263 ns, 18.03 mW on the traffic window; scan 5 of 5 chains, four-state reset 20 of 20,
+clock report 3.005 / 0.439 ns at ss and 1.157 / 0.167 ns at ff, hold share 3.80%).
+
+T48 is the top (``make top-finish``, 14 threads to the detailed route, 8 threads for the final report stage). Its
+placement and tree repeat T47a's exactly (1.54 million um after legalization; sinks 4.373 to 4.972 ns after the
+group padding), and its first global route too (18 gcells one track over, 662 s), at the crossing of the SRAM block's
+channels (x = 2,015 to 2,050 um, y = 985 to 1,035 um) and at the east strip's mouth. With the allowance the antenna
+repair ended: 1,226 diodes in five rounds (936, 196, 66, 17, 11) and no net over its ratio, and the whole hook took
+533 s against more than an hour in T47a. At the stage's end setup was -0.60 ns and hold +0.06 ns on global-route
+parasitics, and the ``clk_core`` sinks lay between 5.917 and 6.881 ns at ss (spread 0.964 ns). The detailed route began
+with 24,472 violations and ended clean after 38 passes (50 minutes, 2.07 million um).
+
+The final ECO found the routed tree at 5.626 to 6.637 ns at ss (spread 1.011 ns; the top's flops 5.774 to 6.637 ns),
+padded no leaf (its rule pads up to 0.4 ns before the latest partition flop, 6.115 ns), and took setup on the kit's
+maximum rules from -0.85 to -0.38 ns by sizing. Five upper clock nets of the register tree were over 0.8 ns of slew,
+worst ``clknet_4_3__leaf_clk_core_top`` at 1.30 ns, whose ``clkbuf_16`` stood at the crossing of the SRAM block's
+channels (2,041, 973 um), about 800 um west of its 18 leaf buffers in the east strip, with 20 antenna diodes on the net;
+its leaves were the tree's latest at global route (6.81 ns), and the padding had raised every other leaf towards them.
+The first final report stopped on PSM-0069: the final ECO's setup sizing had taken a ``probe_p_8`` and a
+``probec_p_8`` as buffers, since the final report's session does not load the flow's cells to avoid, and the power
+grid does not reach their met5 pins. The final ECO now sets that list itself (commit 8a9469b), and the final report
+stage was run again on the same routed database: setup -0.38 ns and hold +0.10 ns after the ECO, every supply shape
+connected.
+
+T48's sign-off (``signoff run signoff/tpg_top.toml -j 8``) failed four checks and passed 27, DRC (0 violations),
+LVS, antennas, the grid, equivalence, placement, routing, the clock checks (slew 127.72 ps at tt, port skew 0.206 ns
+at ss), the bench, coverage and mutants among them:
+
+* slack: setup -0.382 ns at ss, ``rst_ring_n`` to ``ANTENNA_437/DIODE``, 44 endpoints in all missing by 3.485 ns in
+  func mode; the diodes on the reset nets are endpoints of the reset bound, which names none, and get the bare
+  6.0 ns. The functional misses are -0.171 ns at ``u_fifo3_scanner.loss_range``, -0.150 ns at
+  ``u_requests.scan_index[3][3]`` and -0.132 ns at ``u_fifo2_scanner.read_pointer[1]``. Hold +0.099 ns at ff.
+* electrical: 75 pins over the 1.0 ns slew limit at ss, worst 1.332 ns at ``clkbuf_leaf_78_clk_core_top/A``, the
+  leaves and diodes of ``clknet_4_3__leaf_clk_core_top``.
+* crossings: ``u_ring_reset.stage1`` feeds ``ring_hold`` beside ``u_ring_reset.rst_n``, and a synchronizer's first
+  stage may feed one register only.
+* record: cells, area, wire length, exceptions, excepted endpoints and setup slack differ from release 1.3's record.
+
+The own checks on T48: clock report FAIL (``clk_core`` latency 6.320 ns and skew 0.873 ns at ss, limits 6.0 and 0.7);
+flat timing FAIL at ss on one endpoint, the same kind of diode (-0.148 ns, func and shift), hold +0.061 ns at ff, every
+named path met; crossing exceptions PASS (``rst_core_n`` +1.389 ns at 455 endpoints, ``rst_ring_n`` +1.689 ns at 20);
+hold share PASS (top 0.74%, all levels 3.23%); scan shift PASS (25 chains, 26 items); four-state reset PASS (16 of 16).
+Power on the traffic window 174.9 mW at tt (estimate).
+
+The constraints now leave the antenna diodes out of the two reset bounds, with a written reason. The sign-off's timing
+checks run again on T48 with them (``--only lock,design,constrained,exceptions,sdc,slack``): constrained, exceptions
+and sdc pass, and slack fails on the functional paths alone, -0.171 ns at ss from ``u_requests.ready_limit[1]`` to
+``u_fifo3_scanner.loss_range``, 43 endpoints missing by 3.103 ns in all in func mode; shift mode meets.
+
+T49 runs T48's placement again from the tree step, with each tree buffer ahead of the leaves moved to the middle of its
+loads where it stood more than 200 um from it (commit a8efb62, 6 threads): six buffers moved, by 308 to 1,500 um, and
+the tree step ended with the sinks at 4.533 to 5.068 ns (spread 0.536 ns). Its first global route took 217 s and left 50
+gcells one track over (40 of them on met3), in the same two places. At global route, before the padding, the top's
+flops lay at 5.291 to 5.998 ns (T48: 5.139 to 6.235 ns); after it, the leaves reached 6.331 ns. At the stage's end the
+sinks lay between 5.586 and 6.430 ns (spread 0.844 ns), hold was +0.05 ns and setup -1.58 ns on global-route
+parasitics, worse than T48's -0.60 ns; the antenna repair placed 1,292 diodes and left no net over its ratio.
+
 R10: what was built
 -------------------
 
@@ -346,13 +413,11 @@ figures need the top's layout.
 Not run or open
 ---------------
 
-* The top's sign-off: T40 fails setup (-2.677 ns, FIFO 2's write control across the SRAM block), the slew of the top's
-  ring shift-clock leaf, and the clock skew at ss (the far-buffered spare flop). T40's DRC and LVS were not run. The
-  marker's count extension and the tree's output registers, which T44d left at -0.90 and -0.64 ns on placement
-  parasitics, were mended (T46 and T47); T47a, from synthesis on the present flow, did not get past its global route
-  stage's antenna repair in the session and was not routed or signed off. Its leaves were padded to 6.353 ns on
-  global-route parasitics. The final ECO's reordered rounds ran through their repairs on T40's database without
-  stopping (T40e), but not to the end.
+* The top's sign-off: T48, the present RTL from an empty folder, fails slack, electrical, crossings and record (see
+  R11, T48 and T49 above); its hand-off views were not written. The diode endpoints of the reset bound are left out
+  by the constraints now; the tree buffers ahead of the leaves are moved among their loads (T49, not finished);
+  ``ring_hold``'s sampling of the ring reset synchronizer's first stage, which the crossing rule rejects, is not
+  mended, and a mend that keeps the interface chapter's first edge R3 after a ring reset was not found.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
 * The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
   simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the

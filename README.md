@@ -5,27 +5,26 @@ Four hardened 16-strip partitions subtract pedestals, shape the samples, find hi
 per bunch crossing; the top merges the addresses into a 40-bit trigger-primitive word 11 cycles after the samples,
 keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each crossing that an L0 request names.
 
-<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run T40, the mended top (not signed off)">
+<img src="runs/tpg_top_routed.png" width="480" alt="Routed top, run T48, the mended top (not signed off)">
 
-**Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R10), and the
-mended top is not signed off.** Its last layout run to the end, T40, misses setup by 2.68 ns in FIFO 2's write control,
-one clock net's slew and the clock skew at ss. The top flow has since been changed for those causes and for the next
-ones found on the placed top (the marker's count extension, now taken from registers beside each write control, and
-the trigger-primitive output registers, now placed at their pins); its run from synthesis on the present flow (T47a)
-placed with no functional path under 0.6 ns of slack on placement parasitics, built its tree with a spread of
-0.599 ns, and was in detailed routing when the session ended, so no layout of the present commit is finished or
-signed off (run record Top faults of release 1.3, sections T44 to T47). Release 1.2 (run R8) stays the released design;
-release 1.3 (run R9) is not released.
+**Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R11), and the
+mended top is not signed off.** Its layout of the present RTL, T48, was built from an empty folder to GDS; its
+sign-off fails on four checks: setup at ss (-0.382 ns, at antenna diodes on the ring reset net that the reset bound
+took as endpoints, a constraint mended since; -0.171 ns on functional paths, 44 endpoints in all), the slew of 75
+pins at ss (worst 1.332 ns on one upper net of the register tree), the crossing rule that a synchronizer's first stage
+feeds one register only (`ring_hold` samples the ring reset synchronizer's first stage by design), and the record of
+release 1.3's figures. DRC, LVS, antennas, the grid, equivalence, the bench and mutants pass on it. The own clock
+report reads 6.320 ns of `clk_core` latency and 0.873 ns of skew at ss (limits 6.0 and 0.7). The flow has since been
+changed for the tree's slew and latency (T49, not finished). Release 1.2 (run R8) stays the released design; release
+1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
 on 24-bit crossing counts; the order rule after `max_latency` is raised; `ring_busy` when a ring reset ends inside a
 core reset; the ring reset's path into the shift clock gates, which now take their enable from `clk_ring` registers
 (edge R0 takes a `ring_shift`); and the reset assertion, now bounded from each reset pin through its synchronizer to
-every register and clock-gate enable of its domain. Figures below come from R10 (partition) at commit 2027d06, from
-the top's function checks at commit 503b2ab, whose RTL is the present one, and from T40 (top layout) at commit
-dc072e6, unless they name another run. T40's RTL extended the marker's count from the counter's combinational count,
-its constraints gave the scan-output reset bound in an earlier form with the same bound on the same path, and it ran
-the top flow as it stood before the changes of T44; no top layout of the present commit has been finished.
+every register and clock-gate enable of its domain. Figures below come from R11 (partition) and T48 (top layout),
+both built from an empty folder at commit c6ada3f with T48's final report stage run again at commit 8a9469b, and from
+the top's function checks at commit 503b2ab, whose RTL is the present one, unless they name another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,24 +32,24 @@ the top flow as it stood before the changes of T44; no top layout of the present
 | Readout rate within a response | at least 1.0 word per cycle | 1.0 | top function checks at 503b2ab, bench `workload` |
 | Time from L0 acceptance to header | bound in the interface chapter: 2,124 cycles | 1,084 cycles at worst | top function checks at 503b2ab, bench |
 | Mended faults | bench cases fail on release 1.3's RTL and pass now | `request_ages` and `long_waits` fail on release 1.3's top (9 cases) and pass; all 16 runs pass | `make bench-release-1-3-fails`, `scripts/run_bench.sh` |
-| Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items, coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at commit 503b2ab |
-| Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency | worst +2.870 ns (`rst_core_n`, 424 endpoints) and +2.711 ns (`rst_ring_n`, 15 endpoints) on the routed top | T40, `make crossing-exceptions` |
-| Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.324 ns, hold +0.099 ns | R10 |
-| Top sign-off, partitions through their views | SIGNOFF PASS | FAIL (timing and layout groups): setup -2.677 ns at ss (`hit_data_pin[2][5]` to `u_fifo2_write.write_bank[0]`, 45 endpoints), slew 1.912 ns at ss on `u_ring_node.shift_register[0]/CLK`; hold +0.101 ns; 12 checks pass; DRC and LVS not run | T40 |
-| Clock slew at tt | at most 150 ps (135 ps with 10% margin) | partition 120.86 ps; top 1,318 ps at `u_ring_node.shift_register[0]/CLK` (38 of 2,397 pins over) | R10, T40 |
-| Partition clock latency and skew (own script) | at most 6.0 and 0.7 ns | 3.005 and 0.439 ns at ss, 1.157 and 0.167 ns at ff | R10 |
-| Top clock latency and skew, `clk_core` (own script) | at most 6.0 and 0.7 ns | 6.051 and 1.105 ns at ss (latest `spare_6_flop`), 2.424 and 0.420 ns at ff | T40 |
-| Hold buffers, partition (own script) | under 8% of cell area | 3.80% | R10 |
-| Hold buffers, top and in all (own script) | under 8% of cell area | 0.39% and 3.16% | T40 |
-| Scan shift and four-state reset, top (own scripts) | every chain, no unknown control output | 25 chains (26 items), 16 of 16 items | T40 |
-| Flat timing over both levels (own script, flow extraction) | no negative slack | setup -2.162 ns at ss (func), +1.082 ns (shift); hold +0.086 ns at ff | T40 |
-| Scan shift and four-state reset, partition (own scripts) | every chain, no unknown control output | 5 of 5 chains, 20 of 20 items | R10 |
-| Partition power on the traffic window, tt (estimate) | reported | 18.03 mW | R10 |
-| Top power on the traffic window, tt, partitions through their views (estimate) | reported | 175.4 mW | T40 |
-| Partition outline | at most 456,600 um2 | 993.14 x 459.68 um (456,527 um2) | R10 |
-| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um, fixed in the floorplan | T40 |
-| Cells per partition (plan 14,000) | | 16,625 after synthesis | R10 |
-| Top's own cells (plan 9,000) | | 15,527 after synthesis (release 1.3: 12,387) | R10 synthesis |
+| Top function checks (bench, coverage, mutants) | every check | pass: bench 16 of 16 items, coverage, mutants 26 of 30 (survivors 7, 8, 10, 14) | `signoff run --only lock,design,bench,coverage,mutants` at commit 503b2ab; the same in T48's sign-off |
+| Reset assertion to E0 and R0, each register and gate enable | 6.0 ns plus capture latency | worst +1.389 ns (`rst_core_n`, 455 endpoints) and +1.689 ns (`rst_ring_n`, 20 endpoints) on the routed top | T48, `make crossing-exceptions` |
+| Partition sign-off (every check, every mode and corner) | SIGNOFF PASS | SIGNOFF PASS (29 checks); setup +0.324 ns, hold +0.099 ns | R11 |
+| Top sign-off, partitions through their views | SIGNOFF PASS | FAIL on crossings, slack, electrical and record; 27 checks pass (DRC, LVS, antennas, grid, equivalence, bench, mutants among them); setup -0.382 ns at ss (`rst_ring_n` to `ANTENNA_437/DIODE`; functional worst -0.171 ns at `u_fifo3_scanner.loss_range`), hold +0.099 ns | T48 |
+| Clock slew at tt | at most 150 ps (135 ps with 10% margin) | partition 120.86 ps; top 127.72 ps at `u_fifo1_write.write_data[15]/CLK` | R11, T48 |
+| Partition clock latency and skew (own script) | at most 6.0 and 0.7 ns | 3.005 and 0.439 ns at ss, 1.157 and 0.167 ns at ff | R11 |
+| Top clock latency and skew, `clk_core` (own script) | at most 6.0 and 0.7 ns | 6.320 and 0.873 ns at ss | T48 |
+| Hold buffers, partition (own script) | under 8% of cell area | 3.80% | R11 |
+| Hold buffers, top and in all (own script) | under 8% of cell area | 0.74% and 3.23% | T48 |
+| Scan shift and four-state reset, top (own scripts) | every chain, no unknown control output | 25 chains (26 items), 16 of 16 items | T48 |
+| Flat timing over both levels (own script, flow extraction) | no negative slack | setup -0.148 ns at ss (one endpoint, a diode on the ring reset net, func and shift); hold +0.061 ns at ff | T48 |
+| Scan shift and four-state reset, partition (own scripts) | every chain, no unknown control output | 5 of 5 chains, 20 of 20 items | R11 |
+| Partition power on the traffic window, tt (estimate) | reported | 18.03 mW | R11 |
+| Top power on the traffic window, tt, partitions through their views (estimate) | reported | 174.9 mW | T48 |
+| Partition outline | at most 456,600 um2 | 993.14 x 459.68 um (456,527 um2) | R11 |
+| Top outline | at most 6,400,000 um2 | 3,200 x 2,000 um, fixed in the floorplan | T48 |
+| Cells per partition (plan 14,000) | | 16,625 after synthesis | R11 |
+| Top's own cells (plan 9,000) | | 16,327 after synthesis, as the sign-off counts them (release 1.3: 12,375) | T48 |
 
 Power figures are the sign-off's own at tt, on one workload's activity, without glitches, and are estimates at one
 corner. Every SRAM figure rests on the kit's typical-only view and is an estimate.
@@ -61,34 +60,35 @@ Closed: the six faults of release 1.3's top are mended in the RTL and the constr
 cases in the new runs `request_ages` and `long_waits`, which fail on release 1.3's RTL and pass now, and every earlier
 run is kept as it was; the sixth is a timing bound that the sign-off's timing reads from the constraints, and the crossing check
 (`scripts/crossing_exceptions.tcl`) fails where the clear arcs are off or a reset path escapes the bound. On the routed
-top (T40) every reset path is under its bound, a scan output that a chain ends on a synchronizer included, and the
-check fails on its bad inputs. The interface chapter
+top (T48) every register, gate enable, partition pin and port behind each reset synchronizer is under its bound, and
+the check fails on its bad inputs. The interface chapter
 states the new R0 rule for `ring_shift`, `ring_busy` at R0 and R1, the bounded reset assertion, and eight points that it
 had left open (the flush boundary in `hit_data` cycles, the `clk_ring` period and when it may stop, the dropped bits of
 a flushed request, the header's timing, room that depends on retirement, and the stall count after a `max_latency`
-cut). The partition did not change; built again from an empty folder it gives R9's figures and signs off.
+cut). The partition did not change; built again from an empty folder (R10, R11) it gives R9's figures and signs off.
 
 Open:
 
-* The mended top is not signed off. T40 (commit dc072e6) fails setup in FIFO 2's write control, where the placer
-  left the write decision's registers in the logic channel and the hit word crosses the SRAM block four times in one
-  cycle (-2.677 ns routed, 45 endpoints); the slew of the top's ring shift-clock leaf (1.912 ns at ss), whose first
-  register the placer left 630 um from the others; and the `clk_core` skew at ss (1.105 ns). T40's DRC and LVS and
-  the hand-off views were not run. The flow now moves each write control's decision beside its check, the tree's
-  output registers to their pins and each clock gate's registers together after global placement, and each `clk_core`
-  clock gate among its registers before the tree; it pads far-register leaves like the others, and its final ECO pads
-  early leaves on the routed database and sizes gates for setup. The marker's count extension now comes from
-  registers (T44d had -0.90 ns there on placement parasitics). T47a, the top from synthesis on that flow, first
-  stopped in the global route stage on GRT-0232 (its first route left 18 gcells one track over at the east strip's
-  mouth at mid-height, and the parasitic update after an edit rerouted without the congestion allowance); run again
-  with the allowance on every incremental route, its padding raised the leaves to 6.353 ns on global-route parasitics
-  (the own clock report's limit is 6.0 ns on extracted ones), the stage's last setup repair took the worst slack from
-  -0.918 to +0.219 ns on global-route parasitics (one endpoint, `scan_out[10]`, under the 0.3 ns margin) and repaired
-  hold; its antenna repair then stopped on GRT-0232 after 47 minutes, the stage routed the design again and ended
-  with -0.52 ns of setup, +0.05 ns of hold, a `clk_core` spread of 0.763 ns and 22 pins over the slew limit by up to
-  0.25 ns. Its detailed route (14 threads) began with 21,546 violations, twice T44d's, was at 444 after ten passes,
-  and had not ended when the session ended; no final ECO or sign-off ran on it. The final ECO's reordered rounds have not been run to the end on any
-  database (trial T40e).
+* The mended top is not signed off. T48, built from an empty folder at commit c6ada3f (final report stage at commit
+  8a9469b), routed clean and passes DRC, LVS, antennas, the grid and equivalence, but fails four sign-off checks:
+  * Setup at ss: -0.382 ns at antenna diodes on the ring reset net, which the reset bound took as endpoints since it
+    names none (a diode has no clock, so it got the bare 6.0 ns). The constraints now leave the diodes out with a
+    written reason. With them, the sign-off's slack check on T48 (`--only lock,design,constrained,exceptions,sdc,slack`)
+    reads the functional misses alone: -0.171 ns at ss from `u_requests.ready_limit[1]` to
+    `u_fifo3_scanner.loss_range`, 43 endpoints missing by 3.103 ns in all (func mode; shift mode meets), after the final
+    ECO's sizing had taken the worst from -0.85 to -0.38 ns on its own extraction.
+  * Slew at ss: 75 pins over 1.0 ns, worst 1.332 ns, at the leaf buffers and diodes of one upper net of the register
+    tree whose buffer the tree builder had left at the crossing of the SRAM block's channels, about 800 um from its
+    leaves in the east strip. The same net made those leaves the latest, so that the padding raised every other leaf
+    towards them: the own clock report reads 6.320 ns of latency and 0.873 ns of skew at ss (limits 6.0 and 0.7).
+    The flow now moves such buffers among their loads before the leaves are padded; T49 ran that from T48's
+    placement and had not finished when this was written.
+  * Crossings: `ring_hold` samples the ring reset synchronizer's first stage, which the sign-off allows to feed one
+    register only. The register was added so that the shift clock gates' enable drops at the same `clk_ring` edge as
+    the ring reset's release; a register that samples the synchronizer's output instead releases one edge later,
+    which the interface chapter's Ring reset section (first edge R3) does not allow (found by reasoning, not simulated). Not mended.
+  * Record: the figures differ from release 1.3's record (cells, area, wire, exceptions), as the mended design does.
+  The hand-off views of T48 were not written.
 * R9's open items stand for release 1.3's layout: one clock net's slew at ss, the top's own-power target, the clock
   slew margin at tt, and the skew on the hand-off views (run record Release 1.3 power recovery).
 * The formal comparison with release 1.2 covers the partition (26 steps, R9's RTL, unchanged); the top's ports now
