@@ -44,16 +44,6 @@ set_max_delay 6.0 -from [get_ports rst_ring_n] -through $ring_reset_outputs
 # A fall less than 6 ns before an edge may act there, so the assertion has no hold check.
 set_false_path -hold -from [get_ports rst_ring_n] -through $ring_reset_outputs
 
-# The antenna diodes that the flow hangs on the reset nets are endpoints of the two bounds above only because those
-# name no endpoint. A diode's pin has no clock and no function, and the register, gate enable or pin whose input it
-# protects is bounded in its place (run T48: ANTENNA_437/DIODE at -0.382 ns against the bare 6.0 ns, while every
-# register and gate enable behind both synchronizers passed with +1.389 ns or more once its capture latency counted).
-set reset_diodes [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__diode_2" *] \
-    -filter "direction == input"]
-if {[llength $reset_diodes]} {
-    set_false_path -from [get_ports {rst_core_n rst_ring_n}] -to $reset_diodes
-}
-
 # ring_busy follows the ring reset through gates alone, and 6.0 ns less its 25 ns output delay would leave it
 # nothing. Hold it to its port budget instead, one ring period less the output delay.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_ring_n] -through $ring_reset_outputs \

@@ -353,10 +353,15 @@ named path met; crossing exceptions PASS (``rst_core_n`` +1.389 ns at 455 endpoi
 hold share PASS (top 0.74%, all levels 3.23%); scan shift PASS (25 chains, 26 items); four-state reset PASS (16 of 16).
 Power on the traffic window 174.9 mW at tt (estimate).
 
-The constraints now leave the antenna diodes out of the two reset bounds, with a written reason. The sign-off's timing
-checks run again on T48 with them (``--only lock,design,constrained,exceptions,sdc,slack``): constrained, exceptions
-and sdc pass, and slack fails on the functional paths alone, -0.171 ns at ss from ``u_requests.ready_limit[1]`` to
-``u_fifo3_scanner.loss_range``, 43 endpoints missing by 3.103 ns in all in func mode; shift mode meets.
+Leaving the antenna diodes out of the two reset bounds was tried on T48 and not kept. With ``set_false_path -from``
+the reset ports ``-to`` the diode pins, the sign-off's timing checks (``--only
+lock,design,constrained,exceptions,sdc,slack``) passed constrained, exceptions and sdc, and slack failed on the
+functional paths alone, -0.171 ns at ss from ``u_requests.ready_limit[1]`` to ``u_fifo3_scanner.loss_range``, 43
+endpoints missing by 3.103 ns in all in func mode, shift mode met; but OpenSTA warned for each diode that its pin is no
+valid endpoint (STA-1551), and the own flat timing and crossing checks failed on the warnings. With ``-through`` the
+diode pins, flat timing passed (setup +0.167 ns at ss, hold +0.061 ns at ff), but the crossing check counted 429
+endpoints under the ``rst_core_n`` bound against 455: the exception took 26 registers on the same nets with it. The
+constraints are as T48 saw them; a bound that names its endpoints is open.
 
 T49 runs T48's placement again from the tree step, with each tree buffer ahead of the leaves moved to the middle of its
 loads where it stood more than 200 um from it (commit a8efb62, 6 threads): six buffers moved, by 308 to 1,500 um, and
@@ -414,8 +419,8 @@ Not run or open
 ---------------
 
 * The top's sign-off: T48, the present RTL from an empty folder, fails slack, electrical, crossings and record (see
-  R11, T48 and T49 above); its hand-off views were not written. The diode endpoints of the reset bound are left out
-  by the constraints now; the tree buffers ahead of the leaves are moved among their loads (T49, not finished);
+  R11, T48 and T49 above); its hand-off views were not written. The diode endpoints of the reset bound are not mended;
+  the tree buffers ahead of the leaves are moved among their loads (T49, not finished);
   ``ring_hold``'s sampling of the ring reset synchronizer's first stage, which the crossing rule rejects, is not
   mended, and a mend that keeps the interface chapter's first edge R3 after a ring reset was not found.
 * The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.

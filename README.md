@@ -10,7 +10,7 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 **Status: the top's fault mends are in the RTL and the constraints, the partition is signed off (build R11), and the
 mended top is not signed off.** Its layout of the present RTL, T48, was built from an empty folder to GDS; its
 sign-off fails on four checks: setup at ss (-0.382 ns, at antenna diodes on the ring reset net that the reset bound
-took as endpoints, a constraint mended since; -0.171 ns on functional paths, 44 endpoints in all), the slew of 75
+takes as endpoints; -0.171 ns on functional paths, 44 endpoints in all), the slew of 75
 pins at ss (worst 1.332 ns on one upper net of the register tree), the crossing rule that a synchronizer's first stage
 feeds one register only (`ring_hold` samples the ring reset synchronizer's first stage by design), and the record of
 release 1.3's figures. DRC, LVS, antennas, the grid, equivalence, the bench and mutants pass on it. The own clock
@@ -72,11 +72,14 @@ Open:
 * The mended top is not signed off. T48, built from an empty folder at commit c6ada3f (final report stage at commit
   8a9469b), routed clean and passes DRC, LVS, antennas, the grid and equivalence, but fails four sign-off checks:
   * Setup at ss: -0.382 ns at antenna diodes on the ring reset net, which the reset bound took as endpoints since it
-    names none (a diode has no clock, so it got the bare 6.0 ns). The constraints now leave the diodes out with a
-    written reason. With them, the sign-off's slack check on T48 (`--only lock,design,constrained,exceptions,sdc,slack`)
-    reads the functional misses alone: -0.171 ns at ss from `u_requests.ready_limit[1]` to
-    `u_fifo3_scanner.loss_range`, 43 endpoints missing by 3.103 ns in all (func mode; shift mode meets), after the final
-    ECO's sizing had taken the worst from -0.85 to -0.38 ns on its own extraction.
+    names none (a diode has no clock, so it got the bare 6.0 ns). Leaving the diodes out was tried and not kept: with
+    `set_false_path -to` the diode pins, the sign-off's slack check on T48 (`--only
+    lock,design,constrained,exceptions,sdc,slack`) read the functional misses alone, -0.171 ns at ss from
+    `u_requests.ready_limit[1]` to `u_fifo3_scanner.loss_range`, 43 endpoints missing by 3.103 ns in all (func mode;
+    shift mode met), but the timer warns that a diode pin is no valid endpoint, and the own flat timing and crossing
+    checks fail on those warnings; with `-through` the diode pins, 26 registers on the same nets left the
+    `rst_core_n` bound (429 endpoints against 455). The mend open is a bound that names its endpoints. The final ECO's
+    sizing had taken the functional worst from -0.85 to -0.38 ns on its own extraction.
   * Slew at ss: 75 pins over 1.0 ns, worst 1.332 ns, at the leaf buffers and diodes of one upper net of the register
     tree whose buffer the tree builder had left at the crossing of the SRAM block's channels, about 800 um from its
     leaves in the east strip. The same net made those leaves the latest, so that the padding raised every other leaf
