@@ -341,6 +341,10 @@ at ss), the bench, coverage and mutants among them:
   func mode; the diodes on the reset nets are endpoints of the reset bound, which names none, and get the bare
   6.0 ns. The functional misses are -0.171 ns at ``u_fifo3_scanner.loss_range``, -0.150 ns at
   ``u_requests.scan_index[3][3]`` and -0.132 ns at ``u_fifo2_scanner.read_pointer[1]``. Hold +0.099 ns at ff.
+  The worst functional path runs from ``u_requests.ready_limit[1]`` in the east strip west across the SRAM block to an
+  inverter in the logic channel (``_13912_`` at x = 1,247 um, beside its other load), and back east to FIFO 3's
+  scanner (x = 2,827 um): 6.8 ns of buffered wire of its 11.2 ns, read off the sign-off's setup report. The inverter
+  is shared by a load on each side, so the placer left it on one; a copy on each side is the mend to try.
 * electrical: 75 pins over the 1.0 ns slew limit at ss, worst 1.332 ns at ``clkbuf_leaf_78_clk_core_top/A``, the
   leaves and diodes of ``clknet_4_3__leaf_clk_core_top``.
 * crossings: ``u_ring_reset.stage1`` feeds ``ring_hold`` beside ``u_ring_reset.rst_n``, and a synchronizer's first
