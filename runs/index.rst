@@ -808,12 +808,13 @@ Table of runs
      - top faults of release 1.3
    * - T49
      - top
-     - T48's placement from the tree step with the tree buffers moved among their loads: global route stage ended
-       with -1.58 ns of setup on global-route parasitics; see the record
+     - T48's placement from the tree step with the tree buffers moved among their loads, to GDS: own clock report
+       5.944 ns latency (met) and 0.786 ns skew at ss; sign-off FAIL on slack (92 endpoints), slew (diodes),
+       crossings; see the record
+     - -1.320
+     - -73.55
      - see the record
-     - not read
-     - +0.05
      - 50
-     - see the record
+     - 0
      - not read
      - top faults of release 1.3

@@ -373,7 +373,20 @@ the tree step ended with the sinks at 4.533 to 5.068 ns (spread 0.536 ns). Its f
 gcells one track over (40 of them on met3), in the same two places. At global route, before the padding, the top's
 flops lay at 5.291 to 5.998 ns (T48: 5.139 to 6.235 ns); after it, the leaves reached 6.331 ns. At the stage's end the
 sinks lay between 5.586 and 6.430 ns (spread 0.844 ns), hold was +0.05 ns and setup -1.58 ns on global-route
-parasitics, worse than T48's -0.60 ns; the antenna repair placed 1,292 diodes and left no net over its ratio.
+parasitics, at a diode on the ring reset net (placement parasitics: -1.51 ns there, and -0.31 ns at FIFO 0's scanner
+as the worst functional path); the antenna repair placed 1,292 diodes and left no net over its ratio. The detailed
+route ended clean, and the final ECO found no clock net over 0.8 ns of slew, and the routed tree at 5.320 to 6.240 ns
+(spread 0.920 ns) on the flow's extraction; its setup sizing took the worst from -1.91 to -1.32 ns.
+
+T49's own clock report: ``clk_core`` latency 5.944 ns (limit 6.0, met) and skew 0.786 ns at ss (limit 0.7), 2.344 and
+0.346 ns at ff. Flat timing: setup -1.105 ns at ss (the diode), -0.697 ns on the worst functional path
+(``u_requests.ready_limit[2]`` to ``u_fifo0_scanner.finding``), TNS -36.654 ns in func mode; hold +0.034 ns at ff.
+Crossing exceptions and hold share (3.20% in all) pass. Its sign-off (``-j 12``, with ``build/top`` pointed at T49's
+folder): slack fails with -1.320 ns at the diode and -1.143 ns at ``u_fifo0_scanner.read_pointer[6]``, 92 endpoints
+missing by 73.55 ns in all (T48: 44 and 3.485 ns); electrical with 37 pins over the slew limit, antenna diodes at
+1.266 ns at worst, and no clock pin among the worst; crossings as T48. The clock came out better and the request
+queue's paths to the scanners worse: the moved buffers did not change the logic's placement, so the cause lies in the
+routed paths, which were not read further. T48 stays the reference layout.
 
 R10: what was built
 -------------------

@@ -15,7 +15,7 @@ pins at ss (worst 1.332 ns on one upper net of the register tree), the crossing 
 feeds one register only (`ring_hold` samples the ring reset synchronizer's first stage by design), and the record of
 release 1.3's figures. DRC, LVS, antennas, the grid, equivalence, the bench and mutants pass on it. The own clock
 report reads 6.320 ns of `clk_core` latency and 0.873 ns of skew at ss (limits 6.0 and 0.7). The flow has since been
-changed for the tree's slew and latency (T49, not finished). Release 1.2 (run R8) stays the released design; release
+changed for the tree's slew and latency (T49: latency met, skew 0.786 ns, setup worse; run record). Release 1.2 (run R8) stays the released design; release
 1.3 (run R9) is not released.
 The mends answer six faults of release 1.3's top (run record Top faults of release 1.3): the orbit length `L` at the
 edge that ends an orbit, after a wrap and after a reset; requests that wait long behind stalled responses, now compared
@@ -84,8 +84,10 @@ Open:
     tree whose buffer the tree builder had left at the crossing of the SRAM block's channels, about 800 um from its
     leaves in the east strip. The same net made those leaves the latest, so that the padding raised every other leaf
     towards them: the own clock report reads 6.320 ns of latency and 0.873 ns of skew at ss (limits 6.0 and 0.7).
-    The flow now moves such buffers among their loads before the leaves are padded; T49 ran that from T48's
-    placement and had not finished when this was written.
+    The flow now moves such buffers among their loads before the leaves are padded. T49 ran that from T48's
+    placement to GDS: no clock pin among the slew misses (37 pins over, antenna diodes, worst 1.266 ns), latency
+    5.944 ns (met) and skew 0.786 ns at ss, but setup worse than T48's (-1.143 ns on functional paths, the request
+    queue to FIFO 0's scanner, 92 endpoints, sign-off at commit a8efb62's flow), so T48 stays the reference layout.
   * Crossings: `ring_hold` samples the ring reset synchronizer's first stage, which the sign-off allows to feed one
     register only. The register was added so that the shift clock gates' enable drops at the same `clk_ring` edge as
     the ring reset's release; a register that samples the synchronizer's output instead releases one edge later,
