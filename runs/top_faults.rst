@@ -384,7 +384,8 @@ T49's own clock report: ``clk_core`` latency 5.944 ns (limit 6.0, met) and skew 
 Crossing exceptions and hold share (3.20% in all) pass. Its sign-off (``-j 12``, with ``build/top`` pointed at T49's
 folder): slack fails with -1.320 ns at the diode and -1.143 ns at ``u_fifo0_scanner.read_pointer[6]``, 92 endpoints
 missing by 73.55 ns in all (T48: 44 and 3.485 ns); electrical with 37 pins over the slew limit, antenna diodes at
-1.266 ns at worst, and no clock pin among the worst; crossings as T48. The clock came out better and the request
+1.266 ns at worst, and no clock pin among the worst; crossings and record as T48; the other 27 checks pass, DRC and
+LVS among them. The clock came out better and the request
 queue's paths to the scanners worse: the moved buffers did not change the logic's placement, so the cause lies in the
 routed paths, which were not read further. T48 stays the reference layout.
 
