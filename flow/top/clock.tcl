@@ -100,36 +100,47 @@ foreach pin $::spare_clock_pins {
 }
 puts "Clock: [llength $::spare_clock_pins] spare flops on their nearest leaf"
 
+# Move a cell to the middle of some points, x and y in database units, where it stands more than limit um from it
+# Returns the distance moved in um, or 0 where the cell stays.
+proc move_to_middle {inst points limit} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $points]}]
+    set y [expr {$sum_y / [llength $points]}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$distance <= $limit} {
+        return 0
+    }
+    $inst setLocation $x $y
+    return $distance
+}
+
 # Place each clock gate among its registers
 # The placer left the ring node's shadow gate in the logic channel, 1.7 mm west of its eleven registers in the east
 # strip, and hung there, the gated clock ran that far to the gate's clock buffer among the registers, which came out
 # 0.76 ns after the latest other top flop at ss (run T47a's tree, 6.03 against 5.28 ns). A gate more than 100 um from
 # the middle of its registers moves there before it is hung; its enable comes from a register of the gate's own clock
 # and has the whole cycle for the way. The legalization below takes it from there.
-set dbu [$block getDbUnitsPerMicron]
 foreach pin $::gate_clock_pins {
     set gate [$pin getInst]
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set points {}
     foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[is_register_clock $term]} {
-            lassign [[$term getInst] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            lappend points [[$term getInst] getLocation]
         }
     }
-    if {!$count} {
+    if {![llength $points]} {
         utl::error FLW 987 "clock gate [$gate getName] drives no register"
     }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    lassign [$gate getLocation] gate_x gate_y
-    set distance [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
-    if {$distance > 100} {
-        $gate setLocation $x $y
-        puts [format "Clock: %s moved %.0f um to the middle of its %d registers" [$gate getName] $distance $count]
+    set distance [move_to_middle $gate $points 100]
+    if {$distance > 0} {
+        puts [format "Clock: %s moved %.0f um to the middle of its %d registers" [$gate getName] $distance [llength $points]]
     }
 }
 
@@ -215,28 +226,20 @@ foreach net $upper_nets {
     if {![string match clkbuf_* [$buffer getName]]} {
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set points {}
     foreach term [$net getITerms] {
         if {![$term isOutputSignal]} {
             lassign [$term getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            lappend points [list $x $y]
         }
     }
-    if {!$count} {
+    if {![llength $points]} {
         utl::error FLW 988 "clock buffer [$buffer getName] drives no load"
     }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
-    if {$distance > 200} {
-        $buffer setLocation $x $y
+    set distance [move_to_middle $buffer $points 200]
+    if {$distance > 0} {
         incr moved_buffers
-        puts [format "Clock: %s moved %.0f um to the middle of its %d loads" [$buffer getName] $distance $count]
+        puts [format "Clock: %s moved %.0f um to the middle of its %d loads" [$buffer getName] $distance [llength $points]]
     }
 }
 puts "Clock: $moved_buffers tree buffers ahead of the leaves moved among their loads"
