@@ -548,7 +548,8 @@ Update
 ~~~~~~
 
 At a rising edge of ``clk_ring`` at which ``ring_update`` is high and ``ring_busy`` is low, every node starts its update
-handshake, and ``ring_busy`` goes high right after that edge. Each node loads its whole shift register into its shadow copy
+handshake, and ``ring_busy`` goes high right after that edge. The top takes the update in one register, and every node
+raises its request at the next edge. Each node loads its whole shift register into its shadow copy
 in one ``clk_core`` cycle, once its own synchronizer has seen the request, and the new settings take effect from the cycle
 after that load. ``ring_busy`` falls when every node has finished its handshake. ``ring_busy`` is also high while the ring
 is in reset and while the core is in reset.
@@ -615,7 +616,9 @@ Both clocks must run while either reset is low.
 E0 is the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 the first rising edge at
 least 6 ns after it rises. E2 is the edge after E1, and E3 the edge after E2. The core is in reset from E0 up to E3 and
 runs normally from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges
-R0 to R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``, and the ring-side flops leave reset at R3. The same
+R0 to R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``. The ring side of every node takes the ring reset
+from one ``clk_ring`` register that samples the synchronizer's output, so it is in reset at the edges after R0 up to R3
+and leaves reset at R4. The same
 6 ns rule applies to the synchronizer that brings ``rst_core_n`` into ``clk_ring``.
 
 Core reset
@@ -679,10 +682,13 @@ the shadow copies, so ``ring_out`` still shows the bits last shifted in.
 
 ``ring_busy`` rises as soon as ``rst_ring_n`` falls, without waiting for a ``clk_ring`` edge, so it can already be high
 at edge R0, and the receiver sees it high by R1 at the latest, because its delay from ``rst_ring_n`` is bounded like
-that of a ``clk_ring`` output. It falls after R2 at the earliest. Edge R0 still takes ``ring_shift`` as the edges before
+that of a ``clk_ring`` output. It falls after R3 at the earliest. Edge R0 still takes ``ring_shift`` as the edges before
 the reset do, unless the reset already acted at the edge before R0. R0 takes no ``ring_update``, because the ring side
-of every handshake is in reset there, and R1 and R2 take neither. The first edge that takes them is R3 when no
-acknowledge is pending.
+of every node is in reset at the edge after R0, where the nodes would start the handshake. R1 to R3 take neither. The
+first edge that takes them is R4 when no acknowledge is pending.
+
+Every node sees the ring reset at the same edge, so an update at an edge that a reset falls just before is taken by
+every node or by none: none if the reset acts at that edge (it is R0), every node if it acts at the next one.
 
 A handshake that was in progress is cut short on the ring side. If the core had not yet seen the request, it still loads
 the unchanged shift register once, because the request was high for at least one ``clk_ring`` cycle (at least four
@@ -845,7 +851,7 @@ given in the floorplan chapter.
      - 1
      - in
      - ``clk_ring``
-     - Synchronous ring reset from the top's synchronizer, low at edges R0 to R2
+     - Synchronous ring reset from the top's ring reset register, low at the edges after R0 up to R3
    * - ``sample_data``
      - 160
      - in
@@ -916,7 +922,7 @@ given in the floorplan chapter.
      - 1
      - in
      - ``clk_ring``
-     - Update, broadcast from the top after the top has gated it (see Update)
+     - Update, broadcast from the top's register one edge after the top has taken it (see Update)
    * - ``ring_busy``
      - 1
      - out
@@ -938,8 +944,8 @@ given in the floorplan chapter.
      - 
      - Chain outputs, in the same order
 
-Because the top gates ``ring_shift`` and ``ring_update``, a partition sees them only while the top's ``ring_busy`` is low
-or at edge R0 of a ring reset.
+Because the top gates ``ring_shift`` and ``ring_update``, a partition sees a shift only while the top's ``ring_busy`` is
+low or at edge R0 of a ring reset, and an update only at the edge after the top has taken it.
 The partition's own ``ring_busy`` does not include the resets or the other nodes.
 
 Timing at the partition ports

@@ -38,8 +38,8 @@ module tpg_top (
 
     logic        core_rst_n;
     logic        ring_rst_n;
-    logic        ring_rst_next_n;
-    logic        ring_hold;
+    logic        ring_run;
+    logic        ring_update_taken;
     logic        core_running_ring;
 
     logic        sample_bcr_q;
@@ -116,7 +116,7 @@ module tpg_top (
         .clk        (clk_ring),
         .arst_n     (rst_ring_n),
         .rst_n      (ring_rst_n),
-        .next_rst_n (ring_rst_next_n)
+        .next_rst_n ()
     );
 
     // Bring the core reset into clk_ring with a plain synchronizer, so that ring_busy rises at a ring edge and
@@ -131,12 +131,12 @@ module tpg_top (
         .q     (core_running_ring)
     );
 
-    // Hold the ring controls through a ring reset
-    // The ring reset clears its synchronizer at once, at any time within a clk_ring cycle. The shift clock gates of
-    // every node must see their enable change only after a clk_ring edge, so they are held by this register, which
-    // samples the synchronizer's first stage and so drops together with the reset, after R2.
+    // Ring reset register
+    // The ring reset clears its synchronizer at once, at any time within a clk_ring cycle, and the synchronizer's
+    // output would reach the nodes at different times. The ring side of every node and the gates of the ring controls
+    // therefore take the ring reset from this one register, so that every node sees it change at the same edge.
     always_ff @(posedge clk_ring) begin
-        ring_hold <= ~ring_rst_next_n;
+        ring_run <= ring_rst_n;
     end
 
     // Count crossings in the top's own copy
@@ -181,25 +181,37 @@ module tpg_top (
     end
 
     // Gate the ring controls with the global busy
-    // ring_busy rises as soon as the ring reset falls, but the enable takes only clk_ring registers.
-    assign ring_busy = top_ring_busy | (|part_ring_busy) | ~ring_rst_n | ~core_running_ring;
-    assign ring_enable = ~(top_ring_busy | (|part_ring_busy) | ring_hold | ~core_running_ring);
+    // The gates take only clk_ring registers and the ports. ring_busy also rises as soon as the ring reset falls.
+    assign ring_busy = top_ring_busy | (|part_ring_busy) | ring_update_taken | ~ring_rst_n | ~ring_run
+                       | ~core_running_ring;
+    assign ring_enable = ~(top_ring_busy | (|part_ring_busy) | ring_update_taken | ~ring_run | ~core_running_ring);
     assign ring_shift_gated = ring_shift & ring_enable;
     assign ring_update_gated = ring_update & ring_enable;
+
+    // Take the update in one register for every node
+    // Each node starts its handshake at the next edge, unless the ring reset register has fallen there, and that
+    // register is the same for every node, so that either every node takes an update or none does.
+    always_ff @(posedge clk_ring) begin
+        if (!ring_run) begin
+            ring_update_taken <= 1'b0;
+        end else begin
+            ring_update_taken <= ring_update_gated;
+        end
+    end
 
     ring_node #(
         .WIDTH       (11),
         .RESET_VALUE (11'h590)
     ) u_ring_node (
         .clk_ring     (clk_ring),
-        .rst_ring_n   (ring_rst_n),
+        .rst_ring_n   (ring_run),
         .clk_core     (clk_core),
         .rst_core_n   (core_rst_n),
         .scan_en      (scan_en),
         .shift_in     (ring_in),
         .shift_out    (ring_chain[0]),
         .shift_enable (ring_shift_gated),
-        .update       (ring_update_gated),
+        .update       (ring_update_taken),
         .busy         (top_ring_busy),
         .settings     (top_settings)
     );
@@ -215,7 +227,7 @@ module tpg_top (
         .clk_core    (clk_core),
         .clk_ring    (clk_ring),
         .rst_core_n  (core_rst_n),
-        .rst_ring_n  (ring_rst_n),
+        .rst_ring_n  (ring_run),
         .sample_data (sample_data[159:0]),
         .sample_bcr  (sample_bcr),
         .nbr_lo_in   (1'b0),
@@ -229,7 +241,7 @@ module tpg_top (
         .ring_in     (ring_chain[0]),
         .ring_out    (ring_chain[1]),
         .ring_shift  (ring_shift_gated),
-        .ring_update (ring_update_gated),
+        .ring_update (ring_update_taken),
         .ring_busy   (part_ring_busy[0]),
         .scan_en     (scan_en),
         .scan_in     (scan_in[9:5]),
@@ -240,7 +252,7 @@ module tpg_top (
         .clk_core    (clk_core),
         .clk_ring    (clk_ring),
         .rst_core_n  (core_rst_n),
-        .rst_ring_n  (ring_rst_n),
+        .rst_ring_n  (ring_run),
         .sample_data (sample_data[319:160]),
         .sample_bcr  (sample_bcr),
         .nbr_lo_in   (nbr_north[0]),
@@ -254,7 +266,7 @@ module tpg_top (
         .ring_in     (ring_chain[1]),
         .ring_out    (ring_chain[2]),
         .ring_shift  (ring_shift_gated),
-        .ring_update (ring_update_gated),
+        .ring_update (ring_update_taken),
         .ring_busy   (part_ring_busy[1]),
         .scan_en     (scan_en),
         .scan_in     (scan_in[14:10]),
@@ -265,7 +277,7 @@ module tpg_top (
         .clk_core    (clk_core),
         .clk_ring    (clk_ring),
         .rst_core_n  (core_rst_n),
-        .rst_ring_n  (ring_rst_n),
+        .rst_ring_n  (ring_run),
         .sample_data (sample_data[479:320]),
         .sample_bcr  (sample_bcr),
         .nbr_lo_in   (nbr_north[1]),
@@ -279,7 +291,7 @@ module tpg_top (
         .ring_in     (ring_chain[2]),
         .ring_out    (ring_chain[3]),
         .ring_shift  (ring_shift_gated),
-        .ring_update (ring_update_gated),
+        .ring_update (ring_update_taken),
         .ring_busy   (part_ring_busy[2]),
         .scan_en     (scan_en),
         .scan_in     (scan_in[19:15]),
@@ -290,7 +302,7 @@ module tpg_top (
         .clk_core    (clk_core),
         .clk_ring    (clk_ring),
         .rst_core_n  (core_rst_n),
-        .rst_ring_n  (ring_rst_n),
+        .rst_ring_n  (ring_run),
         .sample_data (sample_data[639:480]),
         .sample_bcr  (sample_bcr),
         .nbr_lo_in   (nbr_north[2]),
@@ -304,7 +316,7 @@ module tpg_top (
         .ring_in     (ring_chain[3]),
         .ring_out    (ring_chain[4]),
         .ring_shift  (ring_shift_gated),
-        .ring_update (ring_update_gated),
+        .ring_update (ring_update_taken),
         .ring_busy   (part_ring_busy[3]),
         .scan_en     (scan_en),
         .scan_in     (scan_in[24:20]),
