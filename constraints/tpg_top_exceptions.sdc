@@ -30,23 +30,36 @@ set ::sta_preset_clear_arcs_enabled 1
 set core_reset_outputs [get_pins -of_objects [crossing_registers u_core_reset.* 2] -filter "direction == output"]
 set ring_reset_outputs [get_pins -of_objects [crossing_registers u_ring_reset.* 2] -filter "direction == output"]
 
-# Name the endpoints of the assertion: register and partition inputs with a setup check, and clock-gate enables.
-# Without -to the bound would also end at every unloaded pin of the reset nets, the antenna diodes among them.
-set clock_gates [get_cells -quiet -filter "is_clock_gate == 1" *]
-set reset_endpoints [concat [all_registers -data_pins] \
-    [get_pins -quiet -of_objects $clock_gates -filter "direction == input && lib_pin_name != CLK"]]
+# Name the endpoints of each reset's assertion: the inputs with a setup check in its clock domain, on registers,
+# partitions and clock-gate enables. Without -to the bound would also end at every unloaded pin of the reset nets,
+# the antenna diodes among them. The synchronizers' own clear pins stay out, since a -to pin that the path passes
+# before its -through pins keeps OpenSTA from applying the bound at all.
+proc reset_endpoints {clock} {
+    set clears [dict create]
+    foreach pin [all_registers -clock $clock -async_pins] {
+        dict set clears [get_full_name $pin] 1
+    }
+    set endpoints {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {![dict exists $clears [get_full_name $pin]]} {
+            lappend endpoints $pin
+        }
+    }
+    set gates [get_cells -quiet -filter "is_clock_gate == 1" *]
+    return [concat $endpoints [get_pins -quiet -of_objects $gates -filter "direction == input && lib_pin_name != CLK"]]
+}
 
 # E0 is the first clk_core edge at the pin at least 6 ns after rst_core_n falls, and every clk_core register and
 # clock-gate enable, the partitions' included, must see the fall before E0 reaches its clock pin. Bound the fall
 # through the synchronizer's clear to 6.0 ns with the capture clock's latency counted, so that each endpoint gets
 # 6.0 ns plus its own latency less its setup.
-set_max_delay 6.0 -from [get_ports rst_core_n] -through $core_reset_outputs -to $reset_endpoints
+set_max_delay 6.0 -from [get_ports rst_core_n] -through $core_reset_outputs -to [reset_endpoints clk_core]
 # A fall less than 6 ns before an edge may act there, so the assertion has no hold check.
 set_false_path -hold -from [get_ports rst_core_n] -through $core_reset_outputs
 
 # R0 is defined alike on clk_ring, so the ring reset gets the same bound into the ring reset register, which
 # passes it to every node.
-set_max_delay 6.0 -from [get_ports rst_ring_n] -through $ring_reset_outputs -to $reset_endpoints
+set_max_delay 6.0 -from [get_ports rst_ring_n] -through $ring_reset_outputs -to [reset_endpoints clk_ring]
 # A fall less than 6 ns before an edge may act there, so the assertion has no hold check.
 set_false_path -hold -from [get_ports rst_ring_n] -through $ring_reset_outputs
 

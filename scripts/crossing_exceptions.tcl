@@ -168,10 +168,11 @@ foreach {launch capture from to} $listed {
     incr index
 }
 
-# Reset assertion: reset pin, its synchronizer's registers, the partition pin that the synchronized reset drives
+# Reset assertion: reset pin, its synchronizer's registers, the partition pin, and whether the synchronizer drives
+# that pin. The ring nodes take the ring reset from a register behind the synchronizer instead.
 set reset_domains {
-    rst_core_n u_core_reset.* rst_core_n
-    rst_ring_n u_ring_reset.* rst_ring_n
+    rst_core_n u_core_reset.* rst_core_n reached
+    rst_ring_n u_ring_reset.* rst_ring_n unreached
 }
 check {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} \
     "the constraints time the clear arcs of the reset synchronizers (sta_preset_clear_arcs_enabled)"
@@ -193,7 +194,7 @@ proc endpoint_kind {pin} {
 
 # Every setup path from a reset pin through its synchronizer's outputs is under a max delay, none has a hold check,
 # and the assertion reaches the reset pin of every partition through the partition's timing view
-foreach {port synchronizer partition_pin} $reset_domains {
+foreach {port synchronizer partition_pin partition_reach} $reset_domains {
     progress "Searching the assertion paths from $port through $synchronizer"
     set outputs [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_pins -quiet $synchronizer/CLK]] \
                      -filter "direction == output"]
@@ -228,8 +229,14 @@ foreach {port synchronizer partition_pin} $reset_domains {
     pass "reset $port through $synchronizer under a max delay at [llength $slacks] endpoints ([join $counts {, }]),\
           worst slack [format %+.3f [tcl::mathfunc::min {*}$slacks]] ns"
     foreach instance {u_part0 u_part1 u_part2 u_part3} {
-        check {"$instance/$partition_pin" in $reached} "reset $port reaches $instance/$partition_pin through its view"
+        if {$partition_reach eq "reached"} {
+            check {"$instance/$partition_pin" in $reached} "reset $port reaches $instance/$partition_pin through its view"
+        } else {
+            check {"$instance/$partition_pin" ni $reached} \
+                "reset $port reaches $instance/$partition_pin only through a register behind $synchronizer"
+        }
     }
+
     set holds [find_timing_paths -from [get_ports $port] -through $outputs -path_delay min \
                    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach path_end $holds {

@@ -184,17 +184,18 @@ crossing-exceptions: $(REPORT_WORK)/netlist.tcl
 	done; grep -h '^CROSSING EXCEPTIONS' $(foreach mode,flow func shift,$(REPORT_WORK)/crossing/$(mode).log); exit $$status
 
 # Show the crossing check failing on a top with an unsynchronized register on each clock, while the listed
-# crossings stay excepted, the constraints stopping on a synchronizer stage that they cannot find, and the reset
-# assertion left untimed by constraints without the clear arcs
+# crossings stay excepted, the constraints stopping on a synchronizer stage that they cannot find, a partition taking
+# the ring reset from the synchronizer, and the reset assertion left untimed by constraints without the clear arcs
 crossing-exceptions-fails: $(REPORT_WORK)/netlist.tcl
 	mkdir -p $(REPORT_FAULTY)/crossing
 	cd $(REPORT_ROOT) && GOOD_DB=$(REPORT_TOP_ODB) UNLISTED_NETLIST=$(REPORT_FAULTY)/crossing/unlisted.v \
-		RENAMED_NETLIST=$(REPORT_FAULTY)/crossing/renamed.v $(REPORT_OPENROAD) tests/cases/crossing_faults.tcl
+		RENAMED_NETLIST=$(REPORT_FAULTY)/crossing/renamed.v RING_RESET_NETLIST=$(REPORT_FAULTY)/crossing/ring_reset.v \
+		$(REPORT_OPENROAD) tests/cases/crossing_faults.tcl
 	cd $(REPORT_ROOT) && $(REPORT_SESSION); ! session $(REPORT_FAULTY)/crossing/unlisted.log env $(REPORT_CROSSING_INPUTS) \
 		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/unlisted.v $(REPORT_STA) scripts/crossing_exceptions.tcl
-	grep -q '^FAIL  unlisted crossing clk_ring->clk_core setup at unlisted_ring_to_core/D .* timed as a synchronous path, slack -' \
+	grep -q '^FAIL  unlisted crossing clk_ring->clk_core setup at unlisted_ring_to_core/D .* timed as a synchronous path, slack [-+]' \
 		$(REPORT_FAULTY)/crossing/unlisted.log
-	grep -q '^FAIL  unlisted crossing clk_core->clk_ring setup at unlisted_core_to_ring/D .* timed as a synchronous path, slack -' \
+	grep -q '^FAIL  unlisted crossing clk_core->clk_ring setup at unlisted_core_to_ring/D .* timed as a synchronous path, slack [-+]' \
 		$(REPORT_FAULTY)/crossing/unlisted.log
 	grep -q '^FAIL  unlisted crossing clk_ring->clk_core hold at unlisted_ring_to_core/D' $(REPORT_FAULTY)/crossing/unlisted.log
 	grep -q '^FAIL  unlisted crossing clk_core->clk_ring hold at unlisted_core_to_ring/D' $(REPORT_FAULTY)/crossing/unlisted.log
@@ -204,6 +205,10 @@ crossing-exceptions-fails: $(REPORT_WORK)/netlist.tcl
 		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/renamed.v $(REPORT_STA) scripts/crossing_exceptions.tcl
 	grep -q '^FAIL  SDC: .*tpg_top_exceptions.sdc: u_ring_node.u_acknowledge_sync.stage1\* names 0 registers, expected 1' \
 		$(REPORT_FAULTY)/crossing/renamed.log
+	cd $(REPORT_ROOT) && $(REPORT_SESSION); ! session $(REPORT_FAULTY)/crossing/ring_reset.log env $(REPORT_CROSSING_INPUTS) \
+		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/ring_reset.v $(REPORT_STA) scripts/crossing_exceptions.tcl
+	grep -q '^FAIL  reset rst_ring_n reaches u_part0/rst_ring_n only through a register behind u_ring_reset' \
+		$(REPORT_FAULTY)/crossing/ring_reset.log
 	$(call report_netlist,$(REPORT_TOP_ODB),$(REPORT_FAULTY)/crossing/tpg_top.v)
 	cd $(REPORT_ROOT) && $(REPORT_SESSION); ! session $(REPORT_FAULTY)/crossing/clear_arcs.log env $(REPORT_CROSSING_INPUTS) \
 		REPORT_MODE=func REPORT_TOP_NETLIST=$(REPORT_FAULTY)/crossing/tpg_top.v \
@@ -211,4 +216,4 @@ crossing-exceptions-fails: $(REPORT_WORK)/netlist.tcl
 	grep -q '^FAIL  the constraints time the clear arcs' $(REPORT_FAULTY)/crossing/clear_arcs.log
 	grep -q '^FAIL  reset rst_core_n: no assertion path through u_core_reset' $(REPORT_FAULTY)/crossing/clear_arcs.log
 	grep -q '^FAIL  reset rst_ring_n: no assertion path through u_ring_reset' $(REPORT_FAULTY)/crossing/clear_arcs.log
-	@echo "Crossing check failed on the unlisted registers, the constraints on the renamed stage and the reset assertion without clear arcs as they must"
+	@echo "Crossing check failed on the unlisted registers, the constraints on the renamed stage, the partition on the ring reset synchronizer and the reset assertion without clear arcs as they must"

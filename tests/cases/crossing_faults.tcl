@@ -45,3 +45,16 @@ set stage [find_register {u_ring_node.u_acknowledge_sync.stage1$_SDFF_PN0_}]
 $stage rename u_ring_node.u_acknowledge_sync.sample
 puts "Renamed the acknowledge synchronizer's first stage to [$stage getName]"
 write_netlist $::env(RENAMED_NETLIST)
+
+# Connect partition 0's ring reset straight to the ring reset synchronizer's output, past the register that every
+# ring node must take it from, on the good netlist otherwise
+$stage rename {u_ring_node.u_acknowledge_sync.stage1$_SDFF_PN0_}
+foreach name {unlisted_ring_to_core unlisted_core_to_ring} {
+    odb::dbInst_destroy [find_register $name]
+}
+set synchronized [[[find_register {u_ring_reset.rst_n$_DFF_PN0_}] findITerm Q] getNet]
+set pin [[$block findInst u_part0] findITerm rst_ring_n]
+$pin disconnect
+$pin connect $synchronized
+puts "Connected u_part0/rst_ring_n to [$synchronized getName]"
+write_netlist $::env(RING_RESET_NETLIST)
