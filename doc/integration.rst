@@ -215,7 +215,7 @@ either reset is low.
 The constraints bound the wire from each reset pin to its synchronizer to 6.0 ns. They also bound the assertion from the
 pin through the synchronizer's clear to every register and clock-gate enable of its domain, the partitions' included, to
 6.0 ns plus the clock latency of that register, so that the reset acts by the first clock edge at least 6 ns after the
-fall (E0 and R0). Neither path has a hold check. The ring reset also reaches ``ring_busy`` through gates alone, and that
+fall (E0 and R0). On ``clk_ring`` that is the one register that passes the ring reset to every node. Neither path has a hold check. The ring reset also reaches ``ring_busy`` through gates alone, and that
 path is held to one ring period less the port's output delay. A scan chain that ends on a synchronizer's last register
 drives its ``scan_out`` from the cleared output, and that path is held to one period of the chain's clock less the
 port's output delay. After a core reset the strips stay masked until you load

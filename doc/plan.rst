@@ -536,7 +536,8 @@ Update handshake
 ~~~~~~~~~~~~~~~~
 
 At a rising edge of ``clk_ring`` with ``ring_update`` high and ``ring_busy`` low, every node starts a four-phase
-handshake. Its request flop on ``clk_ring`` rises, and ``ring_busy`` goes high at once. A two-flop synchronizer brings the
+handshake. The top takes the update in one register at that edge, every node's request flop on ``clk_ring`` rises at
+the next edge, and ``ring_busy`` goes high at once. A two-flop synchronizer brings the
 request into ``clk_core``. When the core sees the request high and its acknowledge low, it loads the whole shift register
 into the shadow copy in one cycle and raises the acknowledge. A two-flop synchronizer brings the acknowledge back; the ring
 side then drops the request, the core drops the acknowledge, and the node is idle when the dropped acknowledge has come
@@ -545,8 +546,9 @@ back. A node is busy while its request or its synchronized acknowledge is high.
 ``ring_busy`` is high while any node is busy, while the ring is in reset, and while the core is in reset (``rst_core_n``
 is brought into ``clk_ring`` at the top by a two-flop synchronizer without reset for this). The top gates ``ring_shift``
 and ``ring_update`` before they reach any node, and the gate takes its enable from ``clk_ring`` registers only: every
-node's busy, the core-in-reset flag from that synchronizer, and a register that samples the first stage of the ring
-reset synchronizer. Both are therefore ignored while ``ring_busy`` is high, except that edge R0 of a ring reset still
+node's busy, the taken update, the core-in-reset flag from that synchronizer, and the ring reset register, which samples
+the ring reset synchronizer's output and is the ring reset of every node. Every node therefore sees the ring reset, and
+the decision whether an edge takes a shift or an update, at the same edge. Both are ignored while ``ring_busy`` is high, except that edge R0 of a ring reset still
 takes a shift (interface chapter, section Ring reset), so an update cannot start, and the chain cannot move, while a
 shadow copy may still load. When ``ring_shift`` and ``ring_update`` are high at the same edge, both are taken, and the
 shadow copies load the shifted contents. The partition's own ``ring_busy`` shows its node's handshake only. A change of
@@ -586,8 +588,9 @@ not reset, while the ``sample_bcr`` register is a control flag and is, and every
 
 Take E0 as the first rising edge of ``clk_core`` at least 6 ns after ``rst_core_n`` falls, and E1 as the first rising
 edge at least 6 ns after it rises. E2 is the edge after E1. The core is in reset from E0 up to E3, the edge after E2, and runs
-normally from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0, R1 and
-R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``.
+normally from E3. A reset that falls less than 6 ns before an edge may act at that edge or at the next one. The edges R0 to
+R3 of ``clk_ring`` are defined the same way for ``rst_ring_n``. The ring side of every node is in reset from the edge after
+R0 up to R3, since it takes the reset from the ring reset register.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

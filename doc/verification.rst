@@ -15,8 +15,9 @@ the top cannot show, such as the marker words on ``hit_data`` and the neighbor f
 Running the benches
 -------------------
 
-``scripts/run_bench.sh`` builds both benches with Verilator and runs every run in turn. It prints one line per run and
-a final count, and it exits non-zero when a run fails or cannot run. Give run names to run only those.
+``scripts/run_bench.sh`` builds the benches with Verilator and runs every run in turn. It prints one line per run and
+a final count, and it exits non-zero when a run fails or cannot run. Give run names to run only those, and only the
+benches that they need are built.
 
 .. code-block:: sh
 
@@ -28,14 +29,15 @@ The build uses the kit's models of the SRAM macro (read data 3 ns after the fall
 compiled from ``$PDK_ROOT``, with a 1 ns/1 ps time scale, four build jobs and one simulation thread. Outputs go to
 ``build/bench/``, or to the folder that ``BENCH_BUILD_DIR`` names: the build logs and one log per run. The script's
 ``resets_random`` repeats the reset run from a random start of every register, and ``partition_traffic`` and
-``partition_resets`` are the runs of the partition bench. ``flush_edge`` and ``low_latency`` found two faults of the frozen
-RTL, which was corrected for them (see Faults found after the freeze). ``masked_neighbor``, ``masked_boundary`` and
-``partition_masked_edge`` cover the masked strips of release 1.2 (see Masked strips). ``request_ages`` and
-``long_waits`` found the faults of release 1.3 (see Faults found in release 1.3). ``BENCH_RTL_PATCH`` builds both
-benches on a copy of the RTL with that patch applied, which is how the checks below were seen to fail. The official
-check is ``signoff run signoff/tpg_top.toml --only design,bench``, which runs the twelve runs listed in
-``designs/tpg_top.json``. The partition's configuration runs the first ten of them on the top bench, with the partition at
-``dut.u_part0``, and the three runs of the partition bench.
+``partition_resets`` are the runs of the partition bench. ``flush_edge`` and ``low_latency`` found two faults of the
+frozen RTL, which was corrected for them (see Faults found after the freeze). ``masked_neighbor``, ``masked_boundary``
+and ``partition_masked_edge`` cover the masked strips of release 1.2 (see Masked strips). ``request_ages`` and
+``long_waits`` found the faults of release 1.3 (see Faults found in release 1.3). ``ring_reset_skew`` runs on a bench of
+its own (see Ring reset skew). ``BENCH_RTL_PATCH`` builds the benches on a copy of the RTL with that patch applied,
+which is how the checks below were seen to fail. The official check is
+``signoff run signoff/tpg_top.toml --only design,bench``, which runs the twelve runs listed in ``designs/tpg_top.json``,
+and ``ring_reset_skew`` is not among them. The partition's configuration runs the first ten of them on the top bench,
+with the partition at ``dut.u_part0``, and the three runs of the partition bench.
 
 Every run takes these plusargs:
 
@@ -102,8 +104,8 @@ These checks run in every run, from the first edge after the core reset has acte
   ``l0_ready`` high in the cycle after E3.
 * The ring: every bit that leaves on ``ring_out`` while shifting is compared with the bit shifted in earlier, so each
   write reads back the previous image. ``ring_busy`` must rise after every update, fall within 24 ring cycles, follow a
-  core reset two ring edges late in both directions, and stay high from R0 to R2 of a ring reset. No update is taken at
-  R0 to R2, and no shift at R1 and R2.
+  core reset two ring edges late in both directions, and stay high from R0 to R3 of a ring reset. No update is taken at
+  R0 to R3, and no shift at R1 to R3. With nothing pending, ``ring_busy`` must be low at R4.
 
 Flush window
 ~~~~~~~~~~~~
@@ -188,7 +190,8 @@ partition, whose strips arm no neighbor, then a group of four hits, requested at
 crossing while nothing else waits. The bench counts ``G`` from the model as the groups of that partition ahead of the
 requested one that are at most ``max_latency`` + 3 crossings old when the request is taken, checks the wait against
 ``T`` for that ``G``, and fails the run as test sequencing when the wait is more than 8 cycles short of ``T``, so that
-the case stays the worst one.
+the case stays the worst one. In ``l0_edges`` the neighbor enables of partition 1 are cleared up to strip 30, so that
+enough of its strips arm no neighbor whatever the random draw of the other settings.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +323,8 @@ Runs
        reset falling from 15 core cycles before to 5 after the ring reset's release, and inside a 40-cycle core reset,
        at two release phases, with ``ring_busy`` checked at every ring edge against the two reset rules and an update
        offered wherever the core reset alone keeps it high; ``rst_ring_n`` falling 10 ns before R0 with ``ring_shift``
-       high at R0 to R2, where the whole chain must move by exactly one position.
+       high at R0 and the two edges after it and ``ring_update`` high at R0, where the whole chain must move by exactly
+       one position and ``ring_busy`` must be low at R4.
      - Faults found in release 1.3
    * - ``long_waits``
      - Five requests at ages 777 to 737 with ``max_latency`` 800, and at 677 to 637 with 700, one hit per crossing in
@@ -328,6 +332,13 @@ Runs
        partition in every 16th crossing, a 16-word crossing of FIFO 0 requested at age 1,000 and streamed slowly, and a
        second request 1,250 crossings later, 2,128 counts past FIFO 0's next group.
      - Faults found in release 1.3
+   * - ``ring_reset_skew``
+     - On its own bench, ``tpg_top`` with each partition reduced to its ring node, whose inputs from the top arrive
+       after a delay of its own, in four sets from 0.1 to 4.7 ns. For each set and each fall of ``rst_ring_n`` from 2 ns
+       after to 8 ns before a ``clk_ring`` edge E: an image S1 written and updated, an image S2 shifted in without an
+       update, ``ring_update`` high in the cycle that ends at E, and a ring reset of four ring cycles. Every shadow copy
+       must then hold S1, or every one S2.
+     - Ring reset skew
 
 A marker word carries crossing number bits 9:6 in bits 28:25, where a hit word carries its local strip number, so a
 strip buffer that were freed by any word with a matching strip field would be freed early by a marker. The ``hits``
@@ -347,10 +358,10 @@ Partition bench
 ---------------
 
 ``tpg_partition_tb`` instantiates ``tpg_partition`` alone and lets it stand for partition 1 of the model, so that both
-neighbor inputs carry real flags: ``nbr_lo_in`` gets the above flag of model strip 15 and ``nbr_hi_in`` that of strip 32,
-each in the cycle in which a neighbor partition would send it. The bench drives the resets as the top's synchronizers
-deliver them (low at E0 to E2, and R0 to R2), shifts and updates the 400-bit node only while the top would let it, and
-checks in every cycle:
+neighbor inputs carry real flags: ``nbr_lo_in`` gets the above flag of model strip 15 and ``nbr_hi_in`` that of strip
+32, each in the cycle in which a neighbor partition would send it. The bench drives the resets as the top delivers them
+(low at E0 to E2, and at the edges after R0 up to R3), shifts and updates the 400-bit node only while the top would let
+it, and checks in every cycle:
 
 * ``hit_valid`` and ``hit_data``: every marker (crossing number, crossing count, hit count, dropped bit, loss start 0)
   and every hit word with its local strip number, in the cycle that the model gives, and ``hit_valid`` low otherwise;
@@ -464,7 +475,7 @@ The two runs ``request_ages`` and ``long_waits`` failed on release 1.3's RTL, an
    case 1b: l0_bcid 69 21 crossings after the wrap: header 82281000, expected 82280008
    case 1c: l0_bcid 4095 at E3 + 1: header fff80000, expected fff80008
    case 3: request at the present age 174 of the served one plus 5: header 81480000, expected 81480004
-   case 4.2: ring_busy seen 0111111011 at the ring edges, the reset rules give 0111111100
+   case 4.2: ring_busy seen 0111111000 at the ring edges, the reset rules give 0111111100
    case 5: chain not moved by exactly one position at R0
    case 2a: request 5 at age 737: hit word 0 is 0012e130, expected 0c12c030
    case 2a2: request 5 at age 637: header 82a00f00, expected 82a04000
@@ -472,6 +483,48 @@ The two runs ``request_ages`` and ``long_waits`` failed on release 1.3's RTL, an
 
 The bound on the reset assertion (the constraints' part of the same faults) leaves nothing to see in a simulation
 without delays, and is checked by the sign-off's timing.
+
+Ring reset skew
+---------------
+
+Before the ring reset register, the ring side of every node took the ring reset straight from its synchronizer, whose
+output falls as soon as ``rst_ring_n`` does. That net reaches the top node and the four partitions millimetres apart.
+When the reset fell just before an edge that carried ``ring_update``, a node that saw it in time ignored the update and
+a node that saw it late took it, so the nodes ended with settings from two different images. The top bench cannot show
+this, because a simulation without delays brings the reset to every node at once.
+
+``ring_reset_skew`` runs on its own bench in ``tb/ring_reset_skew/``. It compiles ``tpg_top`` and the common modules as
+they are, with a stand-in ``tpg_partition`` that has the partition's ports and holds only its ring node. Every signal
+from the top reaches that node after a delay that the bench sets for each partition, and the clocks arrive undelayed.
+The run steps through four sets of delays and eleven fall times of the reset for each: 2 ns after E, 0.2 to 5 ns before
+it, and 8 ns before it. Each point writes and updates an image S1, shifts in an image S2 without an update (the readback
+must be S1), holds ``ring_update`` high in the cycle that ends at edge E, and lets ``rst_ring_n`` fall at the chosen
+time and rise four ring cycles later. Once ``ring_busy`` has fallen, each shadow copy must hold S1 or S2 and all must
+hold the same one, as the interface chapter requires (Ring reset). It must be S2 where the reset falls after E, S1 where
+it falls at least 6 ns before E, and may be either in between. Each point prints one line with what every node holds.
+
+On the present RTL every node holds S1 at every point before E and S2 at every point after it.
+``make bench-ring-reset-fails`` builds the bench on a copy of the RTL taken back to the commit before the register, with
+``tests/cases/ring_reset_skew_fault.patch``, and passes only when the run fails with nodes that end on different
+settings. There, 30 of the 44 points fail. A partition takes the update exactly when its delay is longer than the time
+from the fall to E, and the top node, which has no delay, never does.
+
+.. code-block:: text
+
+   ERROR [972553.3 ns] arrivals 0.5 3.5 0.5 3.5 ns, rst_ring_n 2.0 ns before E: top node S1, u_part0 S1, u_part1 S2, u_part2 S1, u_part3 S2: nodes end with different settings, where every node or none takes the update
+
+On the same copy the ring checks of the top bench fail as well, because its ``ring_busy`` falls after R2. ``l0_edges``,
+``ring``, ``resets``, ``resets_random`` and ``request_ages`` all fail on the first of these lines at power-on, and
+``request_ages`` also fails its busy cases, as in the second.
+
+.. code-block:: text
+
+   ERROR [core 30] ring_busy low between R0 and R3 of a ring reset
+   ERROR [core 16227] case 4.1: ring_busy seen 0111111000 at the ring edges, the reset rules give 0111111100
+
+The patch is written again with ``make ring-reset-skew-patch`` after an RTL change. The run takes about 4 s. It does not
+model a metastable capture in the ring reset register. Without delays that register takes a reset that falls before E at
+E, so the outcome in which every node takes the update is seen only at the points after E.
 
 What the benches cannot see
 ---------------------------
@@ -593,8 +646,9 @@ are unknown at power-up and fall together at 1 ns. They are released in two orde
 * ``ring_first``: ``rst_ring_n`` after 4 ``clk_ring`` cycles, then ``rst_core_n`` 8 ``clk_core`` cycles later.
 
 Each release comes 2 ns after an edge of its clock, so E1 and R1 are the next edges. At the partition the testbench
-plays the top's synchronizers: the reset inputs fall with the pins and rise 1 ns after E2 and R2. Each run ends 150
-``clk_core`` cycles after E3. Every output is sampled at the edge that ends its cycle.
+plays the top's core reset synchronizer and ring reset register. The core reset falls with its pin and rises 1 ns after
+E2. The ring reset falls 1 ns after the first ``clk_ring`` edge after its pin falls and rises 1 ns after R3. Each run
+ends 150 ``clk_core`` cycles after E3. Every output is sampled at the edge that ends its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -614,15 +668,15 @@ plays the top's synchronizers: the reset inputs fall with the pins and rise 1 ns
    * - top
      - ``ring_busy``
      - cycle R0 + 1
-     - 1 up to cycle R2, 0 at the end of the run
+     - 1 up to cycle R3, 0 at the end of the run
    * - partition
      - ``hit_valid``, ``cand_valid``, ``nbr_lo_out``, ``nbr_hi_out``
      - cycle E0 + 1
      - 0 throughout
    * - partition
      - ``ring_busy``
-     - cycle R0 + 1
-     - 0 throughout, because the ring reset clears the ring side of the node's handshake
+     - cycle R0 + 2
+     - 0 throughout, because the ring reset clears the ring side of the node's handshake, first at the edge after R0
 
 The other outputs may stay unknown. ``tp_word``, ``rd_data``, ``cand_strip`` and ``hit_data`` have no reset value and
 are read only with their valid, and ``ring_out`` and ``scan_out`` show shift registers and scan chains that are not

@@ -24,6 +24,10 @@ step partition-function verdict "$out/partition-function.verdict" \
 step top-function verdict "$out/top-function.verdict" \
     signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff/top-function"
 
+# Ring reset skew: the event-driven run of the ring nodes, and its failure on the RTL before the ring reset register
+step ring-reset-skew env BENCH_BUILD_DIR="$out/bench" bash scripts/run_bench.sh ring_reset_skew
+step ring-reset-skew-fails make --no-print-directory bench-ring-reset-fails RING_RESET_WORK="$out/bench_ring_reset"
+
 # Flow: the partition through global placement, held to its logs and the floorplan
 step partition-flow make --no-print-directory ci-flow
 

@@ -118,12 +118,16 @@ module reset_four_state_tb;
   logic        nbr_hi_out;
   logic        ring_busy;
 
-  // The partition takes its resets from the top's synchronizers: low from the fall, high from 1 ns after E2 and R2
+  // The partition takes its core reset from the top's synchronizer: low from the fall, high from 1 ns after E2
+  // Its ring reset comes from the top's ring reset register, which samples the synchronizer at every clk_ring edge,
+  // so it falls 1 ns after the first edge after the fall and rises 1 ns after R3.
   logic rst_core_n;
+  logic rst_ring_synchronized_n;
   logic rst_ring_n;
 
   always @(negedge rst_core_pin_n) rst_core_n = 1'b0;
-  always @(negedge rst_ring_pin_n) rst_ring_n = 1'b0;
+  always @(negedge rst_ring_pin_n) rst_ring_synchronized_n = 1'b0;
+  always @(posedge clk_ring) rst_ring_n <= #1 rst_ring_synchronized_n;
 
   tpg_partition dut (
     .clk_core    (clk_core),
@@ -208,15 +212,16 @@ module reset_four_state_tb;
     if (r0 < 0 && $realtime >= FALL_TIME + ACT_TIME) r0 = ring_edge;
     if (r1 < 0 && ring_rise >= 0 && $realtime >= ring_rise + ACT_TIME) r1 = ring_edge;
     ring_cycle = edge_name("R", ring_edge, r0, r1);
-    if (ring_edge == 0 || (r0 >= 0 && ring_edge > r0)) begin
 `ifdef TOP_LEVEL
-      judge(3, ring_busy, r1 < 0 || ring_edge <= r1 + 1, 4'd1, ring_cycle, ring_edge == 0);
+    if (ring_edge == 0 || (r0 >= 0 && ring_edge > r0))
+      judge(3, ring_busy, r1 < 0 || ring_edge <= r1 + 2, 4'd1, ring_cycle, ring_edge == 0);
 `else
+    // The partition's ring reset acts first at the edge after R0, so its ring_busy is known from the cycle after that.
+    if (ring_edge == 0 || (r0 >= 0 && ring_edge > r0 + 1))
       judge(4, ring_busy, 1'b1, 4'd0, ring_cycle, ring_edge == 0);
 `endif
-    end
 `ifndef TOP_LEVEL
-    if (r1 >= 0 && ring_edge == r1 + 1) rst_ring_n <= #1 1'b1;
+    if (r1 >= 0 && ring_edge == r1 + 1) rst_ring_synchronized_n <= #1 1'b1;
 `endif
     ring_edge++;
   end
@@ -230,7 +235,7 @@ module reset_four_state_tb;
     defined_from = '{"E0+1", "E0+1", "E0+1", "R0+1"};
 `else
     control = '{"hit_valid", "cand_valid", "nbr_lo_out", "nbr_hi_out", "ring_busy"};
-    defined_from = '{"E0+1", "E0+1", "E0+1", "E0+1", "R0+1"};
+    defined_from = '{"E0+1", "E0+1", "E0+1", "E0+1", "R0+2"};
 `endif
 
     // Run well past both releases
