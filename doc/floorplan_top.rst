@@ -433,8 +433,11 @@ rounds, each routing again only the nets whose pins it changed or moved:
   below the global-route estimate at the partitions' flops and 0.5 to 1.0 ns below it at the top's flops, and the
   earliest top flop lay 1.0 ns before the latest partition flop (limit 0.7 ns). Every leaf and clock gate whose
   earliest register lies more than 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by
-  the amount that brings that register to 0.4 ns before it. The arrivals come from the flow's own extraction rules,
-  as the own clock report reads them, and the partition flops from the partition's slow view.
+  the amount that brings that register to 0.4 ns before it. Where the routed top came out later than the partitions
+  instead, each partition's ``clk_core`` pin gets delay cells that bring its earliest flop to 0.55 ns before the
+  latest top sink, without putting its latest flop behind that sink: in run T49 the top reached 6.24 ns and the
+  partitions' earliest flops 5.32 ns at ss, and no top leaf was early. The arrivals come from the flow's own
+  extraction rules, as the own clock report reads them, and the partition flops from the partition's slow view.
 * Setup, on parasitics extracted with the kit's maximum rules, by sizing gates and swapping their pins only. The
   flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the routed
   one; buffering builds its trees from the global routes and stopped on RSZ-0074 on T40's routed database.
@@ -443,7 +446,11 @@ rounds, each routing again only the nets whose pins it changed or moved:
   over its slew limit after that is one whose detailed route took a detour that the resizer's Steiner estimate does
   not see: in R6 four nets from the logic channel to the bank-1 SRAMs, 580 to 765 um between their pins, were routed
   3.2 to 4.9 mm round the north SRAM bank, because the write channel's tracks along the SRAM pin edges were full.
-  Each such net gets a ``buf_4`` every 800 um along its routed path.
+  Each such net gets a ``buf_4`` every 800 um along its routed path. A new net of the repair has no route yet, so once it
+  is routed, every net still over its limit gets its repeaters in the same way: in run T49 a scan net cut behind a
+  new buffer kept the 35 antenna diodes of the old net along the old route and came out at 1.266 ns of slew at ss. A clock net
+  whose driver is already a ``clkbuf_16`` gets a ``clkbuf_16`` every 800 um along its route: in T49 the ring clock's
+  root buffer drove a tree buffer 1,900 um away at 1.05 ns.
 * Antennas: repair and route again until ``check_antennas`` finds none, at most four times.
 
 The final ECO sets the flow's list of cells to avoid in its own session, since the final report's session does not:

@@ -176,7 +176,7 @@ proc nearest {edges x y} {
 
 # Repeaters along the routed path of a net, one every step um of wire from its driver
 # The graph joins the routed segments at their end points; each load stays on the last repeater before it.
-proc repeat_along_route {name step} {
+proc repeat_along_route {name step {buffer sky130_fd_sc_hd__buf_4}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set net [$block findNet $name]
@@ -323,7 +323,7 @@ proc repeat_along_route {name step} {
         }
         set loads $kept
         # insert_buffer appends a number to the names that it is given
-        set cell [get_name [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins -location [list $x $y] \
+        set cell [get_name [insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
             -buffer_name "eco_repeater_${name}_$index" -net_name "eco_repeater_${name}_${index}_net"]]
         lappend cells [$block findInst $cell]
         set downstream [list [get_pins "$cell/A"]]
@@ -340,6 +340,7 @@ proc repeat_along_route {name step} {
 proc size_up_clock_drivers {threshold} {
     set block [ord::get_db_block]
     set sized 0
+    set largest {}
     puts [format "Final ECO: clock drivers sized up where a clock net's slew passes %.3f ns" $threshold]
     for {set step 1} {$step <= 3} {incr step} {
         set over {}
@@ -381,6 +382,9 @@ proc size_up_clock_drivers {threshold} {
             }
             if {$larger eq ""} {
                 puts [format "Final ECO: clock net %s at %.3f ns of slew, no larger cell than %s" [$net getName] $worst $master]
+                if {[$net getName] ni $largest} {
+                    lappend largest [$net getName]
+                }
                 continue
             }
             replace_cell [$inst getName] $larger
@@ -390,6 +394,7 @@ proc size_up_clock_drivers {threshold} {
         }
     }
     puts "Final ECO: $sized clock drivers sized up"
+    return $largest
 }
 
 proc eco_report {label} {
@@ -426,7 +431,20 @@ global_route -start_incremental
 repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
 # The limit at the worst pin, which is the constraints' design-wide max transition
-size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]
+set largest [size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]]
+# Give a clock net whose driver is already the largest clock buffer a clock buffer every 800 um along its route. In run
+# T49 the ring clock's root buffer drove a tree buffer 1,900 um east of it, at 1.05 ns of slew at ss.
+set clock_repeaters {}
+foreach name $largest {
+    if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
+        puts "Final ECO: clock net $name has no routed wire, left as it is"
+        continue
+    }
+    foreach inst [repeat_along_route $name 800.0 sky130_fd_sc_hd__clkbuf_16] {
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        lappend clock_repeaters $inst
+    }
+}
 global_connect
 # The resizer judges a net by its Steiner estimate, which does not see a detour of the detailed route. In run R6
 # each such net ran from the logic channel to a bank-1 SRAM along the write channel, whose tracks along the SRAM pin
@@ -445,7 +463,29 @@ foreach name $detoured {
     lappend repeaters {*}[repeat_along_route $name 800.0]
 }
 global_connect
-eco_route "round 2, slew and hold" $masters $signatures $repeaters
+eco_route "round 2, slew and hold" $masters $signatures [concat $repeaters $clock_repeaters]
+
+# Round 2b: slew on the routes of round 2
+# A net that round 2's repair made had no route to follow there, so any such net still over its limit gets its
+# repeaters now. In run T49 a scan net that the repair cut behind a new buffer kept the 35 antenna diodes of the old
+# net, which lie along the old net's route, and came out at 1.266 ns of slew at ss. Dropping such diodes is no way
+# out: the antenna repair names its new diodes from the first free ANTENNA_ name on and stops on the next one in use
+# (a crash in RepairAntennas::setDiodeLoc on a trial on T49's database), and the detailed router loses a diode
+# renamed to close the gap (DRT-0297).
+extract_corners round2_routed
+set detoured [slew_violator_nets]
+puts "Final ECO: [llength $detoured] nets over their slew limit after round 2: $detoured"
+if {[llength $detoured]} {
+    set masters [cell_masters]
+    set signatures [net_signatures]
+    global_route -start_incremental
+    set repeaters {}
+    foreach name $detoured {
+        lappend repeaters {*}[repeat_along_route $name 800.0]
+    }
+    global_connect
+    eco_route "round 2b, routed slew" $masters $signatures $repeaters
+}
 
 # Round 3: clk_core skew on the extracted routed database, with the flow's rules as the own clock report reads it
 # The tree is balanced on global-route parasitics, which overestimate the top's many-pin leaves more than the
@@ -473,16 +513,36 @@ extract_flow_rules balance
 partition_latency
 set groups [clock_groups]
 print_groups "routed, before the final balance" $groups
+set masters [cell_masters]
+set signatures [net_signatures]
+global_route -start_incremental
+
+# Delay each partition's clock where the top's latest sink lies too far behind the partition's earliest flop
+# In T49 the routed top's sinks reached 6.240 ns at ss with the derate while the partitions' earliest flops lay at
+# 5.320 ns, and the own clock report read 0.786 ns of skew (limit 0.7) with no top leaf early. Delay cells ahead of the
+# partition's clk_core pin bring its earliest flop to 0.55 ns before the latest sink, short of the padding steps and
+# the 0.11 ns between the view and the flat latency, and never put its latest flop behind that sink.
+set sink_late 0
+dict for {name entry} $groups {
+    if {$name ni {u_part0 u_part1 u_part2 u_part3}} {
+        set sink_late [expr {max($sink_late, [lindex $entry 1])}]
+    }
+}
 set partition_late 0
 foreach part {u_part0 u_part1 u_part2 u_part3} {
-    set partition_late [expr {max($partition_late, [lindex [dict get $groups $part] 1])}]
+    lassign [dict get $groups $part] early late
+    set amount [expr {min($sink_late - 0.55 * 1.05 - $early, $sink_late - $late)}]
+    if {$amount >= 0.13} {
+        set count [pad_pin [get_pins $part/clk_core] "final_${part}" $amount]
+        puts [format "Final ECO: %s flops from %.3f ns, latest sink %.3f ns, %d delay cells ahead of its clock pin" \
+                  $part $early $sink_late $count]
+        set late [expr {$late + $amount}]
+    }
+    set partition_late [expr {max($partition_late, $late)}]
 }
 # The arrivals carry the constraints' late derate of 5% on cells and nets, which the own clock report leaves out
 set bound [expr {$partition_late - 0.4 * 1.05}]
 puts [format "Final ECO: latest partition flop %.3f ns at ss, leaves padded up to %.3f ns" $partition_late $bound]
-set masters [cell_masters]
-set signatures [net_signatures]
-global_route -start_incremental
 set padded 0
 lassign [clock_tree_nets] leaves mixed
 foreach leaf $leaves {
