@@ -434,8 +434,8 @@ rounds, each routing again only the nets whose pins it changed or moved:
   earliest top flop lay 1.0 ns before the latest partition flop (limit 0.7 ns). Every leaf and clock gate whose
   earliest register lies more than 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by
   the amount that brings that register to 0.4 ns before it. Where the routed top came out later than the partitions
-  instead, each partition's ``clk_core`` pin gets delay cells that bring its earliest flop to 0.55 ns before the
-  latest top sink, without putting its latest flop behind that sink: in run T49 the top reached 6.24 ns and the
+  instead, each partition's ``clk_core`` pin gets a ``clkbuf_16`` with delay cells ahead of it, which bring its
+  earliest flop to 0.55 ns before the latest top sink, without putting its latest flop behind that sink: in run T49 the top reached 6.24 ns and the
   partitions' earliest flops 5.32 ns at ss, and no top leaf was early. The arrivals come from the flow's own
   extraction rules, as the own clock report reads them, and the partition flops from the partition's slow view.
 * Setup, on parasitics extracted with the kit's maximum rules, by sizing gates and swapping their pins only. The
