@@ -534,13 +534,15 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     set amount [expr {min($sink_late - 0.55 * 1.05 - $early, $sink_late - $late)}]
     if {$amount >= 0.13} {
         # Drive the pin from a clkbuf_16 with the delay cells ahead of it: a delay cell on the pin itself gave 1.11 to
-        # 1.36 ns of slew at ss on a trial on T49's database.
+        # 1.36 ns of slew at ss on a trial on T49's database, and put the partitions' flops 1.0 ns later in the own
+        # clock report. Take no delay cell that would overshoot (pad_pin allows 0.14 ns), since a partition put
+        # behind the top's latest sink raises the latency.
         set pin [get_pins $part/clk_core]
         set before [get_property $pin arrival_max_rise]
         set driver [get_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
             -location [pin_location $pin] -buffer_name "clock_pad_final_${part}_drive" \
             -net_name "clock_pad_final_${part}_drive_net"]]
-        set count [pad_pin [get_pins $driver/A] "final_${part}" [expr {$amount - 0.18}]]
+        set count [pad_pin [get_pins $driver/A] "final_${part}" [expr {$amount - 0.18 - 0.14}]]
         set added [expr {[get_property $pin arrival_max_rise] - $before}]
         puts [format "Final ECO: %s flops from %.3f ns, latest sink %.3f ns, a clkbuf_16 and %d delay cells ahead of its clock pin, %.3f ns later" \
                   $part $early $sink_late $count $added]
