@@ -818,3 +818,27 @@ Table of runs
      - 0
      - not read
      - top faults of release 1.3
+   * - T49b to T49e
+     - top
+     - the final report stage alone on copies of T49's routed database with the final ECO's changes: diodes dropped
+       (crash in the antenna repair), diodes renamed (DRT-0297), round 2b and the ring clock repeaters (ran through,
+       no signal pin over the slew limit, partition clock pins at 1.36 ns), and the partition pins on a ``clkbuf_16``
+     - -1.30 (T49d, flow extraction)
+     - not read
+     - not read
+     - 
+     - 0 (T49d)
+     - not read
+     - top faults of release 1.3
+   * - T50
+     - top
+     - the ring reset register and the reset bounds that name their endpoints, from an empty folder at commit ea8b50d:
+       first global route 3,475 gcells over, the clock late on its detoured routes; detailed route stopped at 2,352
+       violations after 13 passes, not converging
+     - -0.23 (global route)
+     - not read
+     - +0.05 (global route)
+     - 3,475
+     - 2,352 (stopped)
+     - not read
+     - top faults of release 1.3

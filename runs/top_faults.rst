@@ -299,6 +299,92 @@ end, so no routed figure of T47a was read. The latency after the padding lies ab
 parasitics; T40's routed arrivals came out 0.5 to 1.0 ns below their global-route estimate at the top's flops, which
 the final ECO's skew round reads.
 
+The ring reset register
+-----------------------
+
+A ring reset that falls just before a ``clk_ring`` edge E carrying ``ring_update`` must act on the whole ring alike: at
+E, and no node takes the update, or at E + 1, and every node takes it and loads its unchanged shift register once. The
+top fed its ring reset synchronizer's output straight to the request register of each ring node, the top's and the
+four partitions', and that output asserts through the synchronizer's clear as soon as the pin falls. In the layout its
+net reaches the five nodes millimetres apart, so for a fall between the earliest and the latest arrival before E some
+nodes held their request low at E and the others raised it, since the gated ``ring_update`` was still high there. The
+nodes then ended with the settings of two different images, and the readback, which shows the shift registers, could
+not tell.
+
+The top now samples the synchronizer's output in one ``clk_ring`` register, ``ring_run``, which is the ring reset of
+every node and gates ``ring_shift`` and ``ring_update``, and takes ``ring_update`` in one register,
+``ring_update_taken``, which every node reads at the next edge. The decision of each edge is therefore made in one
+place and reaches every node through timed paths. ``ring_hold``, which sampled the synchronizer's first stage and
+failed the sign-off's rule that a first stage feeds one register only, is gone. The edges move as the interface
+chapter's Ring reset section now states: R0 still takes a shift and no update, R1 to R3 take neither, R4 is the first
+free edge, and ``ring_busy`` falls after R3 at the earliest. The partition's RTL does not change; its ``rst_ring_n``
+and ``ring_update`` pins are now driven by the two registers.
+
+The reset bounds now name their endpoints, the inputs with a setup check of each reset's clock domain and the
+clock-gate enables, so that no antenna diode on a reset net is an endpoint. A first form listed every register data pin
+of both domains and OpenSTA applied neither bound, because the list held the synchronizers' own clear pins, which the
+path passes before its ``-through`` pins; without them the ``rst_core_n`` bound covers the same 427 register, gate and
+partition ends on T48's netlist as before, and no diode. The crossing check also requires that the ring reset reaches
+no partition's ``rst_ring_n`` through the synchronizer (``make crossing-exceptions-fails`` shows it failing on a netlist
+with ``u_part0/rst_ring_n`` connected to the synchronizer; on T48's netlist it failed for all four partitions).
+
+``ring_reset_skew`` is an event-driven run of ``tpg_top`` with each partition reduced to its ring node, whose inputs
+arrive after a delay of its own (four delay sets, eleven fall times from 2 ns after E to 8 ns before it). On the RTL
+before the mend (``make bench-ring-reset-fails``) 30 of its 44 points end with nodes on different images:
+
+.. code-block:: text
+
+   arrivals 0.5 3.5 0.5 3.5 ns, rst_ring_n 2.0 ns before E: top node S1, u_part0 S1, u_part1 S2, u_part2 S1,
+   u_part3 S2: nodes end with different settings
+
+On the mended RTL all 44 end with every node on S1, or, for the fall after E, on S2. The bench's ring model follows
+the new edges; its other runs keep their stimulus, except ``l0_edges``, whose random neighbor draw moved when power-on
+ended one ring cycle later: partition 1's neighbor enables are now cleared up to strip 30, and its header wait is
+unchanged (815 cycles, 371 groups). All 17 runs pass.
+
+T50: the top with the ring reset register
+-----------------------------------------
+
+T50 is the top at commit ea8b50d (the ring reset register and the reset bounds that name their endpoints) from an empty
+folder, ``make top-finish`` at 11 threads, on the partition of R11, whose RTL and constraints did not change. A first
+start at commit 97ac222 was stopped in placement, because its reset bounds listed the synchronizers' clear pins and
+OpenSTA then applied neither.
+
+Placement ended at 1.57 million um (T48: 1.54 million) and the tree step as T48's (sinks 4.373 to 4.972 ns after the
+group padding), with 13 tree buffers moved among their loads by 206 to 565 um. The first global route did not come near
+T48's: after 118 of the router's iterations and three clock nets taken off their non-default rule (34 minutes), it ended
+with 3,475 gcells over (T48: 18), 2.71 million um against 2.49 million, most of it on met1, met2 and met4, spread over
+the SRAM block and the east strip (x = 2,000 to 2,800 um, y = 400 to 1,400 um). The cells in that region hold the same
+area as in T48's placement, bin by bin, so the overflow does not come from where the cells lie; the run has 534 clock
+nets against T48's 484, and the cause was not found. On the stage's detoured routes the clock came out late: before
+padding the sinks spread from 4.475 to 7.256 ns, and after it they lay at 6.860 to 7.899 ns at ss with the derate
+(T48: 5.917 to 6.881 ns), with 1.2 ns of slew on one upper net whose ``clkbuf_16`` drove eight tree buffers spread
+over 800 um round the SRAM block. Setup was -0.23 ns and hold +0.05 ns on global-route parasitics; the antenna repair
+placed 414 diodes in four rounds.
+
+The detailed route began with 30,861 violations (T48: 24,472) and fell to 2,352 after 13 passes, by about 3% a pass
+at 5 to 9 minutes each, against T48's halving per pass (560 after its eighth). It did not converge in the session and
+was stopped; T50 has no routed database, no sign-off and no own checks.
+
+Final ECO trials on T49's database
+----------------------------------
+
+The final ECO was changed for T49's misses and tried on copies of T49's routed database (the final report stage alone,
+4 threads, 80 minutes each):
+
+* Dropping the antenna diodes of the nets that round 2's repair made (T49b): the antenna round crashed in
+  ``RepairAntennas::setDiodeLoc``, since the repair names new diodes from the first free ``ANTENNA_`` name on and stops
+  on the next name in use. Renaming diodes to close the gaps (T49c) made the detailed router lose one (DRT-0297). Both were
+  given up.
+* Round 2b instead (T49d): once round 2 has routed, every net still over its slew limit gets repeaters along its route. T49's
+  scan net with 35 diodes was 2,113 um along its wire and got two; the ring clock's root net (3,598 um) got four
+  ``clkbuf_16`` repeaters. After the final ECO no signal or ring clock pin was over the slew limit, and setup on the
+  flow's extraction was -1.30 ns (T49: -1.32 ns).
+* The partitions' clock pins, delayed by one ``clkbuf_1`` each toward the late top, had 1.11 to 1.36 ns of slew, and
+  the own clock report read the partition flops at 6.375 to 6.921 ns (latency 6.921 ns, skew 1.528 ns, both failing).
+  A ``clkbuf_16`` now drives each pin, with no delay cell that would overshoot; on the same database with placement
+  parasitics it gave 0.141 ns of slew at ``u_part0/clk_core``. T49e runs the whole final ECO with that change.
+
 R11, T48 and T49: both levels again from an empty folder
 --------------------------------------------------------
 
@@ -436,19 +522,20 @@ figures need the top's layout.
 Not run or open
 ---------------
 
-* The top's sign-off: T48, the present RTL from an empty folder, fails slack, electrical, crossings and record (see
-  R11, T48 and T49 above); its hand-off views were not written. The diode endpoints of the reset bound are not mended;
-  the tree buffers ahead of the leaves are moved among their loads (T49, not finished);
-  ``ring_hold``'s sampling of the ring reset synchronizer's first stage, which the crossing rule rejects, is not
-  mended, and a mend that keeps the interface chapter's first edge R3 after a ring reset was not found.
-* The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design.
-* The architecture changes (24-bit counts, ``ring_hold``, orbit length) were reviewed by reading, with short
+* The top's layout and sign-off: the present RTL has no routed layout. T50 stopped in detailed routing (see T50
+  above); the cause of its first global route's overflow was not found. T48, the last routed top, has the RTL before
+  the ring reset register and fails slack, electrical, crossings and record (see R11, T48 and T49 below); its
+  hand-off views were not written. The reset bounds that name their endpoints, the ring reset register and the final
+  ECO's changes were therefore not seen on a routed layout, apart from the final ECO trials on T49's database.
+* The formal comparison of the top with release 1.2 was not run: the top's ports now differ by design. The ring reset
+  register was not put through a design review; its single register samples the asynchronous assertion of the
+  synchronizer's output, so its metastability is resolved within one ``clk_ring`` cycle (50 ns), which was not
+  analysed.
+* The architecture changes (24-bit counts, the ring hold register that the ring reset register has replaced, orbit
+  length) were reviewed by reading, with short
   simulations of the whole top against a model of the Requests section (272,757 checks, 0 errors; an earlier version of the
   same test gave 116,761 errors on release 1.3's RTL) and of ring and core resets (0 errors). Those test benches were
-  scratch files and are not in the project. No fault was found in the mends. Open from that review: a
-  ring reset that falls less than 6 ns before an edge carrying ``ring_update`` can let some ring nodes take the update
-  and not others, since each node's request register takes the asynchronous assertion on its own (found by reasoning,
-  older than the mends; the interface chapter does not ask for a new update after a ring reset); the core reset
+  scratch files and are not in the project. No fault was found in the mends. Open from that review: the core reset
   synchronizer into ``clk_ring`` still sets a reset value that has no effect; the partitions still count and queue a
   12-bit crossing number that the top no longer reads (about 250 flops each); and the scanners' skip loop now compares
   24 bits, whose timing was not looked at apart from sign-off's.
