@@ -204,9 +204,11 @@ Keep-outs
    * - Row cut around every partition and SRAM
      - 5 um halo; rows under 14 um dropped
      - keeps cells off the pin edges and leaves no row too short for a tap
-   * - Soft placement blockage over the write channel
+   * - No rows in the write channel, and a soft placement blockage over it
      - x = 1,277.88 to 2,703.88, y = 966.80 to 1,033.26
-     - the placer otherwise fills the channel and global routing overflows at its mouths
+     - the write data of FIFOs 1 and 2 and the nets from the logic channel to the east strip run along the channel, and
+       with rows their repeaters and the rows' met1 rails took its horizontal tracks, so that global routing overflowed
+       where it meets the column channel
    * - Soft blockage over the outer channels
      - the SRAM block's width, from the core edge to rows 0 and 3
      - keeps the write pins of rows 0 and 3 reachable
@@ -368,9 +370,10 @@ behind the partition's ``clk_core`` pin at ss (run P6), the 16 SRAM clock pins a
    gate 1,786 um west of its registers, which then came out 0.76 ns after the latest other top flop.
 #. Each tree buffer that drives leaf buffers moves to the middle of its loads when it stands more than 200 um from it.
    The tree builder places those buffers on the points of its H-tree, which the SRAM block and the legalization push
-   away from the leaves: in run T48 one stood at the crossing of the SRAM block's channels, about 800 um from its 18
-   leaf buffers in the east strip, its routed net saw 1.30 ns of slew at ss, and the padding raised every other leaf to
-   its leaves. The long way then lies on the net ahead of the buffer, which has only the tree's few buffers as loads.
+   away from the leaves, up to the crossing of the SRAM block's channels 800 um from leaf buffers in the east strip;
+   such a net's many pins see more than 1 ns of slew at ss, and the padding raises every other leaf to its leaves. The
+   long way then lies on the net ahead of the buffer, which has only the tree's few buffers as loads.
+   ``TPG_TREE_BUFFER_MOVE=0`` leaves the buffers where the tree builder put them.
 #. Every leaf earlier than the latest one gets clock delay cells ahead of its buffer, picked by their slow-corner delay,
    and registers on nets that also drive clock buffers get a ``clkbuf_4`` and delay cells of their own.
 #. The target arrival is the middle of the later of the partition flops and the top flops at ss, and every partition
@@ -435,9 +438,9 @@ rounds, each routing again only the nets whose pins it changed or moved:
   earliest register lies more than 0.4 ns before the latest partition flop gets delay cells ahead of its buffer, by
   the amount that brings that register to 0.4 ns before it. Where the routed top came out later than the partitions
   instead, each partition's ``clk_core`` pin gets a ``clkbuf_16`` with delay cells ahead of it, which bring its
-  earliest flop to 0.55 ns before the latest top sink, without putting its latest flop behind that sink: in run T49 the top reached 6.24 ns and the
-  partitions' earliest flops 5.32 ns at ss, and no top leaf was early. The arrivals come from the flow's own
-  extraction rules, as the own clock report reads them, and the partition flops from the partition's slow view.
+  earliest flop to 0.55 ns before the latest top sink, without putting its latest flop behind that sink. The
+  arrivals come from the flow's own extraction rules, as the own clock report reads them, and the partition flops from
+  the partition's slow view.
 * Setup, on parasitics extracted with the kit's maximum rules, by sizing gates and swapping their pins only. The
   flow repairs setup last at global route, whose estimate of a wire detoured round the SRAM rows is not the routed
   one; buffering builds its trees from the global routes and stopped on RSZ-0074 on T40's routed database.
@@ -447,17 +450,15 @@ rounds, each routing again only the nets whose pins it changed or moved:
   not see: in R6 four nets from the logic channel to the bank-1 SRAMs, 580 to 765 um between their pins, were routed
   3.2 to 4.9 mm round the north SRAM bank, because the write channel's tracks along the SRAM pin edges were full.
   Each such net gets a ``buf_4`` every 800 um along its routed path. A new net of the repair has no route yet, so once it
-  is routed, every net still over its limit gets its repeaters in the same way: in run T49 a scan net cut behind a
-  new buffer kept the 35 antenna diodes of the old net along the old route and came out at 1.266 ns of slew at ss. A clock net
-  whose driver is already a ``clkbuf_16`` gets a ``clkbuf_16`` every 800 um along its route: in T49 the ring clock's
-  root buffer drove a tree buffer 1,900 um away at 1.05 ns.
+  is routed, every net still over its limit gets its repeaters in the same way; a net cut behind a new buffer keeps
+  the antenna diodes of the old net along the old route, and they load it. A clock net whose driver is already a
+  ``clkbuf_16`` gets a ``clkbuf_16`` every 800 um along its route.
 * Antennas: repair and route again until ``check_antennas`` finds none, at most four times.
 
 The final ECO sets the flow's list of cells to avoid in its own session, since the final report's session does not:
-without it, the setup sizing of run T48 took two probe cells as buffers, whose met5 pins the power grid does not reach.
-The antenna repair at global route takes the same congestion allowance as the stage's other incremental routes: without
-it, it stopped on GRT-0232 in runs T44b, T44c and T47a, and with it, in T48, it placed 1,226 diodes in five rounds and
-left no net over its ratio.
+without it, the setup sizing can take probe cells as buffers, whose met5 pins the power grid does not reach. The
+antenna repair at global route takes the same congestion allowance as the stage's other incremental routes: without
+it, it stopped on GRT-0232 in runs T44b, T44c and T47a.
 
 Running the flow
 ----------------

@@ -206,13 +206,11 @@ foreach inst [$block getInsts] {
 
 # Place each tree buffer ahead of the leaves among its loads
 # The tree builder places its buffers on the points of its H-tree, which the SRAM block and the legalization push
-# away from the leaves they drive. In run T48 the buffer of clknet_4_3__leaf_clk_core_top stood at the crossing of the
-# SRAM block's channels, about 800 um west of its 18 leaf buffers in the east strip; after routing that net saw
-# 1.30 ns of slew at ss (limit 1.0 ns), its leaves were the tree's latest, and every other leaf was padded up to
-# them, so that the top's flops came out at 5.77 to 6.64 ns at ss (own limits 6.0 ns of latency and 0.7 ns of skew).
-# Three more such buffers stood 300 to 1,400 um from their loads. A buffer of the tree more than 200 um from the
-# middle of its loads moves there, so that its many-pin net stays short and the long way lies on the net ahead of
-# it, which has only the tree's few buffers as loads. The legalization below takes it from there.
+# away from the leaves they drive, up to the crossing of the SRAM block's channels 800 um from leaves in the east
+# strip. Such a net's many pins then sit at the far end of a long wire, with more than 1 ns of slew at ss, and its
+# leaves come out the tree's latest, so that every other leaf is padded up to them. A buffer of the tree more than
+# 200 um from the middle of its loads moves there, so that its many-pin net stays short and the long way lies on the
+# net ahead of it, which has only the tree's few buffers as loads. The legalization below takes it from there.
 set upper_nets {}
 foreach leaf $register_leaves {
     set upper [net_ahead_of [lindex $leaf 0]]
@@ -221,6 +219,9 @@ foreach leaf $register_leaves {
     }
 }
 set moved_buffers 0
+if {!$::env(TPG_TREE_BUFFER_MOVE)} {
+    set upper_nets {}
+}
 foreach net $upper_nets {
     set buffer [[driver_of $net] getInst]
     if {![string match clkbuf_* [$buffer getName]]} {

@@ -86,6 +86,8 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring_top u_ring_node.shift_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+# Move each tree buffer ahead of the leaves among its loads (1) or leave it where the tree builder put it (0)
+export TPG_TREE_BUFFER_MOVE ?= 1
 export HOLD_SLACK_MARGIN = 0.1
 # Routed setup came out up to 0.9 ns below the global-route estimate on the FIFO write paths (run T8)
 export SETUP_SLACK_MARGIN = 0.3

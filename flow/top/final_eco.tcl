@@ -19,8 +19,8 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] route_overflow.tcl]
-# The final report's session does not load the flow's cells to avoid, and in run T48 the setup sizing of round 4 took
-# a probe_p_8 and a probec_p_8 as buffers, whose met5 pin the power grid does not reach (PSM-0069 in the final report).
+# The final report's session does not load the flow's cells to avoid; without them the setup sizing of round 4 can
+# take a probe_p_8 or probec_p_8 as a buffer, whose met5 pin the power grid does not reach (PSM-0069).
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -432,8 +432,8 @@ repair_design -slew_margin $::env(TPG_ECO_SLEW_MARGIN) -cap_margin $::env(TPG_EC
 repair_timing -hold -hold_margin $::env(TPG_HOLD_MARGIN)
 # The limit at the worst pin, which is the constraints' design-wide max transition
 set largest [size_up_clock_drivers [expr {(1.0 - $::env(TPG_ECO_SLEW_MARGIN) / 100.0) * [sta::max_slew_check_limit]}]]
-# Give a clock net whose driver is already the largest clock buffer a clock buffer every 800 um along its route. In run
-# T49 the ring clock's root buffer drove a tree buffer 1,900 um east of it, at 1.05 ns of slew at ss.
+# Give a clock net whose driver is already the largest clock buffer a clock buffer every 800 um along its route: the
+# ring clock's root net runs about 3.6 mm across the die to tree buffers on both sides of the SRAM block.
 set clock_repeaters {}
 foreach name $largest {
     if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
@@ -467,11 +467,10 @@ eco_route "round 2, slew and hold" $masters $signatures [concat $repeaters $cloc
 
 # Round 2b: slew on the routes of round 2
 # A net that round 2's repair made had no route to follow there, so any such net still over its limit gets its
-# repeaters now. In run T49 a scan net that the repair cut behind a new buffer kept the 35 antenna diodes of the old
-# net, which lie along the old net's route, and came out at 1.266 ns of slew at ss. Dropping such diodes is no way
-# out: the antenna repair names its new diodes from the first free ANTENNA_ name on and stops on the next one in use
-# (a crash in RepairAntennas::setDiodeLoc on a trial on T49's database), and the detailed router loses a diode
-# renamed to close the gap (DRT-0297).
+# repeaters now. A net that the repair cut behind a new buffer keeps the antenna diodes of the old net, which lie
+# along the old route and load it. The diodes stay: the antenna repair names its new diodes from the first free
+# ANTENNA_ name on and stops on the next one in use (RepairAntennas::setDiodeLoc), and the detailed router loses a
+# diode renamed to close the gap (DRT-0297).
 extract_corners round2_routed
 set detoured [slew_violator_nets]
 puts "Final ECO: [llength $detoured] nets over their slew limit after round 2: $detoured"
@@ -518,10 +517,10 @@ set signatures [net_signatures]
 global_route -start_incremental
 
 # Delay each partition's clock where the top's latest sink lies too far behind the partition's earliest flop
-# In T49 the routed top's sinks reached 6.240 ns at ss with the derate while the partitions' earliest flops lay at
-# 5.320 ns, and the own clock report read 0.786 ns of skew (limit 0.7) with no top leaf early. Delay cells ahead of the
-# partition's clk_core pin bring its earliest flop to 0.55 ns before the latest sink, short of the padding steps and
-# the 0.11 ns between the view and the flat latency, and never put its latest flop behind that sink.
+# The routed top's sinks can come out later than the partitions' flops, which the leaf padding below cannot mend.
+# Delay cells ahead of the partition's clk_core pin bring its earliest flop to 0.55 ns before the latest sink, short
+# of the padding steps and the 0.11 ns between the view and the flat latency, and never put its latest flop behind
+# that sink.
 set sink_late 0
 dict for {name entry} $groups {
     if {$name ni {u_part0 u_part1 u_part2 u_part3}} {
@@ -533,10 +532,10 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     lassign [dict get $groups $part] early late
     set amount [expr {min($sink_late - 0.55 * 1.05 - $early, $sink_late - $late)}]
     if {$amount >= 0.13} {
-        # Drive the pin from a clkbuf_16 with the delay cells ahead of it: a delay cell on the pin itself gave 1.11 to
-        # 1.36 ns of slew at ss on a trial on T49's database, and put the partitions' flops 1.0 ns later in the own
-        # clock report. Take no delay cell that would overshoot (pad_pin allows 0.14 ns), since a partition put
-        # behind the top's latest sink raises the latency.
+        # Drive the pin from a clkbuf_16 with the delay cells ahead of it: a small delay cell on the pin itself
+        # drives the partition's clock trunk over a millimetre of wire and gives it more than 1 ns of slew at ss.
+        # Take no delay cell that would overshoot (pad_pin allows 0.14 ns), since a partition put behind the top's
+        # latest sink raises the latency.
         set pin [get_pins $part/clk_core]
         set before [get_property $pin arrival_max_rise]
         set driver [get_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
