@@ -216,3 +216,88 @@ No test can catch it, so the bench was not changed for it, and mutant 14 stays l
 
 What was not checked in this round: the gate-level runs of the bench, and the command's own proof of 14, which did not
 decide within its limit.
+
+Present RTL
+-----------
+
+The top was drawn again on the RTL of commit f8ee0e9, which has not changed since 97ac222, with the twelve runs of the
+top bench and four threads:
+
+.. code-block:: sh
+
+   signoff run signoff/tpg_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_topfunc
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The mutant step took 1,408 s. Mutant 15, the redundant ``!lower_valid[j]`` term of ``tree_merge.sv:37`` (14 in the
+release 1.2 draw), is now proved equivalent by the command itself. Three survivors remain. Two of them are the survivors
+argued above under other numbers, and one is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Status
+   * - 8
+     - ``ring_node.sv:70``, ``acknowledge`` inverted in the load term of ``u_part2``
+     - Survivor 7 of the earlier draws. The node loads one cycle late and then reloads the same bits, which the
+       specification allows. The argument above still holds for this RTL, and no test was added.
+   * - 11
+     - ``clock_gate.sv:10``, clock inverted at the gate of hit buffer 3 of ``u_part2``
+     - Survivor 8 of the earlier draws. The buffer takes the same word half a cycle early, before any read of it. Only
+       timing analysis sees it, and no test was added.
+   * - 9
+     - ``group_queue.sv:31``, ``tail[4]`` stuck at 0 in the write decode of entry 2 of ``u_part1``'s group queue
+     - New. Equivalent under the input rules of the specification, by the hand proof below. No test was added.
+
+The command's own proofs of 8 and 9 ended without a verdict within their 20 s of CPU time. They start from free
+inputs, so they cannot use the rule on ``sample_bcr`` that the proof of 9 needs.
+
+Survivor 9
+~~~~~~~~~~
+
+The mutated decode is ``{1'b0, tail[3:0]} == 2``, so a push at ``tail`` 18 writes entry 18 and also entry 2. The
+pointers run from 0 to 19. Entry 2 is then lost only if it still holds an unread group after that edge, which means
+that the queue holds at least 17 groups (entries 2 to 18). Every other push at ``tail`` 18 overwrites an entry that
+is written again at ``tail`` 2 before it is read. No legal input fills the queue that far:
+
+#. Let edge T be the first at which the queue holds 17 groups, and let g1 be the oldest, entered in cycle a1. A group
+   enters at most once in two cycles, and at most one crossing in 64 is shortened by ``sample_bcr``, so T - a1 is at
+   least 31. In every cycle from a1 to T the merger writes a word ahead of g1. That word is either the marker of a
+   group that was waiting at a1 (at most 16, because T is the first such edge) or a hit that was already stored at
+   a1 (at most 16, one per buffer). Both counts must therefore be 16, the shortened crossing falls between a1 and T,
+   and at a1 every buffer holds a hit of a group ahead of g1.
+#. T is then exactly 31 cycles after a1, so the shortened crossing before that one ends more than 90 cycles before
+   a1. The same count at a1 and at the entry a2 of the oldest waiting group g2 gives a1 - a2 = 32, 16 groups waiting
+   and 16 hits stored at a2, no hits in g2, and the marker of g2 written exactly in cycle a1. The same holds one step
+   back, at a3 for g3.
+#. A buffer whose word is written in cycle y can take a new hit in cycle y + 1 at the earliest. The group that enters
+   in cycle a2 + 2j takes its hits in cycles a2 + 2j - 2 and a2 + 2j - 1, so it can only use buffers whose words were
+   written by cycle a2 + 2j - 2. All 16 hits stored at a1 belong to the 15 groups between g2 and g1. The first 29
+   words from a2 must therefore include 16 hits, which places every hit stored at a2 in g3 and the 12 groups after
+   it. Applied once more, the first 23 words from a3 include 16 hits, so every hit stored at a3 lies in the rest of
+   the group in progress, in g4 or in the six groups after g4.
+#. Those six groups enter by cycle a4 + 13, so their hits fit only in buffers that were free at a4 or freed by a
+   word written in cycles a4 to a4 + 11 (at most 12). From a4 to a3 (at least 31 cycles, because 17 groups enter)
+   the merger writes at most 16 markers, so at least 15 of the hits stored at a4 are written before a3. At most one
+   buffer holds anything else at a4. At a3 the group in progress, g4 and the six groups can therefore hold at most
+   1 + 12 = 13 hits, against the 16 that step 3 requires.
+
+The queue therefore holds at most 16 groups after any edge, and mutant 9 changes no output. The bound rests on the
+rule that ``sample_bcr`` comes at most once in 64 crossings, so no bench case within the specification can catch the
+mutant. The proof does not use the dead time of a strip, and it holds for any pattern of hit completions.
+
+A search in a short script over an abstract merger (anonymous buffers, any completions) reached 14 groups with regular
+crossings and 15 with shortened ones. A tool proof of the bound was tried with ``abc pdr`` on a copy of
+``hit_merger`` and ``group_queue`` whose clock gates were replaced by enables, with free completions and a crossing end
+that comes twice in a row at most once in 128 cycles. It had not decided after 20 minutes (frame 37) and was
+stopped, and a bounded check of the same model was stopped at 44 cycles from reset without a counterexample. The
+bound therefore rests on the hand proof.
+
+No bench case was added in this round, so the bench and its run time are unchanged. The gate-level runs and the
+partition's draw were not repeated.
