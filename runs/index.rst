@@ -842,3 +842,38 @@ Table of runs
      - 2,352 (stopped)
      - not read
      - top faults of release 1.3
+   * - R12
+     - partition
+     - GDS and views from an empty folder at commit f8ee0e9 (partition unchanged since c6ada3f); SIGNOFF PASS with
+       29 checks and R11's figures
+     - +0.324
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 456,527
+     - top faults of release 1.3
+   * - T51, T51b
+     - top
+     - the present RTL from an empty folder at commit f8ee0e9, with and without the tree buffer move; placement and tree
+       as T50, both stopped in their first global route (rules dropped in a loop, as T50)
+     - not read
+     - not read
+     - not read
+     - 870 (T51b, route without rules, 10 iterations)
+     - not run
+     - not read
+     - top faults of release 1.3
+   * - T52, T52b
+     - top
+     - write channel rows cut (commit cc617ba), from the floorplan, with and without the tree buffer move; T52 to the end
+       of the global route stage, where repeaters legalized far from the channel left setup at -8.916 ns and the
+       antenna repair's jumpers put the top's flops up to 13.303 ns on global-route parasitics; T52b stopped at global
+       route
+     - -8.916 (global route, before antennas)
+     - -361
+     - not read
+     - 169 (T52), 176 (T52b)
+     - not run
+     - not read
+     - top faults of release 1.3

@@ -614,7 +614,7 @@ for {set round 1} {1} {incr round} {
         utl::warn FLW 973 "Final ECO: $violations nets still break an antenna rule after four repairs"
         break
     }
-    repair_antennas
+    repair_antennas -diode_only
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }

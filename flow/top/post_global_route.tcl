@@ -148,7 +148,7 @@ reroute
 # had left 18 gcells one track over) or ended without global routes (EST-0005 at the next estimate), so it now takes
 # the allowance too. Should it still stop, the stage routes the whole design again with the allowance, so that the
 # guides of the detailed route exist.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+if {[catch {repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion -diode_only} message]} {
     utl::warn FLW 982 "Antenna repair at global route stopped: $message"
 }
 if {![grt::have_routes]} {
