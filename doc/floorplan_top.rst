@@ -204,11 +204,9 @@ Keep-outs
    * - Row cut around every partition and SRAM
      - 5 um halo; rows under 14 um dropped
      - keeps cells off the pin edges and leaves no row too short for a tap
-   * - No rows in the write channel, and a soft placement blockage over it
+   * - Soft placement blockage over the write channel
      - x = 1,277.88 to 2,703.88, y = 966.80 to 1,033.26
-     - the write data of FIFOs 1 and 2 and the nets from the logic channel to the east strip run along the channel, and
-       with rows their repeaters and the rows' met1 rails took its horizontal tracks, so that global routing overflowed
-       where it meets the column channel
+     - the placer otherwise fills the channel and global routing overflows at its mouths
    * - Soft blockage over the outer channels
      - the SRAM block's width, from the core edge to rows 0 and 3
      - keeps the write pins of rows 0 and 3 reachable

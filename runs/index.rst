@@ -867,13 +867,24 @@ Table of runs
    * - T52, T52b
      - top
      - write channel rows cut (commit cc617ba), from the floorplan, with and without the tree buffer move; T52 to the end
-       of the global route stage, where repeaters legalized far from the channel left setup at -8.916 ns and the
-       antenna repair's jumpers put the top's flops up to 13.303 ns on global-route parasitics; T52b stopped at global
-       route
+       of the global route stage, where repeaters legalized far from the channel left setup at -8.916 ns and after the
+       antenna repair the top's flops reached 13.303 ns on global-route parasitics; T52b stopped at global route; the
+       row cut was taken back
      - -8.916 (global route, before antennas)
      - -361
      - not read
      - 169 (T52), 176 (T52b)
+     - not run
+     - not read
+     - top faults of release 1.3
+   * - T51c, T52c
+     - top
+     - the global route stage again on T51's and T52's tree databases with the antenna repair on diodes only: T51c as
+       T50 (sinks 6.860 to 7.653 ns at ss), T52c with the top's flops at up to 14.908 ns after the repair
+     - -0.34 (T51c), -36.71 (T52c), global route
+     - not read
+     - +0.05 (T51c), -6.47 (T52c)
+     - 3,475 (T51c), 169 (T52c)
      - not run
      - not read
      - top faults of release 1.3

@@ -128,7 +128,7 @@ proc soft_blockage {x0 y0 x1 y1 {density 0}} {
     puts "macros: soft blockage ([format %.2f $x0], [format %.2f $y0]) to ([format %.2f $x1], [format %.2f $y1]), density $density %"
 }
 
-# Block the write channel between rows 1 and 2, whose rows the tap cell step cuts
+# Block the write channel between rows 1 and 2
 set write_y0 [expr {$first_top + $row_pitch}]
 soft_blockage $block_x0 $write_y0 $block_x1 [expr {$write_y0 + $row_pitch - $sram_height}]
 
