@@ -411,10 +411,9 @@ routed ones: the own clock report of run T7 read the partition flops at 4.01 to 
 balance has to be done again on the routed wires.
 
 The flow now does so in three more places, each described with its runs in the top closure record. At global route
-(``flow/top/post_global_route.tcl``) it first takes the non-default rules off the clock nets, once the first route has
-placed them: where such a net meets congestion the global router drops its rule and starts its whole overflow loop
-again, and with the write controls' decisions beside their checks the incremental routes then did not end (runs T43
-and T44), while a first route without the rules put one branch of the register tree 1.2 ns later (T44b). It then gives
+(``flow/top/post_global_route.tcl``) every clock net is routed with the default rule: the tree builder gives no net a
+non-default rule (``-apply_ndr none``), since where such a net meets congestion the global router drops its rule and
+starts its whole overflow loop again (run record Top faults of release 1.3, section T53). It then gives
 a clock buffer of its own to every register more than 250 um from its leaf buffer, pads the early leaves and gates on global-route parasitics in two rounds, and brings the partition and
 SRAM pins to the register tree, the partitions aimed 0.30 ns early for their smaller routed offset. The far register's
 buffer hangs on the net ahead of its leaf's delay cells, beside the leaf's own buffer, so that its net is padded like

@@ -888,3 +888,27 @@ Table of runs
      - not run
      - not read
      - top faults of release 1.3
+   * - R13
+     - partition
+     - GDS and views from an empty folder at commit bc9b07c (partition unchanged since c6ada3f), 4 threads, 87 minutes;
+       views check passed; sign-off not run
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 456,527
+     - top faults of release 1.3
+   * - T53, T53b
+     - top
+     - the present RTL from an empty folder at commit bc9b07c (placement repeats T51, 1.569 million um); tree built with
+       no non-default rule (T53) or with one on the root nets only (T53b), each to the end of the global route stage;
+       first route 1,481 (T53) and 3,079 (T53b) gcells over; clock sinks 6.511 to 7.374 ns at ss (T53); not detail
+       routed
+     - -0.28 (T53), -0.87 (T53b), global route
+     - not read
+     - +0.07 (both)
+     - 1,481 (T53), 3,079 (T53b)
+     - not run
+     - not read
+     - top faults of release 1.3

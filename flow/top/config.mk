@@ -83,7 +83,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 # top's root, then the SRAMs on the register tree and every group padded up to
 # the latest one
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring_top u_ring_node.shift_clk}
+# The tree's nets get no non-default rule: where a net with a rule meets congestion, the first global route takes
+# the rule off that net and starts its overflow loop again, and the stage takes every rule off after that route
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core_top clk_ring_top u_ring_node.shift_clk} \
+                  -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 # Move each tree buffer ahead of the leaves among its loads (1) or leave it where the tree builder put it (0)

@@ -4,14 +4,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 partition_latency
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Take the non-default rules off the clock nets once the first route has placed them
-# The tree builder gives the upper nets of its clock tree a non-default rule. Where such a net meets congestion, the
-# global router takes the rule off that one net and starts its whole overflow loop again (OpenROAD issue 8466). With
-# the write controls' decisions beside their checks, the first route of run T44 took 20 minutes and dropped the rule on
-# two nets, and the incremental route after the first round of leaf padding had not ended after 27 minutes (T43: 100).
-# With the rules taken off before the first route, that route took 6 minutes, but one branch of the register tree
-# came out 1.2 ns later at global route, and the padding then raised every leaf to it (run T44b). The first route
-# therefore keeps the rules, and the incremental routes after it route without them.
+# Take any non-default rule off the clock nets
+# The tree is built without rules (CTS_ARGS), so this finds none unless a rule comes from elsewhere; the incremental
+# routes below then route every clock net with the default rule.
 set ndr_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -11,11 +11,12 @@ keeps the hits in four 1,024-word SRAM FIFOs and reads out the hits of each cros
 finished layout.** The top's RTL and constraints hold the mends of release 1.3's top faults and of the ring reset
 fault, and the function checks pass on them. The last finished layout of the top is T48 (commit c6ada3f, final report
 stage at 8a9469b, picture above), whose RTL is the one before the ring reset register, so it is not the present RTL.
-The layouts of the present RTL (T50 to T52) stopped at global or detailed routing; see the open points below. Release
+The layouts of the present RTL (T50 to T53) stopped at global or detailed routing; see the open points below. Release
 1.2 (run R8) stays the released design; release 1.3 (run R9) is not released.
 
 Figures come from the runs named in the last column. "Present RTL" means the RTL of commit f8ee0e9, which the
-later commits leave unchanged.
+later commits leave unchanged. The README's figures were last revised at the commit that adds run T53 to the run
+record; no figure in the table comes from T53, which ended at global route.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,15 +64,19 @@ the bounded reset assertion. The partition has not changed since commit c6ada3f;
 Open:
 
 * The present top RTL has no finished layout, so the top's sign-off, its own checks on a layout, the reset bound on
-  routed parasitics and the hand-off views are open (run record Top faults of release 1.3, sections T50 and T51 and
-  T52). The misses of the earlier layouts stand in `signoff/pending`: setup and slew at ss, the record, and the own
+  routed parasitics and the hand-off views are open (run record Top faults of release 1.3, sections T50, T51 and
+  T52, and T53). The misses of the earlier layouts stand in `signoff/pending`: setup and slew at ss, the record, and the own
   clock report's latency and skew, each missed by T40, T48 and T49 after a different mend.
-* The SRAM block's write channel is the bottleneck. With rows there (T50, T51), about 500 long-wire repeaters of FIFO
-  1 and 2's write data and of the nets from the logic channel to the east strip sit in it, and the first global route
-  overflows (3,475 against 18 in T48); at the end of the global route stage the clock reaches 7.653 ns at ss (T51c).
-  Cutting the channel's rows (T52) brought the first route to 169, but the repeaters placed there later legalized up
-  to 464 um away, setup at global route fell to -8.916 ns, and after the antenna repair the top's flops reached
-  14.908 ns (T52c). The row cut was taken back. A mend that keeps the repeaters near their nets was not tried.
+* The SRAM block's write channel is the bottleneck. About 500 long-wire repeaters of FIFO 1 and 2's write data and of
+  the nets from the logic channel to the east strip sit in it (493 on T53's tree). With the tree's nets under
+  non-default rules (T50, T51), the first global route went into the router's loop of dropping one rule and starting
+  again, and ended 3,475 gcells over; the flow now builds the tree without rules, and the first route of T53 ended
+  1,481 over in 30 iterations (T48: 18), with the clock at 6.511 to 7.374 ns at ss, setup -0.28 ns and 26 slew misses
+  at the end of the global route stage, all on global-route parasitics. T53 was not routed in detail. Cutting the
+  channel's rows (T52) brought the first route to 169, but the repeaters placed there later legalized up to 464 um
+  away, setup at global route fell to -8.916 ns, and after the antenna repair the top's flops reached 14.908 ns
+  (T52c); the row cut was taken back. A mend that keeps the repeaters near their nets and clears the remaining
+  overflow was not tried, and where T53's overflow lies was not read.
 * The antenna repair of this OpenROAD also inserts jumpers; the flow's repair now places diodes only, as the flow
   assumed. On T51's database that gave the same figures as T50 (T51c), and on T52's it did not remove the late clock
   (T52c), so the jumpers were not the cause there.
