@@ -76,7 +76,8 @@ Open:
   channel's rows (T52) brought the first route to 169, but the repeaters placed there later legalized up to 464 um
   away, setup at global route fell to -8.916 ns, and after the antenna repair the top's flops reached 14.908 ns
   (T52c); the row cut was taken back. A mend that keeps the repeaters near their nets and clears the remaining
-  overflow was not tried, and where T53's overflow lies was not read.
+  overflow was not tried. T53's overflow lies mostly on wires detoured over the east column's SRAMs of rows 1 and 2,
+  beside the channel (1,214 of 1,383 in a first route of its tree database).
 * The antenna repair of this OpenROAD also inserts jumpers; the flow's repair now places diodes only, as the flow
   assumed. On T51's database that gave the same figures as T50 (T51c), and on T52's it did not remove the late clock
   (T52c), so the jumpers were not the cause there.
